@@ -1,0 +1,58 @@
+# ============================================================================
+# Makefile
+# Build, check and sign-off targets of the combining node
+# ============================================================================
+
+SHELL      := /bin/bash
+THREADS    ?= 8
+export TMPDIR ?= /tmp
+
+RTL_FILES  := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
+SIM_MODELS := models/fakeregfile_64x64.v models/fakeram7_64x28.v models/icg_model.v
+
+.PHONY: all lint model vectors bench ci signoff clean-build
+
+all: lint bench
+
+# ----------------------------------------------------------------------------
+# RTL checks
+# ----------------------------------------------------------------------------
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY \
+	  --top-module ctn_node $(RTL_FILES) $(SIM_MODELS)
+
+# ----------------------------------------------------------------------------
+# Reference model, vectors and protocol models
+# ----------------------------------------------------------------------------
+
+vectors:
+	python3 model/gen_vectors.py
+
+model:
+	$(MAKE) -C model
+
+# ----------------------------------------------------------------------------
+# Own bench build (signoff builds its own)
+# ----------------------------------------------------------------------------
+
+BENCH_DIR := build/bench
+
+$(BENCH_DIR)/Vctn_node_tb: $(RTL_FILES) $(SIM_MODELS) tb/ctn_node_tb.sv
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module ctn_node_tb \
+	  -Mdir $(BENCH_DIR) -o Vctn_node_tb tb/ctn_node_tb.sv $(RTL_FILES) $(SIM_MODELS)
+
+bench: $(BENCH_DIR)/Vctn_node_tb
+	for run in $$(python3 -c "import json;print(' '.join(a.replace(' ','@') for a in json.load(open('design.json'))['bench']['plusargs']))"); do \
+	  echo "=== $$run"; $(BENCH_DIR)/Vctn_node_tb $${run//@/ } +period_ns=0.909 | tail -3 || exit 1; \
+	done
+
+-include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci:
+	bash scripts/ci_checks.sh
