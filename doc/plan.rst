@@ -1,0 +1,964 @@
+================================================
+Loudi-CTN Level-1 Combining Node: Specification
+================================================
+
+.. sectnum::
+
+Design
+======
+
+The node is the first-level barrier and reduction node of a 256-core processor.
+It serves 16 core complexes (the children). Each child sends 288-bit flits that
+carry a group number and a vector of eight 32-bit or four 64-bit elements. When
+every expected child of a group has contributed, the node sends one 544-bit
+reduction to the level-2 node (the parent). Each release from the parent is
+mapped to the node's own group and sent to all 16 children.
+
+The node is one hard macro in ASAP7 at 1.1 GHz (909 ps). It is a strip of about
+10:1 that runs east to west between two rows of eight core complexes, with about
+434,000 cells and 11 SRAM macros. It is built in two levels, which are listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 18 40 18
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+     - Estimated cells
+   * - port_tile
+     - port_tile
+     - 16 (u_tile_00 to u_tile_15)
+     - tile_ingress, tile_fold_queue, tile_convert, tile_fold with eight
+       tile_lane_alu, tile_release, tile_notice
+     - 26,000 to 30,000 each
+   * - ctn_node
+     - ctn_node
+     - 1
+     - ctn_apb, ctn_cfg_sync, ctn_request, ctn_sweep, ctn_combine with
+       ctn_combine_lane, ctn_arrival, ctn_parent_link, ctn_release,
+       ctn_reset and the 11 SRAMs
+     - 18,000 own, 434,000 with the tiles
+
+Tile k serves child k. Tiles 0 to 7 stand west of the top logic and tiles 8 to
+15 east of it, with tiles 0 and 15 outermost. A sweep of a group starts at both
+outer ends and carries a 512-bit vector inward, two cycles per tile. Each tile
+folds its oldest flit into the vector when that flit belongs to the swept group.
+The top combines the west and east vectors with the partial result stored for
+the group. It then either forwards the reduction to the parent or stores the
+new partial result.
+
+SRAMs, clock gates and synchronizers are instantiated only through the wrappers
+ctn_ram_1r1w_64x64, ctn_ram_1p_64x28, ctn_clock_gate and ctn_sync.
+
+Clocks, Modes and Resets
+========================
+
+Clocks and Modes
+----------------
+
+The node has two clocks, which are asynchronous to each other. They are listed
+in the following table.
+
+=========  ===========  ============  ==================================================
+Clock      Period func  Period shift  Registers
+=========  ===========  ============  ==================================================
+clk_net    909 ps       10 ns         all tiles, sweep, combine, links, every SRAM
+pclk       10 ns        10 ns         APB registers, pclk side of the command handshake
+=========  ===========  ============  ==================================================
+
+The modes are func and shift. In shift mode both clocks run at 100 MHz and
+scan_en is held at 1. Setup is signed at SS (0.63 V, 100 C) and hold at SS and
+FF, with 5% OCV on cells and nets. The clock uncertainty is 27 ps for setup and
+8 ps for hold in both modes.
+
+Reset Tree
+----------
+
+Both resets are synchronous and active low, and no flop has an asynchronous
+reset, because the scan flops have none. rst_net_n is sampled by two register
+stages in ctn_reset, and the top logic uses the second stage (rst_q). Each tile
+receives rst_in_n, which is rst_q ANDed with init_done, and registers it twice
+(an input stage and an internal stage) before use. apb_presetn resets every pclk
+register.
+
+When rst_q rises, ctn_reset runs an initialisation pass of 64 cycles. In each
+cycle it writes zero into the arrival word of one group and invalidates one
+entry of the release map. init_done rises at the end of the pass. Until then
+the tiles are held in reset and return no credit, the release link returns no
+credit, the arbiter issues nothing and the command engine executes nothing.
+
+Every clock gate's enable is ORed with the registered reset of its bank, so a
+gated bank receives its synchronous reset.
+
+Minimum Reset Lengths
+---------------------
+
+The minimum length of each reset is given in the following table.
+
+===========  ===================  ===================================================
+Reset        Minimum low          Set by
+===========  ===================  ===================================================
+rst_net_n    8 clk_net cycles     reset stages of top and tiles, tile outputs, handshake
+apb_presetn  4 pclk cycles        handshake acknowledge and event synchronizers
+===========  ===================  ===================================================
+
+The rst_net_n assertion passes two stages in ctn_reset and two in each tile, so
+it reaches the tile logic 4 cycles after the pin. The tiles' registered request
+and duplicate-event outputs are quiet at the top 2 cycles later. The top leaves
+reset 2 cycles after the pin rises, so a pin held low for 8 cycles keeps the top
+in reset for at least 4 cycles after the last request or event launched before
+the reset has arrived. None of them survives into the top. The same length
+clears the two-stage synchronizer on the clk_net side of the command handshake.
+
+apb_presetn drops the command request in its first cycle. With clk_net running,
+the clk_net side sees the request fall within a few clk_net cycles, finishes a
+command it has already started and drops its acknowledge. Four pclk cycles let
+that low level pass the two-stage pclk synchronizer before the reset ends, so
+the first command after the reset never sees a stale acknowledge. The same four
+cycles clear the event synchronizers and their edge detectors.
+
+Reset of One Clock Domain Alone
+-------------------------------
+
+A reset of one domain leaves the other domain running. Its effect on each part
+of the node is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - State
+     - rst_net_n alone (pclk running)
+     - apb_presetn alone (clk_net running)
+   * - clk_net registers
+     - reset
+     - kept
+   * - Flits in the tiles
+     - lost (buffers emptied)
+     - kept, traffic goes on
+   * - enable, expected, req_mask of every group
+     - cleared, so every group is disabled
+     - kept
+   * - Arrival words and release map
+     - cleared by the initialisation pass
+     - kept
+   * - Context SRAM (u_ctx)
+     - contents kept but unused, since every group is disabled
+     - kept
+   * - Parent credit count
+     - cleared
+     - kept
+   * - Event toggles (clk_net side)
+     - cleared
+     - kept
+   * - APB registers, STATUS, IRQ_EN
+     - kept
+     - cleared
+   * - Command handshake
+     - a command in flight waits and is executed after init_done
+     - the transfer is abandoned. The clk_net side finishes a command it has
+       started and drops its acknowledge when the request falls.
+
+After a reset of clk_net alone, software must write every context again.
+Because the clk_net link logic of all 17 neighbours is reset by the same pin, a
+credit held by a child or by the parent is cleared together with the node's.
+
+Data Flow
+=========
+
+Requests and Readiness
+----------------------
+
+A tile that accepts a flit sends a request to the top. The request bus of each
+tile is registered in the tile and again in the top, one cycle later. Its
+fields are listed in the following table.
+
+=============  =====  ==============================================================
+Field          Bits   Meaning
+=============  =====  ==============================================================
+req_valid      1      a flit was accepted in this cycle
+req_group      6      group of the accepted flit
+req_old_valid  1      the tile holds at least one flit
+req_old_group  6      group of the oldest flit in the tile
+req_blocked    1      the blocked rule holds (section 3.3)
+req_dup        1      a duplicate was dropped in this cycle
+=============  =====  ==============================================================
+
+Operation, format and binary point are not sent. The vector picks them up from
+the flits as it passes the tiles.
+
+The top keeps the per-group state of the following table in flip-flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - State
+     - Rule
+   * - enable[g]
+     - loaded by a context command, cleared by reset
+   * - expected[g][15:0]
+     - loaded by a context command, cleared by reset
+   * - req_mask[g][15:0]
+     - Bit k is set when tile k requests g. The bits of the folded children
+       are cleared when g completes, and a set wins over a clear in one cycle.
+       Kept across context commands.
+   * - partial[g]
+     - Set when a tile reports blocked with old group g while g is not busy.
+       Cleared when g is issued.
+   * - busy[g]
+     - set when g is chosen (I0), cleared in the write-back cycle
+   * - ready[g]
+     - register, enable & ~busy & (&(req_mask | ~expected) | partial)
+
+A group is therefore ready when every expected child has requested it, or when
+a blocked tile has asked for a partial sweep. Requests that arrive before a
+context command are kept, so a context written after the children have sent
+still sees their requests.
+
+Arbitration and the Busy Window
+-------------------------------
+
+The arbiter is a round robin over the group numbers that starts after the last
+group issued. It picks one group per cycle from those that are ready and not
+busy. It picks only when a parent credit can be reserved (the credit count is
+above zero) and no context SRAM write is due in the next cycle. Every ready
+group is therefore issued within 64 issues.
+
+A group is busy from the cycle in which it is chosen (I0, cycle E-2) to its
+write-back (E+19), both included. The partial sum and the arrival word of a
+group are read at E+16 and written at E+19. Because a busy group is never
+chosen, the next sweep of a group reads what the previous one wrote, and no
+bypass is needed.
+
+Partial Sweeps and the Blocked Rule
+-----------------------------------
+
+A tile reports blocked when its oldest flit has waited 32 cycles or more and at
+least one more flit is held behind it. The wait counter restarts whenever the
+oldest flit changes. A blocked report marks the oldest flit's group for a
+partial sweep, which folds whatever has arrived.
+
+The rule breaks head-of-line blocking between groups. For example, child 5
+sends group 2 and then group 1, while group 2 waits for a child that itself
+waits for the release of group 1. After 32 cycles tile 5 is blocked, group 2 is
+swept without its missing children, and group 1 can then reach the head of tile
+5. A lone barrier with one late child is never swept early, because no second
+flit waits behind the oldest one.
+
+A partial sweep writes back the arrival word and the partial sum and returns its
+reserved parent credit. The stored partial sum is combined into a later sweep
+only while the stored arrived mask is not zero.
+
+Completion
+----------
+
+A sweep completes its group when (mask_new & expected) == expected. Here
+mask_new is the stored arrived mask ORed with the fold masks of both vectors,
+and expected is the value read from the context at issue. On completion the
+reduction goes to the parent on the reserved credit, the arrival word is
+written to zero, a completion notice is sent and the bits of mask_new are
+cleared in req_mask. Otherwise the arrival word and the partial sum are written
+back and the reserved credit is returned.
+
+Each tile keeps an open bit per group. It is set when the tile accepts a flit
+of that group and cleared by the completion notice. A flit of a group that is
+open at its tile is a duplicate. It is dropped, its credit is returned, no
+request is sent and the tile raises its duplicate event. The notice leaves the
+top in the cycle in which the reduction is on the parent port (E+19) and travels
+outward one tile per cycle. It clears the open bit at tiles 7 and 8 in E+20 and
+at tiles 0 and 15 in E+27, always ahead of any release of the group.
+
+Child Link and Fold Queue
+-------------------------
+
+Each tile holds flits in two stores. The ingress buffer has INGRESS_DEPTH
+entries and captures the child link. The fold queue has FOLD_DEPTH entries and
+keeps raw flits in arrival order until they enter tile_convert, four cycles
+before their fold. A flit moves from the ingress buffer to the fold queue when
+the queue has room.
+
+The tile grants CREDITS = INGRESS_DEPTH + FOLD_DEPTH credits after it leaves
+reset, one per cycle. It returns one credit when a flit leaves the fold queue
+for tile_convert and one when a duplicate is dropped. Credits due in one cycle
+are queued and returned one per cycle. The defaults are INGRESS_DEPTH = 4 and
+FOLD_DEPTH = 20, so CREDITS = 24. Section 10.1 derives these sizes.
+
+Parent and Release Links
+------------------------
+
+A parent credit is reserved at issue (I0). A completing sweep uses it for the
+reduction, and any other sweep returns it at write-back. The credit count is 8
+bits wide. The parent must grant at least 24 credits for full rate (section
+10.2), and credits on parent_flit_credit are counted from the fourth cycle after
+rst_net_n is sampled high.
+
+The release link from the parent has 4 credits, granted after init_done. One
+credit is returned for each release once it has been looked up, including a
+dropped one. The release link to the children has no flow control.
+
+Context Commands
+----------------
+
+A context command from APB is executed in clk_net by the engine in ctn_cfg_sync.
+It reads the release-map entry of the new parent group and the context of the
+group, which gives the old parent group and the old enable. It checks the
+command and then writes the context SRAM. Each access of the engine to the
+context SRAM takes a cycle in which the arbiter issues nothing, because the
+SRAM has one port. If the group was enabled, the entry of its old parent group
+is invalidated when it still maps to this group. If the new context is enabled,
+the entry of the new parent group is written with the group and its valid bit.
+Finally the expected and enable flops of the group are loaded.
+
+While a command waits for the release map, the release link grants no new
+credit. The releases already credited (4 at most) are looked up first, with the
+map as it was, and the command then takes the map. No release is looked up in a
+cycle in which the engine uses the map. A sweep in flight keeps the operation,
+parent group and expected mask that it read at issue. Later sweeps use the new
+context, and req_mask is kept.
+
+Pipelines
+=========
+
+Tile Pipeline
+-------------
+
+The path of a flit through a tile is given in the following table. Cycle 0 is
+the cycle in which the flit is on the child port, k is the tile's distance from
+its outer end (0 for tiles 0 and 15, 7 for tiles 7 and 8), and the sweep of the
+flit's group leaves the top in cycle E.
+
+==================================================  ===================
+Step                                                Cycle
+==================================================  ===================
+flit captured in the ingress buffer                 1
+open bit and duplicate check, request registered    2
+flit in the fold queue                              2 or later
+flit leaves the fold queue, credit due              E+2k-3
+tile_convert stage 1 (decode, right shift)          E+2k-2
+tile_convert stage 2 (left shift, sign, identity)   E+2k-1
+converted head at the head of its queue             E+2k
+fold stage 1 captures the vector, head folded       E+1+2k
+fold stage 2 drives vec_out                         E+2+2k
+==================================================  ===================
+
+The steps from the fold queue onward are the latest that still let the head
+fold. A flit usually leaves the fold queue as soon as the converted-head queue
+(two entries) has room.
+
+In fold stage 1 the head is consumed when it is valid and its group equals the
+vector's group. A head of another group stays in place. The consumed head sets
+MISMATCH, and leaves the data unchanged, when its op differs from the vector's
+op, when its fmt is 3, or when the vector already holds data (has = 1) and the
+head differs in fmt, or in bp for FP32. Otherwise the head is combined with the
+vector by the op, or loaded into it when has = 0, and the vector takes has = 1
+and the head's fmt and bp. In both cases the tile sets its own bit in the fold
+mask and ORs in the head's INVALID and OVERFLOW. The outermost tiles (0 and 15) take the sweep
+in place of vec_in as an empty vector with has, mask, flags, carries and data
+all zero.
+
+Top Pipeline
+------------
+
+The contention-free path through the top is given in the following table.
+Cycle 0 is the cycle in which the last child's flit is on its port.
+
+===========  ===================================================================
+Cycle        Step
+===========  ===================================================================
+1            flit in the ingress buffer
+2            request registered in the tile
+3            request registered in the top
+4            req_mask and ready registers updated
+5 (I0)       chosen register loaded, busy set, parent credit reserved,
+             context SRAM read issued
+6 (I1)       context out (op, parent group, expected), sweep_early to tiles 0, 15
+7 (E)        sweep register drives valid, group, op and parent group
+E+1          sweep captured in fold stage 1 of tiles 0 and 15
+E+2+2k       vector out of the tile at distance k (k = 0 to 7)
+E+16         vectors out of tiles 7 and 8, partial-sum and arrival reads issued
+E+17         stage A register holds west op east
+E+18         stage B register holds A op stored partial, masks and flags merged
+E+19 (= 26)  stage C is the parent link output register, write-back of both SRAM
+             kinds, completion notice sent, busy cleared, unused credit returned
+===========  ===================================================================
+
+Stage A combines the two vectors, which always belong to the same group. An
+empty side (has = 0) is ignored. A difference in fmt, or in bp for FP32, between
+two sides that both hold data sets MISMATCH. Stage B combines the result with
+the stored partial sum, which is used only when the stored arrived mask is not
+zero. The stored has, fmt and bp come from the arrival word and are compared in
+the same way. Stage C resolves the remaining INT64 carries, judges OVERFLOW of
+integer sums on completion, converts FP32 min and max keys back to FP32 bits,
+forces the lanes to zero on MISMATCH and builds the parent header.
+
+Release Path
+------------
+
+A release on the parent port in cycle 0 is captured in cycle 1, when the
+release-map read is issued. The own group is known in cycle 2, and the top's
+output register holds the rewritten release in cycle 3. Each tile adds one
+register stage, which drives both its child port and the next tile outward.
+The release is therefore on the ports of children 7 and 8 in cycle 4 and on the
+ports of children 0 and 15 in cycle 11.
+
+Number Formats and Operations
+=============================
+
+Lanes
+-----
+
+Every contribution is converted to eight 64-bit lanes, as given in the
+following table. The bit fields of the flits are specified in the interface
+specification, section 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Format and operation
+     - Lane contents
+   * - INT32, every op
+     - lane k is element k, sign-extended
+   * - INT64, every op
+     - lane 2j is element j and lane 2j+1 its sign extension
+   * - FP32 ADD
+     - lane k is round_half_even(x * 2^bp) as a 64-bit two's-complement
+       fixed-point value
+   * - FP32 MIN, MAX
+     - lane k is the total-order key of element k, sign-extended
+   * - FP32 AND, OR, XOR
+     - lane k is the raw 32 bits of element k, sign-extended as INT32
+
+The total-order key is x XOR (x[31] ? 0x7FFFFFFF : 0), read as a signed 32-bit
+number. It places -inf lowest and +inf highest, with -0 below +0. Bitwise
+operations work on all 64 bits of a lane. MIN and MAX compare lanes as signed
+64-bit numbers, which gives the right INT64 result on each low lane and keeps
+each high lane the sign extension of its low lane.
+
+Results
+-------
+
+A reduction combines the contributions of every child in the arrived mask by the
+group's op, and its result does not depend on the order of arrival. The parent
+lanes are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Format and operation
+     - Parent lane contents
+   * - INT32 ADD
+     - exact 64-bit sum of each lane
+   * - INT64 ADD
+     - exact 128-bit sum of each pair, lane 2j low and lane 2j+1 high
+   * - FP32 ADD
+     - exact 64-bit sum of the fixed-point values at bp
+   * - FP32 MIN, MAX
+     - FP32 bits of the result in [31:0], zero in [63:32]
+   * - every other case
+     - lane-wise result of the op
+
+Consumers of an integer sum take the low 32 or 64 bits as the wrapping sum. An
+FP32 sum cannot wrap, because each of the 256 addends of the whole tree is below
+2^55.
+
+Empty Vectors and Identities
+----------------------------
+
+Every vector starts empty (has = 0), and the first contribution folded into it
+is loaded rather than combined. The top ignores an empty side, and uses the
+stored partial sum only when the stored arrived mask is not zero. No identity
+value is therefore needed to seed a vector. The identities of the following
+table are used only for an FP32 NaN in MIN or MAX, which contributes the
+identity of its op.
+
+=========  ================================  =======================================
+Op         Identity                          Used for
+=========  ================================  =======================================
+ADD        0                                 not used
+MIN        key of +inf (0x7F800000)          FP32 NaN in MIN
+MAX        key of -inf (0x807FFFFF)          FP32 NaN in MAX, sign-extended
+AND        all ones                          not used
+OR, XOR    0                                 not used
+=========  ================================  =======================================
+
+An FP32 MIN or MAX in which every element of a lane is NaN therefore gives +inf
+or -inf, with INVALID set.
+
+FP32 Conversion
+---------------
+
+A normal FP32 value is m * 2^(e-150), with m the 24-bit significand. It is
+shifted by s = e - 150 + bp, with round-half-even when s is negative. A
+subnormal uses m = fraction and e = 1, and zero converts to zero. The magnitude
+reaches 2^55 exactly when s >= 32 for a normal number. Such an element sets
+OVERFLOW and contributes 0, and NaN or infinity sets INVALID and contributes 0.
+
+tile_convert stores the magnitude XOR a sign mask, and a sign bit per lane that
+serves as the adder's carry-in. One's complement plus the carry-in forms the
+two's complement, so each fold is a single 64-bit add. A tile that loads an
+FP32 ADD contribution adds 0 with carry-in equal to the sign.
+
+INT64 Carries
+-------------
+
+An INT64 pair is added as one 128-bit number. In each tile the low lane adds
+with carry-out, and that carry is kept as a pending carry of the pair
+(carry[j]) and added into the high lane in the next tile. When a tile loads a
+vector, the pending carries are zero. Stage A adds the low lanes of both sides
+(carry cA) and the high lanes with the west pending carry. Stage B adds the
+stored partial sum to the low lanes (carry cB) and to the high lanes with cA.
+Stage C adds the east pending carry and cB to the high lanes, so the stored and
+the forwarded sums are exact.
+
+Flags and Their Outcomes
+------------------------
+
+The flags of a reduction and their outcomes are given in the following table.
+Each flag is the OR over every contribution, or a property of the exact sum, so
+it does not depend on arrival order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Flag
+     - Set when
+     - Outcome
+   * - OVERFLOW
+     - FP32 ADD: an element's magnitude reaches 2^55. INT32 ADD: a lane's
+       exact sum is outside [-2^31, 2^31-1]. INT64 ADD: a pair's exact sum is
+       outside the INT64 range.
+     - FP32: the element contributes 0. Integer: the exact sum is still sent.
+   * - INVALID
+     - an FP32 element is NaN in ADD or MIN or MAX, or infinite in ADD
+     - ADD: the element contributes 0. MIN, MAX: a NaN contributes the identity.
+   * - MISMATCH
+     - a contribution's op differs from the context op, or its fmt is 3, or
+       two contributions differ in fmt, or in bp for FP32, or a child outside
+       the expected mask contributed
+     - all 512 lane bits are forced to zero, and fmt and bp in the parent
+       header are zero. OVERFLOW and INVALID are still reported.
+
+For INT32 and INT64 the bp field of the contributions is not compared, and the
+parent header carries bp = 0.
+
+Memories
+========
+
+All SRAMs stand in the top and are clocked by clk_net. Both kinds read
+synchronously, with data valid only in the cycle after the read. They are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 34 22
+
+   * - Instances
+     - Wrapper and macro
+     - Word
+     - Access
+   * - u_psum_0 to u_psum_7
+     - ctn_ram_1r1w_64x64, fakeregfile_64x64
+     - lane k of the group's partial sum in bank k
+     - read E+16, write E+19
+   * - u_arrival
+     - ctn_ram_1r1w_64x64, fakeregfile_64x64
+     - arrival word
+     - read E+16, write E+19, cleared by the initialisation pass
+   * - u_ctx
+     - ctn_ram_1p_64x28, fakeram7_64x28
+     - context of group g
+     - read at I0, written by a context command
+   * - u_relmap
+     - ctn_ram_1p_64x28, fakeram7_64x28
+     - own group for parent group p
+     - read per release, written by a context command, invalidated by the
+       initialisation pass
+
+The write mask of each 1R1W macro is tied high. The shipped models of both
+macros are wrong or empty, so the project uses its own behavioural models. The
+fields of each word are given in the following table.
+
+==========  ========  ==================================================
+Word        Bits      Field
+==========  ========  ==================================================
+arrival     [15:0]    arrived mask
+arrival     [16]      OVERFLOW
+arrival     [17]      INVALID
+arrival     [18]      MISMATCH
+arrival     [19]      has
+arrival     [21:20]   fmt
+arrival     [28:22]   bp
+arrival     [63:29]   zero
+context     [15:0]    expected mask
+context     [18:16]   op
+context     [24:19]   parent group
+context     [25]      enable
+context     [27:26]   zero
+relmap      [5:0]     own group
+relmap      [6]       valid
+relmap      [27:7]    zero
+==========  ========  ==================================================
+
+Floorplan
+=========
+
+Outline
+-------
+
+The first outline follows from the estimates in the following table. The
+outline is fixed from the measured cell area at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Tile
+     - Top logic region
+   * - Cells
+     - 26,000 to 30,000
+     - 18,000 and about 3,900 hold buffers
+   * - Cell area
+     - about 4,500 um2
+     - about 3,000 um2 and 2,280 um2 of SRAMs
+   * - Area at 52% utilisation
+     - about 8,650 um2
+     - about 10,200 um2
+   * - Size
+     - about 69 um by 125 um
+     - about 82 um by 125 um
+
+Most of a tile's flops are in the fold queue (20 entries of 288 bits). There
+are 16 channels, seven between the tiles of each side and one between each side
+and the top logic. With channels of 6 um (10 um at most) and edge margins of
+2 um, the strip is about 1,290 um by 129 um (16 x 69 + 82 + 16 x 6 + 4 um wide),
+which is 10:1. The tile height is a whole number of row pairs (0.54 um) so that
+flipped copies stay on the row grid. The tiles sit 2 um inside the north and
+south die edges, which leaves rows for the port buffers between each die pin
+and its tile pin.
+
+Tile Orientation
+----------------
+
+Each tile faces its child row and turns its inner edge to the top logic. The
+orientations are given in the following table.
+
+=======  ================  ===========  ===========
+Side     Tiles             Even tiles   Odd tiles
+=======  ================  ===========  ===========
+west     0 to 7            R0 (north)   MX (south)
+east     8 to 15           MY (north)   R180 (south)
+=======  ================  ===========  ===========
+
+A chained bus enters a tile on its outer edge at height y and leaves on its
+inner edge at height H - y. A tile and its flipped neighbour are therefore
+connected straight across the channel.
+
+Top Logic Region
+----------------
+
+The parent, release and APB interfaces sit along the north edge of the top
+logic region. The combine lanes are in the middle, with the west and east
+vectors entering from the sides. The SRAMs are placed in the southern half.
+
+A 1R1W macro is 8.36 um by 28 um with every signal pin on one long side (M4).
+The nine stand upright in mirrored pairs, in two rows, so that the pin sides of
+each pair face a shared channel of about 10 um. Partial-sum banks 0 to 3 stand
+west of the centre and 4 to 7 east of it, with the arrival SRAM in the centre.
+The two 64x28 macros (14.63 um by 6 um) stand beside the sweep logic. Each SRAM
+input needs about 50 ps of hold at every corner, about five buffers, which are
+placed in the channels and counted in the top's area above.
+
+Pins
+----
+
+The pins of each edge are counted in the following table. Pins on a north or
+south edge use the vertical layers (M5 at 48 nm pitch, M7 at 64 nm), and pins
+on a tile's inner or outer edge use M4 (48 nm).
+
+==================================  =====  ========  ===================================
+Edge                                Pins   Length    Layers
+==================================  =====  ========  ===================================
+die edge beside each tile (child)   579    69 um     M5, every second track
+north edge of the top logic         957    82 um     M5 and M7, every second track
+tile facing edge (child link)       579    69 um     M5, every second track
+tile inner edge                     903    125 um    M4, every second track
+tile outer edge                     859    125 um    M4, every second track
+==================================  =====  ========  ===================================
+
+The north edge of the top logic carries the parent flit link (546), the parent
+release link (290), APB (83), the clocks and rst_net_n (3) and scan (35).
+
+Routing Layers
+--------------
+
+The tiles route on M1 to M5 and the top on M1 to M7. The request and sweep
+buses run east and west over the tiles on M6, which is horizontal. M7 is used
+only for drops and repeaters in the channels. M8 and M9 carry power only.
+
+Clocking, Scan and Clock Gating
+===============================
+
+Clock Tree
+----------
+
+clk_net enters on the north edge above the top logic. A balanced binary tree of
+four levels runs along the strip, with its buffers in the channels, and reaches
+the clock pin of every tile at the same delay. The top's own registers hang on
+a branch whose delay equals a tile branch plus the tile's internal insertion
+delay, taken from the tile's timing view. The SRAM clock pins are on that
+register tree, not on a separate macro tree. Every port register of the node is
+then clocked at about the same time, which is the reference of the port
+budgets (section 10.4). pclk has a small tree of its own for the APB registers
+and synchronizers.
+
+Scan
+----
+
+The node uses full scan with mux-D flops. Each tile has two chains, and the
+node has 17 top-level chains. Chain k (0 to 15) runs through chain 0 and chain
+1 of tile k and then a segment of the top's clk_net flops. Chain 16 holds the
+pclk flops. No chain crosses clocks, and no chain ends on the first stage of a
+synchronizer. The RTL declares the scan ports and ties scan_out low, and the
+flow stitches the chains by location.
+
+Clock Gating
+------------
+
+Clock gates are instantiated in the RTL through ctn_clock_gate (an ICG cell)
+with scan_en on its test enable. Every register bank with a valid or an enable
+is gated, aiming at more than 95% of the flops against a target of 90%. Each
+gate enable comes from a register in the same tile or from a look-ahead valid
+(vec_in_early, sweep_early, rel_in_early), so late request and sweep signals
+never drive a gate directly.
+
+The ingress entries are the one exception. They are gated by child_flit_valid
+ANDed with their bit of the registered write pointer. After the 364 ps input
+delay this leaves about 420 ps for the clock-gating check, because the gate sits
+earlier in the clock tree than the flops that define the port budget.
+
+Power Grid
+==========
+
+The grid has M1 and M2 rails, M5 straps in the tiles (their supply pins) and in
+the top logic (over the SRAMs too), and M8 and M9 straps across the whole strip
+with via stacks down to M5. The top is fed at the M9 strap segments from a bump
+map with the bumps of each rail 50 um apart.
+
+At about 1.5 W/mm2 over the strip, a grid fed in this way drops about 1.3%,
+and a tile's own grid drops about 0.2%. The static limit of 3% per rail is
+therefore shared as 0.5% for the tile and 2.5% for the top.
+
+Sizes and Margins
+=================
+
+Fold Queue and Child Credits
+----------------------------
+
+The credit loop is longest at the innermost tiles (7 and 8). A flit on their
+port in cycle 0 is folded in cycle 22 (E+15, with E = 7). It leaves the fold
+queue about four cycles earlier, in cycle 18, and its credit is on the port in
+cycle 19. A child needs two cycles from a credit to its next flit, so the credit
+carries a new flit in cycle 21. Each credit is therefore busy for 21 cycles,
+and a child that sends one flit per cycle needs 21 credits when all children
+send in step.
+
+When a child is d groups ahead of the slowest child of its groups, its flits
+wait d cycles longer, and it needs 21 + d credits. With INGRESS_DEPTH = 4 and
+FOLD_DEPTH = 20, CREDITS = 24 covers d = 3, about three groups of drift. The
+ingress buffer and the fold queue together hold every flit whose credit is
+still out, so neither can overflow. The drift that INGRESS_DEPTH allows with
+FOLD_DEPTH = 20 is given in the following table.
+
+=============  =======  ===================
+INGRESS_DEPTH  CREDITS  Drift at full rate
+=============  =======  ===================
+2              22       1 group
+3              23       2 groups
+4              24       3 groups
+5              25       4 groups
+6              26       5 groups
+=============  =======  ===================
+
+Tiles nearer the outer ends fold earlier, so their loop is shorter and they
+allow more drift.
+
+Parent and Release Credits
+--------------------------
+
+A parent credit is reserved at I0 (cycle 5) and spent when the reduction is on
+the port (cycle 26), 22 cycles. If the parent returns the credit in the cycle
+after it receives the flit, the node registers it in cycle 28 and can reserve it
+again in cycle 29. Each credit thus serves one issue every 24 cycles, so the
+parent must grant at least 24 credits for one issue per cycle. With fewer, the
+issue rate falls to credits/24 per cycle.
+
+A release credit is returned in the cycle after the release is looked up, which
+is the cycle after it is taken in unless a command holds the release map. With
+a parent that sends two cycles after a credit, as a child does, the loop is 4
+cycles, so 4 release credits carry one release per cycle.
+
+Latency
+-------
+
+The contention-free latencies are given in the following table.
+
+=============================================  =========  ============
+Path                                           Cycles     Limit
+=============================================  =========  ============
+last child flit on its port to parent port     26         33
+parent release to all 16 child ports           11         12
+=============================================  =========  ============
+
+The reduction path leaves 7 cycles for stages that timing closure may need. The
+release path has one spare cycle, so no stage can be added to it.
+
+Clock Reference of the Node's Port Budgets
+------------------------------------------
+
+The node's port budgets count from the mean clock arrival at its port
+registers, at each corner, and not from the clk_net pin. The registers of the
+neighbours (the children and the parent) must be clocked at that arrival, to
+within 20 ps at SS and at FF. The port constraints include this mismatch: each
+minimum input and output delay is -20 ps, and each maximum delay is the budget
+plus 20 ps. The insertion delay that the neighbours must match comes from the
+routed tree at each corner.
+
+Port Tile Budgets
+-----------------
+
+The port tile is signed off alone, so its ports get budgets of their own. They
+count from the mean clock arrival at the tile's port registers, which the
+balanced tree makes equal in every tile and in the top. Every tile output comes
+straight from a register and every input goes into a register, so the insides
+need little time. The budgets are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 12 44
+
+   * - Ports
+     - Input
+     - Output
+     - Reason
+   * - child_flit_*, child_rel_*
+     - 400 ps
+     - 400 ps
+     - the node's 364 ps, the clock mismatch of 20 ps (section 10.4) and about
+       16 ps for the port buffer and wire between the die pin and the tile pin
+   * - vec_*, rel_*, note_* (chained)
+     - 450 ps
+     - 450 ps
+     - tile to tile across a channel of 10 um at most. The two outside times
+       add to 900 ps, which leaves 432 ps inside each tile and 18 ps for the
+       wire across the channel.
+   * - req_*
+     -
+     - 600 ps
+     - up to about 570 um of M6 with repeaters from tile 0 to the top
+   * - sweep_*, rst_in_n
+     - 600 ps
+     -
+     - the same distance from the top to tiles 0 and 15
+   * - tile_index
+     - constant
+     -
+     - tied in the top
+   * - scan_en, scan_in, scan_out
+     - 4 ns
+     - 4 ns
+     - shift mode only, as at the node's pins
+
+The minimum input and output delay is -20 ps on the child ports, for the clock
+mismatch, and 0 on every other port.
+
+Decisions and Model Findings
+============================
+
+Design Decisions
+----------------
+
+The following decisions depart from the architecture plan. Each is listed with
+its reason.
+
+#. Format and binary point are not part of the context. Each contribution
+   carries its own, the vector keeps those of the first contribution it folds,
+   and any difference sets MISMATCH and forces the result to zero. A group
+   configured once can then carry FP32 at one binary point in one episode and
+   at another, or another format, in the next. The context holds only the
+   expected mask, the op, the parent group and the enable.
+#. The arbiter is a round robin that starts after the last group issued,
+   instead of oldest first. Every ready group is reached within 64 issues, so
+   incomplete groups that become ready again after each busy window cannot
+   starve the group that blocks them.
+#. rst_net_n also resets the link logic of all 17 neighbours, the tiles grant
+   their initial credits only after init_done, and parent credits are counted
+   from the fourth cycle after the reset. A credit granted across a reset
+   boundary can otherwise be lost or counted twice.
+#. A tile is blocked only when another flit waits behind its oldest one, and
+   requests are kept across context commands. A lone barrier with a late child
+   then completes 26 cycles after that child's flit, instead of about 41
+   cycles behind a partial sweep. A context written after the requests still
+   sees them.
+#. The credits cover the ingress buffer and the fold queue together and return
+   when a flit leaves the fold queue. A credit returned when its flit entered
+   the fold queue served one flit every four cycles, so only an ingress depth
+   of 4 or more reached full rate, with no margin for a slower child. The
+   sizes of section 10.1 cover the longer loop with margin.
+#. Vectors start empty and the first contribution is loaded, so no identity
+   seeds are needed and the sweep carries no fmt or bp.
+#. The release map is the second 64x28 SRAM, indexed by the parent group, in
+   place of a table of flops. Without fmt and bp the context fits one 28-bit
+   word, so the second macro is free. The command engine in clk_net refuses a
+   second enabled group with the same parent group, because only it can read
+   the map that the check needs.
+#. The top combine has three stages (A, B and C), and the sweep register adds
+   one cycle, so E = 7. The sweep starts from a register because its wires run
+   to both ends of the strip, and the third combine stage takes the last INT64
+   carries, the FP32 key conversion and the completion. The reduction still
+   reaches the parent port in cycle 26.
+#. The request bus carries no op, fmt or bp. They reach the top with the
+   vector, which keeps each request bus at 16 wires.
+
+Model Findings
+--------------
+
+The findings of the Murphi models of the link protocol and of the issue, read,
+combine and write-back pipeline are listed in this section, with the decisions
+they required and what each model leaves out.
+
+Measured Results
+================
+
+The figures to be measured are given in the following table, with the estimate
+of this specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Figure
+     - Estimate
+     - Measured
+   * - Cells per tile
+     - 26,000 to 30,000
+     - not yet measured
+   * - Cells of the top (own)
+     - 18,000
+     - not yet measured
+   * - Chosen INGRESS_DEPTH
+     - 4 (2 to 6)
+     - not yet measured
+   * - Placed setup WNS and TNS at SS, port_tile
+     - no worse than -45 ps
+     - not yet measured
+   * - Placed setup WNS and TNS at SS, ctn_node
+     - no worse than -45 ps
+     - not yet measured
