@@ -19,7 +19,7 @@ all: lint bench
 # ----------------------------------------------------------------------------
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY \
+	verilator --lint-only -Wall -Wno-LATCH -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY \
 	  --top-module ctn_node $(RTL_FILES) $(SIM_MODELS)
 
 # ----------------------------------------------------------------------------

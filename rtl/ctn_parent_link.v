@@ -1,0 +1,96 @@
+// ============================================================================
+// ctn_parent_link.v
+// Parent link output register and reduction header
+// ============================================================================
+
+module ctn_parent_link (
+  input          clk,
+  input          rst_n,
+  input          scan_en,
+  input          b_valid,
+  input  [5:0]   b_pgroup,
+  input  [2:0]   b_op,
+  input          b_has,
+  input  [1:0]   b_fmt,
+  input  [6:0]   b_bp,
+  input  [15:0]  b_mask,
+  input          b_invalid,
+  input          b_overflow,
+  input          complete,
+  input          mismatch,
+  input          int_overflow,
+  input  [511:0] c_next,
+  output         c_send,
+  output [2:0]   c_flags,
+  output [1:0]   c_fmt,
+  output [6:0]   c_bp,
+  output [511:0] c_data,
+  output         parent_flit_valid,
+  output [543:0] parent_flit_data
+);
+
+  localparam FMT_FP32 = 2'd2;
+
+  // Format and binary point are reported only when every contribution
+  // agreed, so the header does not depend on the arrival order.
+  wire       agreed       = b_has & ~mismatch;
+  wire [1:0] header_fmt   = agreed ? b_fmt : 2'd0;
+  wire [6:0] header_bp    = (agreed & (b_fmt == FMT_FP32)) ? b_bp : 7'd0;
+  wire       overflow     = b_overflow | (complete & ~mismatch & int_overflow);
+
+  // contributing children
+  reg  [4:0] count;
+  integer    i;
+
+  always @(*) begin
+    count = 5'd0;
+    for (i = 0; i < 16; i = i + 1) begin
+      count = count + {4'd0, b_mask[i]};
+    end
+  end
+
+  // output register
+  reg          send_q;
+  reg  [511:0] lanes_q;
+  reg  [5:0]   pgroup_q;
+  reg  [2:0]   op_q;
+  reg  [1:0]   fmt_q;
+  reg  [6:0]   bp_q;
+  reg  [2:0]   flags_q;
+  reg  [4:0]   count_q;
+  wire         c_clk;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      send_q <= 1'b0;
+    end else begin
+      send_q <= b_valid & complete;
+    end
+  end
+
+  ctn_clock_gate u_cg_c (
+    .clk     (clk),
+    .en      (b_valid),
+    .test_en (scan_en),
+    .gclk    (c_clk)
+  );
+
+  always @(posedge c_clk) begin
+    lanes_q  <= c_next;
+    pgroup_q <= b_pgroup;
+    op_q     <= b_op;
+    fmt_q    <= header_fmt;
+    bp_q     <= header_bp;
+    flags_q  <= {mismatch, b_invalid, overflow};
+    count_q  <= count;
+  end
+
+  assign c_send            = send_q;
+  assign c_flags           = flags_q;
+  assign c_fmt             = fmt_q;
+  assign c_bp              = bp_q;
+  assign c_data            = lanes_q;
+  assign parent_flit_valid = send_q;
+  assign parent_flit_data  = {6'd0, count_q, flags_q, bp_q, fmt_q, op_q, pgroup_q, lanes_q};
+
+endmodule
