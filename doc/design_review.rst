@@ -108,9 +108,10 @@ that covers it. Bench runs are named by their +test argument.
      - As L1. A parent credit reserved at issue is also held for about 20
        cycles, so the parent must grant about 24 credits.
      - high
-     - The fold queue as in L1. The parent grants at least 24 credits, which
-       the integration notes require.
-     - +test=workload with 24 parent credits, and +test=errors with parent
+     - The fold queue as in L1. The parent grants at least 28 credits (a
+       measured loop of 26 cycles and a margin of 2), which the integration
+       notes require.
+     - +test=workload with 28 parent credits, and +test=errors with parent
        credits held at zero and then returned
    * - B2
      - Nine 1R1W macros of 8.36 by 28 um with pins on one long side need

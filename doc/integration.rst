@@ -24,10 +24,11 @@ rules below, or credits are lost or counted twice across a reset.
 * rst_net_n resets the link logic of all 17 neighbours as well as the node.
 * Each end grants its initial credits only after the other end is out of
   reset.
-* The node grants 24 flit credits to each child and 4 release credits to the
+* The node grants 24 flit credits to each child and 8 release credits to the
   parent, after its initialisation pass (about 70 cycles after rst_net_n
   rises).
-* The parent grants at least 24 flit credits, and sends its first one no
+* The parent grants at least 28 flit credits, returns each in the cycle after
+  the reduction is on its port, and sends its first one no
   earlier than the fourth cycle after rst_net_n is high. It never has more
   than 255 credits outstanding.
 

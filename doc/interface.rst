@@ -262,10 +262,11 @@ Parent Flit Link
 The node sends each reduction as one flit on parent_flit_valid and
 parent_flit_data, using one credit. In a contention-free episode the reduction
 is on the port 26 cycles after the last child's flit was on its port. The
-parent must grant at least 24 credits for one reduction per cycle, and must
-never have more than 255 credits outstanding, the range of the node's credit
-count. With fewer than 24 credits the node forwards at most credits/24
-reductions per cycle and loses nothing.
+parent must grant at least 28 credits for one reduction per cycle, returning
+each in the cycle after the reduction is on its port, and must never have more
+than 255 credits outstanding, the range of the node's credit count. With fewer
+credits the node forwards at most about credits/26 reductions per cycle and
+loses nothing.
 
 Release Links
 -------------
@@ -440,7 +441,7 @@ neither end keeps a credit across the reset.
      - a release is accepted once the parent holds a credit
    * - parent_rel_credit
      - 0
-     - 4 credits, one per cycle, after the initialisation pass, never before
+     - 8 credits, one per cycle, after the initialisation pass, never before
        cycle 66
 
 The data outputs (childNN_rel_data, parent_flit_data) are not defined while

@@ -292,11 +292,11 @@ Parent and Release Links
 
 A parent credit is reserved at issue (I0). A completing sweep uses it for the
 reduction, and any other sweep returns it at write-back. The credit count is 8
-bits wide. The parent must grant at least 24 credits for full rate (section
+bits wide. The parent must grant at least 28 credits for full rate (section
 10.2), and credits on parent_flit_credit are counted from the fourth cycle after
 rst_net_n is sampled high.
 
-The release link from the parent has 4 credits, granted after init_done. One
+The release link from the parent has 8 credits, granted after init_done. One
 credit is returned for each release once it has been looked up, including a
 dropped one. The release link to the children has no flow control.
 
@@ -794,16 +794,19 @@ Parent and Release Credits
 --------------------------
 
 A parent credit is reserved at I0 (cycle 5) and spent when the reduction is on
-the port (cycle 26), 22 cycles. If the parent returns the credit in the cycle
-after it receives the flit, the node registers it in cycle 28 and can reserve it
-again in cycle 29. Each credit thus serves one issue every 24 cycles, so the
-parent must grant at least 24 credits for one issue per cycle. With fewer, the
-issue rate falls to credits/24 per cycle.
+the port (cycle 26). The parent returns the credit in the cycle after it
+receives the flit, the node registers it and counts it, and the arbiter can
+reserve it again two cycles later. In the workload run of the bench each credit
+served one issue every 26 cycles (the rate was 923 per 1,000 cycles with 24
+credits, 962 with 25 and 1,000 with 26). The parent must therefore grant at
+least 28 credits, which leaves two credits of margin. With fewer, the issue
+rate falls to about credits/26 per cycle.
 
 A release credit is returned in the cycle after the release is looked up, which
 is the cycle after it is taken in unless a command holds the release map. With
-a parent that sends two cycles after a credit, as a child does, the loop is 4
-cycles, so 4 release credits carry one release per cycle.
+a parent that sends two cycles after a credit, as a child does, the loop is 5
+cycles. The release path never stalls, so the node grants 8 release credits,
+which carry one release per cycle with margin.
 
 Latency
 -------

@@ -138,10 +138,10 @@ module ctn_release (
   end
 
   // --------------------------------------------------------------------------
-  // Release credits, four after the initialisation pass and one per release
+  // Release credits, eight after the initialisation pass and one per release
   // --------------------------------------------------------------------------
 
-  reg  [2:0] owed_q;
+  reg  [3:0] owed_q;
   reg        credit_q;
   wire       owed_clk;
   wire       give = (|owed_q) & init_done & ~withhold;
@@ -163,9 +163,9 @@ module ctn_release (
 
   always @(posedge owed_clk) begin
     if (!rst_n) begin
-      owed_q <= 3'd4;
+      owed_q <= 4'd8;
     end else begin
-      owed_q <= owed_q + {2'd0, in_valid_q} - {2'd0, give};
+      owed_q <= owed_q + {3'd0, in_valid_q} - {3'd0, give};
     end
   end
 
