@@ -507,10 +507,12 @@ following table.
        commands execute in the order written. After an APB reset that
        abandoned a command, a new command waits until CTX_CMD[9] = 0.
    * - A release while a command waits for the release map
-     - The link grants no new release credit while a command waits. Releases
-       already credited are looked up first, with the map as it was. The
-       command then updates the map, and later releases use the new map. No
-       release is lost.
+     - The link returns no release credit while a command is in progress.
+       A lookup has priority over the command's map access, and the command
+       takes the map in the first cycle without a lookup. Each release uses
+       the map as it is at its lookup, so one credited before the command may
+       see the old or the new entry. A release of a parent group that the
+       command keeps is never dropped. No release is lost.
    * - A blocked tile and a full request in one cycle, for one group
      - The group is issued once. The sweep completes if every expected child
        has been folded, otherwise it writes back a partial result.

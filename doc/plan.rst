@@ -304,21 +304,29 @@ Context Commands
 ----------------
 
 A context command from APB is executed in clk_net by the engine in ctn_cfg_sync.
-It reads the release-map entry of the new parent group and the context of the
-group, which gives the old parent group and the old enable. It checks the
-command and then writes the context SRAM. Each access of the engine to the
-context SRAM takes a cycle in which the arbiter issues nothing, because the
-SRAM has one port. If the group was enabled, the entry of its old parent group
-is invalidated when it still maps to this group. If the new context is enabled,
-the entry of the new parent group is written with the group and its valid bit.
-Finally the expected and enable flops of the group are loaded.
+The engine first waits until the group is not busy, so a sweep in flight
+always completes against the context it was issued with. It reads the
+release-map entry of the new parent group and the context word of the group,
+which gives the old parent group, and takes the old enable from the group's
+flop. It refuses the command when another enabled group already maps the new
+parent group, when the op is reserved or when the expected mask is zero. Else
+it writes the context SRAM, then the release-map entry of the new parent
+group, then the invalidation of the old parent group's entry when the parent
+group changed, and finally loads the expected and enable flops. Writing the new
+entry first means that a release of an unchanged parent group is never dropped
+during the command. The arbiter issues nothing in the cycle before the context
+read and in the cycles of the context read and write, three cycles in all,
+because the SRAM has one port. A refused command changes nothing and holds no
+issue slot.
 
-While a command waits for the release map, the release link grants no new
-credit. The releases already credited (4 at most) are looked up first, with the
-map as it was, and the command then takes the map. No release is looked up in a
-cycle in which the engine uses the map. A sweep in flight keeps the operation,
-parent group and expected mask that it read at issue. Later sweeps use the new
-context, and req_mask is kept.
+A release lookup has priority over the engine's release-map accesses. While a
+command is in progress the release link returns no credit, so the parent soon
+runs out of credits, the release input register empties and the engine takes
+the map in the first cycle without a lookup. A release credited before the
+command uses the map as it is at its lookup. The request masks are kept
+across commands, and the stored partial result of an episode in progress is
+kept, so that the episode goes on under the new context. The command has taken
+effect before the APB write that started it completes.
 
 Pipelines
 =========
@@ -933,9 +941,51 @@ its reason.
 Model Findings
 --------------
 
-The findings of the Murphi models of the link protocol and of the issue, read,
-combine and write-back pipeline are listed in this section, with the decisions
-they required and what each model leaves out.
+Two Murphi models check the protocol before and alongside the RTL, at three
+children, two groups and an ingress depth of 2, the smallest size at which
+requests of two groups collide (make model). The protocol model holds the
+child flits with credits and open bits, requests, blocked reports, the
+round-robin issue, the vectors on a two-tile west and a one-tile east chain,
+the combine with the stored partial, completion notices, releases and
+rst_net_n on every link. It checks ownership, data, order, credit
+conservation and progress, and reached 7.7 million states in about 160 s. The
+pipeline model holds every clk_net cycle of the pick, I0, I1, E, the vector's
+arrival, stages B and C, the ready, busy, request and partial flops, the three
+kinds of SRAM, the command engine, parent credits and the initialisation pass.
+It checks that no group is issued while busy, that no read sees a stale
+write-back, one access per cycle to the context SRAM and that a ready group is
+picked within 64 cycles. It reached 3.7 million states in about 140 s. Each
+model is also edited in twelve places, and every edit must fail its check.
+
+The models found the following, and each finding is now a rule of this
+specification and a case of the bench.
+
+#. The command engine reads the context of the group before it writes it. A
+   pick in the cycle before that read put two reads on the single port of the
+   context SRAM. The arbiter therefore issues nothing in the cycle before any
+   access of the engine, and in the cycles of the access (section 4.7). Bench:
+   context commands at random pclk phases during full-rate traffic
+   (+test=errors and +test=reset_net).
+#. The fold keeps the fmt and bp of the first contribution it loads, so the
+   parent header depended on the arrival order. With MISMATCH set the header
+   carries fmt 0 and bp 0 and an INT sum is not judged for OVERFLOW, bp is
+   reported for FP32 only, and a contribution's conversion flags follow its
+   own op and format. Bench: the mismatch records in two arrival orders
+   (+test=formats).
+#. Credits equal to the ingress depth plus the fold-queue depth are safe only
+   if a full ingress buffer passes its oldest flit to the fold queue at one per
+   cycle. The tile does so whenever the fold queue has room. Bench: the
+   workload at full rate with every child at its credit limit.
+
+Decisions that the models had to make, and what they leave out, are these. The
+protocol model has no cycle timing, takes notices and releases to every tile
+at once and leaves the 32-cycle wait of the blocked rule free. The pipeline
+model shortens the inward chain to 4 cycles and takes at most one request per
+cycle. With two groups a tile never holds more than two flits, so the limit of
+the credit storage is not reached, and starvation of one group by many others
+needs at least three groups, which the bench covers (+test=drift). Neither
+model holds flit data, formats, release credits, the release-map port or the
+pclk side.
 
 Measured Results
 ================
