@@ -27,24 +27,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_net", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_net",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_net_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "apb_presetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_net_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "ctn_node_tb",
-    "files": ["tb/ctn_node_tb.sv"],
+    "files": [
+      "tb/ctn_node_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/reduce_vectors.hex"],
+    "data": [
+      "tests/cases/reduce_vectors.hex"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=quarter",
+      "+test=idle",
+      "+test=latency",
+      "+test=formats",
+      "+test=drift",
+      "+test=errors",
+      "+test=episodes",
+      "+test=reset_net",
+      "+test=reset_apb",
+      "+test=reset_both"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/ctn_ref.py",
-  "macros": ["fakeregfile_64x64", "fakeram7_64x28", "port_tile"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram7_64x28",
+    "port_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/ctn_node/config.mk", "sdc": ["constraints/ctn_node_func.sdc"]},
-  "goal": {"figure": "bench_reductions_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/ctn_node/config.mk",
+    "sdc": [
+      "constraints/ctn_node_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_reductions_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -50,7 +50,17 @@
     "seconds": 40,
     "instance": "dut.u_tile_00",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=quarter",
+      "+test=idle",
+      "+test=latency",
+      "+test=formats",
+      "+test=drift",
+      "+test=errors",
+      "+test=episodes",
+      "+test=reset_net",
+      "+test=reset_apb",
+      "+test=reset_both"
     ]
   },
   "spec": "doc/plan.rst",

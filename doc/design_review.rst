@@ -109,7 +109,7 @@ that covers it. Bench runs are named by their +test argument.
        cycles, so the parent must grant about 24 credits.
      - high
      - The fold queue as in L1. The parent grants at least 28 credits (a
-       measured loop of 26 cycles and a margin of 2), which the integration
+       measured loop of 25 cycles and a margin of 3), which the integration
        notes require.
      - +test=workload with 28 parent credits, and +test=errors with parent
        credits held at zero and then returned

@@ -805,10 +805,10 @@ A parent credit is reserved at I0 (cycle 5) and spent when the reduction is on
 the port (cycle 26). The parent returns the credit in the cycle after it
 receives the flit, the node registers it and counts it, and the arbiter can
 reserve it again two cycles later. In the workload run of the bench each credit
-served one issue every 26 cycles (the rate was 923 per 1,000 cycles with 24
-credits, 962 with 25 and 1,000 with 26). The parent must therefore grant at
-least 28 credits, which leaves two credits of margin. With fewer, the issue
-rate falls to about credits/26 per cycle.
+served one issue every 25 cycles (the rate was 920 per 1,000 cycles with 23
+credits, 960 with 24 and 1,000 with 25). The parent must therefore grant at
+least 28 credits, which leaves three credits of margin. With fewer, the issue
+rate falls to about credits/25 per cycle.
 
 A release credit is returned in the cycle after the release is looked up, which
 is the cycle after it is taken in unless a command holds the release map. With
