@@ -44,8 +44,10 @@ $(BENCH_DIR)/Vctn_node_tb: $(RTL_FILES) $(SIM_MODELS) tb/ctn_node_tb.sv
 	  -Mdir $(BENCH_DIR) -o Vctn_node_tb tb/ctn_node_tb.sv $(RTL_FILES) $(SIM_MODELS)
 
 bench: $(BENCH_DIR)/Vctn_node_tb
-	for run in $$(python3 -c "import json;print(' '.join(a.replace(' ','@') for a in json.load(open('design.json'))['bench']['plusargs']))"); do \
-	  echo "=== $$run"; $(BENCH_DIR)/Vctn_node_tb $${run//@/ } +period_ns=0.909 | tail -3 || exit 1; \
+	@for run in $$(python3 -c "import json;print(' '.join(a.replace(' ','@') for a in json.load(open('design.json'))['bench']['plusargs']))"); do \
+	  result=$$($(BENCH_DIR)/Vctn_node_tb $${run//@/ } +period_ns=0.909 2>&1 | grep -E '^BENCH (PASS|FAIL)' | tail -1); \
+	  echo "$$run: $${result:-no verdict}"; \
+	  [ "$$result" = "BENCH PASS" ] || exit 1; \
 	done
 
 -include flow/flow.mk

@@ -69,7 +69,7 @@ that covers it. Bench runs are named by their +test argument.
        reductions per 1,000 cycles.
      - high
      - A fold queue follows the ingress buffer. Credits cover both and return
-       when a flit leaves the fold queue (FOLD_DEPTH = 20, CREDITS = 24).
+       when a flit leaves the fold queue (FOLD_DEPTH = 23, CREDITS = 25).
      - +test=workload, FIGURE reductions_per_kcycle of 1000
    * - L2
      - Child 5 sends group 2 and then group 1, group 2 waits for a child that

@@ -24,7 +24,7 @@ rules below, or credits are lost or counted twice across a reset.
 * rst_net_n resets the link logic of all 17 neighbours as well as the node.
 * Each end grants its initial credits only after the other end is out of
   reset.
-* The node grants 24 flit credits to each child and 8 release credits to the
+* The node grants 25 flit credits to each child and 8 release credits to the
   parent, after its initialisation pass (about 70 cycles after rst_net_n
   rises).
 * The parent grants at least 28 flit credits, returns each in the cycle after

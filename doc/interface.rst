@@ -421,7 +421,7 @@ neither end keeps a credit across the reset.
      - After the reset
    * - childNN_flit_credit
      - 0
-     - 24 credits, one per cycle, from about cycle 70 (2 reset stages, 64
+     - 25 credits, one per cycle, from about cycle 70 (2 reset stages, 64
        cycles of initialisation, 2 tile reset stages, the credit register),
        never before cycle 66
    * - childNN_flit_valid

@@ -284,8 +284,8 @@ the queue has room.
 The tile grants CREDITS = INGRESS_DEPTH + FOLD_DEPTH credits after it leaves
 reset, one per cycle. It returns one credit when a flit leaves the fold queue
 for tile_convert and one when a duplicate is dropped. Credits due in one cycle
-are queued and returned one per cycle. The defaults are INGRESS_DEPTH = 4 and
-FOLD_DEPTH = 20, so CREDITS = 24. Section 10.1 derives these sizes.
+are queued and returned one per cycle. The sizes are INGRESS_DEPTH = 2 and
+FOLD_DEPTH = 23, so CREDITS = 25. Section 10.1 derives them.
 
 Parent and Release Links
 ------------------------
@@ -771,29 +771,25 @@ Fold Queue and Child Credits
 ----------------------------
 
 The credit loop is longest at the innermost tiles (7 and 8). A flit on their
-port in cycle 0 is folded in cycle 22 (E+15, with E = 7). It leaves the fold
-queue about four cycles earlier, in cycle 18, and its credit is on the port in
-cycle 19. A child needs two cycles from a credit to its next flit, so the credit
-carries a new flit in cycle 21. Each credit is therefore busy for 21 cycles,
-and a child that sends one flit per cycle needs 21 credits when all children
-send in step.
+port in cycle 0 is folded in cycle 22 (E+15, with E = 7). The converter takes a
+head from the fold queue two cycles before its fold, so the flit leaves the
+fold queue in cycle 20 at the latest and its credit is on the port in cycle 21.
+A child needs two cycles from a credit to its next flit, so the credit carries
+a new flit in cycle 23. Each credit is therefore busy for 23 cycles, and a child
+that sends one flit per cycle needs 23 credits when all children send in step.
 
-When a child is d groups ahead of the slowest child of its groups, its flits
-wait d cycles longer, and it needs 21 + d credits. With INGRESS_DEPTH = 4 and
-FOLD_DEPTH = 20, CREDITS = 24 covers d = 3, about three groups of drift. The
+FOLD_DEPTH covers this loop and INGRESS_DEPTH covers drift between children.
+FOLD_DEPTH is therefore 23. When a child is d groups ahead of the slowest child
+of its groups, its flits wait d cycles longer and it needs 23 + d credits, so
+INGRESS_DEPTH entries allow about INGRESS_DEPTH groups of drift at full rate.
+INGRESS_DEPTH was chosen from the first synthesis of the tile (Measured Results),
+which gave 39,187 cells at INGRESS_DEPTH = 4 and FOLD_DEPTH = 20. Every depth
+from 2 to 6 lies above the 26,000 cells aimed at, so the nearest, 2, was
+chosen. CREDITS = INGRESS_DEPTH + FOLD_DEPTH = 25, which allows two groups of
+drift at the innermost tiles, as the requirements accept for a depth of 2. The
 ingress buffer and the fold queue together hold every flit whose credit is
-still out, so neither can overflow. The drift that INGRESS_DEPTH allows with
-FOLD_DEPTH = 20 is given in the following table.
-
-=============  =======  ===================
-INGRESS_DEPTH  CREDITS  Drift at full rate
-=============  =======  ===================
-2              22       1 group
-3              23       2 groups
-4              24       3 groups
-5              25       4 groups
-6              26       5 groups
-=============  =======  ===================
+still out, so neither can overflow. The bench's workload run measured 1,000
+reductions per 1,000 cycles with these sizes.
 
 Tiles nearer the outer ends fold earlier, so their loop is shorter and they
 allow more drift.

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module tile_fold_queue #(
-  parameter FOLD_DEPTH = 20
+  parameter FOLD_DEPTH = 23
 ) (
   input          clk,
   input          rst_n,

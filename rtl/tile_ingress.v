@@ -4,8 +4,8 @@
 // ============================================================================
 
 module tile_ingress #(
-  parameter INGRESS_DEPTH = 4,
-  parameter FOLD_DEPTH    = 20
+  parameter INGRESS_DEPTH = 2,
+  parameter FOLD_DEPTH    = 23
 ) (
   input          clk,
   input          rst_n,

@@ -13,7 +13,7 @@ module ctn_node_tb;
 
   localparam int CHILDREN         = 16;
   localparam int GROUPS           = 64;
-  localparam int CHILD_CREDITS    = 24;
+  localparam int CHILD_CREDITS    = 25;
   localparam int RELEASE_CREDITS  = 8;
   localparam int PARENT_CREDITS   = 28;
   localparam int SHORT_CREDITS    = 8;
