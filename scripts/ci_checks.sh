@@ -36,31 +36,42 @@ verdict() {
 mkdir -p build/ci
 
 # ----------------------------------------------------------------------------
-# Lock, design, bench and mutants of the top
+# Lock, design, bench and mutants of the top, beside the flow
 # ----------------------------------------------------------------------------
 
 step "lock" signoff lock
-step "rtl bench and mutants" verdict build/ci/bench.log signoff/ctn_node.toml \
-  --only lock,design,bench,mutants --out build/ci/bench
+
+# The RTL checks need no layout, so they run while the tile is placed.
+signoff run signoff/ctn_node.toml --only lock,design,bench,mutants \
+  --out build/ci/bench > build/ci/bench.log 2>&1 &
+bench_pid=$!
 
 # ----------------------------------------------------------------------------
 # Port tile through global placement, early sign-off of both levels
 # ----------------------------------------------------------------------------
 
 step "port_tile synthesis" make synth-port_tile
-step "port_tile global placement" make place-port_tile
+step "port_tile global placement" make globalplace-port_tile
 step "port_tile early sign-off" verdict build/ci/early_tile.log signoff/port_tile.toml \
   --early build/port_tile/results/asap7/port_tile/base/3_3_place_gp.odb --out build/ci/early_tile
+step "port_tile placement and views" make abstract-port_tile
+step "floorplan and scan targets" make check-floorplan-port_tile
+step "floorplan check fails on a bad input" make check-floorplan-bad
 step "ctn_node synthesis" make synth-ctn_node
 step "ctn_node early sign-off" verdict build/ci/early_node.log signoff/ctn_node.toml \
   --early build/ctn_node/results/asap7/ctn_node/base/1_2_yosys.v --out build/ci/early_node
 
 # ----------------------------------------------------------------------------
-# Floorplan and scan targets, and the script's own failing input
+# Verdict of the RTL checks
 # ----------------------------------------------------------------------------
 
-step "floorplan and scan targets" make check-floorplan-port_tile
-step "floorplan check fails on a bad input" make check-floorplan-bad
+bench_result() {
+  wait "${bench_pid}"
+  local status=$?
+  cat build/ci/bench.log
+  [ "${status}" -eq 0 ] && tail -1 build/ci/bench.log | grep -Eq 'SIGNOFF (PASS|PARTIAL|OPEN)'
+}
+step "rtl bench and mutants" bench_result
 
 echo
 for name in "${failures[@]}"; do

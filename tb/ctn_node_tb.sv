@@ -47,6 +47,7 @@ module ctn_node_tb;
   localparam logic [1:0] KIND_NORMAL    = 2'd0;
   localparam logic [1:0] KIND_DUPLICATE = 2'd1;
   localparam logic [1:0] KIND_EARLY     = 2'd2;
+  localparam logic [6:0] NO_GATE        = 7'h40;
 
   localparam string VECTOR_FILE  = "tests/cases/reduce_vectors.hex";
   localparam int    RECORD_WORDS = 18;
@@ -249,6 +250,7 @@ module ctn_node_tb;
     logic [287:0] data;
     logic [31:0]  not_before;
     logic [15:0]  after_release;
+    logic [6:0]   gate_group;
     logic [1:0]   kind;
   } item_t;
 
@@ -338,6 +340,9 @@ module ctn_node_tb;
   logic [287:0] contrib [GROUPS][CHILDREN];
   logic [15:0]  arrived [GROUPS];
   int           group_last_send [GROUPS];
+  int           send_cycle [GROUPS][CHILDREN];
+  int           reduce_cycle [GROUPS];
+  int           reduce_latency [GROUPS];
   logic [543:0] vector_expect [GROUPS][$];
   int           vector_index [GROUPS][$];
   logic         ctx_enable [GROUPS];
@@ -355,6 +360,7 @@ module ctn_node_tb;
   realtime     window_start_ns = 0;
   realtime     window_end_ns = 0;
   int          reduce_latency_last = 0;
+  logic        exact_latency = 1'b0;
   int          release_latency_max = 0;
   logic [15:0] dup_expected = '0;
   logic        unmapped_expected = 1'b0;
@@ -390,6 +396,8 @@ module ctn_node_tb;
       own_of_pgroup[g]    = -1;
       arrived[g]          = '0;
       group_last_send[g]  = 0;
+      reduce_cycle[g]     = -1;
+      reduce_latency[g]   = -1;
       group_reductions[g] = 0;
     end
     for (int k = 0; k < CHILDREN; k++) begin
@@ -769,7 +777,13 @@ module ctn_node_tb;
                        group, source, flit, expect_flit));
       end
       latency = int'(cycle - group_last_send[group]);
-      reduce_latency_last = latency;
+      reduce_latency_last   = latency;
+      reduce_cycle[group]   = cycle;
+      reduce_latency[group] = latency;
+      if (exact_latency && latency != REDUCE_LATENCY) begin
+        fail($sformatf("contention-free reduction of group %0d on the port %0d cycles after its last flit, not %0d",
+                       group, latency, REDUCE_LATENCY));
+      end
       arrived[group] = '0;
       group_reductions[group]++;
       reductions++;
@@ -891,6 +905,7 @@ module ctn_node_tb;
       contrib[group][k]      = data;
       arrived[group][k]      = 1'b1;
       group_last_send[group] = cycle;
+      send_cycle[group][k]   = cycle;
       child_open[k][group]++;
     endfunction
 
@@ -915,6 +930,9 @@ module ctn_node_tb;
           if (item.kind == KIND_NORMAL) begin
             ready = ready && child_open[k][group] == 0 &&
                     cycle >= child_release_seen[k][group] + int'(item.after_release);
+          end
+          if (!item.gate_group[6]) begin
+            ready = ready && child_release_seen[k][item.gate_group[5:0]] >= int'(item.not_before);
           end
           if (ready) begin
             void'(child_queue[k].pop_front());
@@ -1250,7 +1268,20 @@ module ctn_node_tb;
       item.data          = data;
       item.not_before    = 32'(not_before);
       item.after_release = 16'(after_release);
+      item.gate_group    = NO_GATE;
       item.kind          = kind;
+      child_queue[k].push_back(item);
+    endtask
+
+    // As send, held back until the child has seen a release of gate after
+    // the present cycle
+    static task automatic send_after_release(input int k, input logic [287:0] data, input int gate);
+      item_t item;
+      item.data          = data;
+      item.not_before    = 32'(cycle);
+      item.after_release = 16'd0;
+      item.gate_group    = {1'b0, 6'(gate)};
+      item.kind          = KIND_NORMAL;
       child_queue[k].push_back(item);
     endtask
 
@@ -1605,10 +1636,12 @@ module ctn_node_tb;
       int  free_latency;
       int  lone_latency;
       int  group;
-      int  late_child [4];
       int  late_cycles [8];
+      int  late;
+      int  start;
+      logic [1:0] format;
       power_on(PARENT_CREDITS);
-      configure_range(0, 16, 16'hFFFF, 1'b1);
+      configure_range(0, GROUPS, 16'hFFFF, 1'b1);
       free_latency = 0;
 
       // every child in one cycle, then one child last by a few cycles
@@ -1636,26 +1669,41 @@ module ctn_node_tb;
       $display("FIGURE reduce_latency_cycles %0d", free_latency);
       $display("FIGURE release_latency_cycles %0d", release_latency_max);
 
-      // lone barrier: fifteen children together, one late
-      late_child  = '{0, 15, 7, 8};
-      late_cycles = '{20, 31, 32, 33, 36, 41, 64, 120};
+      // Lone barriers, every child late in turn by up to 120 cycles. No
+      // second flit waits behind the early ones, so no tile is blocked and
+      // no group is swept before its late child.
+      late_cycles  = '{20, 31, 32, 33, 36, 41, 64, 120};
       lone_latency = 0;
-      for (int c = 0; c < 4; c++) begin
-        for (int d = 0; d < 8; d++) begin
-          group = 8 + (c * 8 + d) % 8;
-          episode(group, 16'hFFFF & ~(16'h1 << late_child[c]), cycle + 4, 0, FMT_INT32, 7'd0);
-          send(late_child[c], make_flit(group, ctx_op[group], FMT_INT32, 7'd0, random_payload(FMT_INT32)),
-               cycle + 4 + late_cycles[d], 0, KIND_NORMAL);
+      exact_latency = 1'b1;
+      for (int c = 0; c < CHILDREN; c++) begin
+        for (int d = 0; d < 2; d++) begin
+          group = 16 + 2 * c + d;
+          late  = late_cycles[(2 * c + d) % 8];
+          episode(group, 16'hFFFF & ~(16'h1 << c), cycle + 4, 0, FMT_INT32, 7'd0);
+          send(c, make_flit(group, ctx_op[group], FMT_INT32, 7'd0, random_payload(FMT_INT32)), cycle + 4 + late, 0,
+               KIND_NORMAL);
           drain(500, "lone barrier");
-          if (reduce_latency_last > REDUCE_BOUND) begin
-            fail($sformatf("lone barrier, child %0d late by %0d cycles: latency %0d cycles, bound %0d",
-                           late_child[c], late_cycles[d], reduce_latency_last, REDUCE_BOUND));
-          end
-          if (reduce_latency_last > lone_latency) begin
-            lone_latency = reduce_latency_last;
+          if (reduce_latency[group] > lone_latency) begin
+            lone_latency = reduce_latency[group];
           end
         end
       end
+
+      // Every group completes on each child's request in turn. The others
+      // send each group one cycle before the last child, and the groups
+      // follow two cycles apart, so that no two are ready in one cycle.
+      start = cycle + 4;
+      for (int r = 0; r < CHILDREN; r++) begin
+        for (int g = 0; g < GROUPS; g++) begin
+          for (int k = 0; k < CHILDREN; k++) begin
+            format = episode_format(g, r, 1'b1);
+            send(k, make_flit(g, ctx_op[g], format, 7'((g + r) % 40), random_payload(format)),
+                 start + 2 * (GROUPS * r + g) + ((k == (g + r) % CHILDREN) ? 1 : 0), 0, KIND_NORMAL);
+          end
+        end
+      end
+      drain(500, "last child in turn");
+      exact_latency = 1'b0;
       $display("FIGURE lone_barrier_latency_cycles %0d", lone_latency);
       check_credits("latency");
       check_status("latency");
@@ -1833,6 +1881,12 @@ module ctn_node_tb;
       logic [6:0]   bp;
       logic [255:0] payload;
       int           order [25];
+      int           behind;
+      int           late;
+      int           behind_latency;
+      int           held_latency;
+      int           start;
+      int           group;
       power_on(PARENT_CREDITS);
       idle_noise     = 1'b1;
       child_response = 1;
@@ -1870,6 +1924,66 @@ module ctn_node_tb;
       drain(3000, "child 5 out of order");
       check_credits("out of order");
 
+      // Blocked rule timing on every tile. Cycle 0 is the held flit on its
+      // port. It is in the tile from cycle 1 or 2 and has waited 32 cycles
+      // in cycle 33 or 34, so the report is registered in 34 or 35 and, as
+      // for a request, the partial sweep leaves the top at E = 39 or 40.
+      // The behind flit is the head of the tile from the cycle after the
+      // partial sweep has passed it, so a sweep of its group folds it only
+      // if it leaves the top at E + 1 or later. The others' flits in cycle
+      // 35 give a sweep at 42, which completes 26 cycles after them. Flits
+      // in cycle 31 give a sweep at 38, which misses the tile, and the next
+      // sweep of the group can leave the top 22 to 24 cycles later, once
+      // the first has cleared busy in E + 19. No other group is ready then.
+      for (int c = 0; c < CHILDREN; c++) begin
+        behind = 1 + 2 * ((c + 11) % CHILDREN);
+        for (int i = 0; i < 2; i++) begin
+          late = (i == 0) ? 31 : 35;
+          blocked_case(c, behind + 1, behind, late, behind_latency, held_latency);
+          if (i == 0 && (behind_latency < REDUCE_LATENCY + 22 || behind_latency > REDUCE_LATENCY + 24)) begin
+            fail($sformatf("tile %0d blocked: group %0d reduced %0d cycles after the others' flits, not %0d to %0d",
+                           c, behind, behind_latency, REDUCE_LATENCY + 22, REDUCE_LATENCY + 24));
+          end
+          if (i == 1 && behind_latency != REDUCE_LATENCY) begin
+            fail($sformatf("tile %0d blocked: group %0d reduced %0d cycles after the others' flits, not %0d",
+                           c, behind, behind_latency, REDUCE_LATENCY));
+          end
+          if (held_latency != REDUCE_LATENCY) begin
+            fail($sformatf("tile %0d blocked: group %0d completed %0d cycles after its last flit, not %0d", c,
+                           behind + 1, held_latency, REDUCE_LATENCY));
+          end
+        end
+      end
+      check_credits("blocked tiles");
+
+      // One side's children fill their credits with groups that the other
+      // side sends 600 cycles later, so that their tiles pass one flit per
+      // partial sweep. Duplicates sent then wait in the ingress buffer
+      // behind a held flit, in one entry and then in the other.
+      for (int side = 0; side < 2; side++) begin
+        start = cycle + 4;
+        for (int k = 0; k < CHILDREN; k++) begin
+          group = 24;
+          for (int i = 0; i < 38; i++) begin
+            if (k / 8 != side) begin
+              if (i < 34) begin
+                send(k, make_flit(24 + i, ctx_op[24 + i], FMT_INT32, 7'd0, random_payload(FMT_INT32)), start + 600, 0,
+                     KIND_NORMAL);
+              end
+            end else if (i == 28 || i == 31 || i == 33 || i == 36) begin
+              send(k, make_flit(24 + i % 4, ctx_op[24 + i % 4], FMT_INT32, 7'd0, random_payload(FMT_INT32)), start,
+                   0, KIND_DUPLICATE);
+            end else begin
+              send(k, make_flit(group, ctx_op[group], FMT_INT32, 7'd0, random_payload(FMT_INT32)), start, 0,
+                   KIND_NORMAL);
+              group++;
+            end
+          end
+        end
+        drain(1000, "duplicates held in the ingress buffer");
+        check_credits("duplicates held in the ingress buffer");
+      end
+
       // child 5 sends group 25 and then 1 to 24, the others 1 to 25
       for (int i = 0; i < 2; i++) begin
         for (int k = 0; k < CHILDREN; k++) begin
@@ -1884,6 +1998,37 @@ module ctn_node_tb;
       end
       check_credits("head of line");
       check_status("drift");
+    endtask
+
+    // held_child sends group held and then group behind. The other children
+    // send behind late cycles after that first flit, and held only once
+    // they have received the release of behind. The tile of held_child is
+    // blocked, and the partial sweep of held lets behind reach its head.
+    static task automatic blocked_case(input int held_child, input int held, input int behind, input int late,
+                                       output int behind_latency, output int held_latency);
+      int start;
+      int count;
+      start = cycle + 4;
+      count = group_reductions[held];
+      send(held_child, make_flit(held, ctx_op[held], FMT_INT32, 7'd0, random_payload(FMT_INT32)), start, 0,
+           KIND_NORMAL);
+      send(held_child, make_flit(behind, ctx_op[behind], FMT_INT32, 7'd0, random_payload(FMT_INT32)), start + 1, 0,
+           KIND_NORMAL);
+      for (int k = 0; k < CHILDREN; k++) begin
+        if (k != held_child) begin
+          send(k, make_flit(behind, ctx_op[behind], FMT_INT32, 7'd0, random_payload(FMT_INT32)), start + late, 0,
+               KIND_NORMAL);
+          send_after_release(k, make_flit(held, ctx_op[held], FMT_INT32, 7'd0, random_payload(FMT_INT32)), behind);
+        end
+      end
+      wait_reductions(held, count + 1, 1000, "blocked tile");
+      if (send_cycle[held][held_child] != start || group_last_send[behind] != start + late) begin
+        fail($sformatf("blocked tile %0d: bench sent in cycles %0d and %0d, not %0d and %0d", held_child,
+                       send_cycle[held][held_child], group_last_send[behind], start, start + late));
+      end
+      behind_latency = reduce_latency[behind];
+      held_latency   = reduce_latency[held];
+      drain(500, "blocked tile");
     endtask
 
     // ==========================================================================
@@ -1919,6 +2064,51 @@ module ctn_node_tb;
         end
       end
       drain(1000, $sformatf("mismatch case of group %0d", group));
+    endtask
+
+    // Every child sends group, and the children in mask send one or two
+    // duplicates of it between 1 and 19 cycles later, before it can
+    // complete. A round takes three or four flits of a child, so the
+    // duplicates fall into both ingress entries over the rounds. Even
+    // rounds also drop releases as unmapped. A clean episode of the group
+    // follows.
+    static task automatic duplicate_round(input int group, input logic [15:0] mask, input int round);
+      logic [287:0] data;
+      int           at;
+      int           offset;
+      int           dropped;
+      at = cycle + 4 + $urandom_range(0, 15);
+      for (int k = 0; k < CHILDREN; k++) begin
+        send(k, make_flit(group, ctx_op[group], FMT_INT32, 7'd0, random_payload(FMT_INT32)), at, 0, KIND_NORMAL);
+        if (!mask[k]) begin
+          continue;
+        end
+        offset = 1 + (k * 7 + round * 5) % 16;
+        send(k, make_flit(group, ctx_op[group], FMT_INT32, 7'd0, random_payload(FMT_INT32)), at + offset, 0,
+             KIND_DUPLICATE);
+        if ((k + round / 2) % 2 == 1) begin
+          send(k, make_flit(group, ctx_op[group], FMT_INT32, 7'd0, random_payload(FMT_INT32)),
+               at + offset + 1 + (k + round) % 3, 0, KIND_DUPLICATE);
+        end
+      end
+      if (round % 2 == 0) begin
+        dropped = 0;
+        for (int p = 0; p < GROUPS && dropped < 1 + round % 4; p++) begin
+          if (own_of_pgroup[p] < 0) begin
+            data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+            data[261:256] = 6'(p);
+            release_queue.push_back(data);
+            release_due.push_back(at + round + dropped);
+            dropped++;
+          end
+        end
+      end
+      drain(1000, $sformatf("duplicate round %0d", round));
+      check_status($sformatf("duplicate round %0d", round));
+      clear_status();
+      episode(group, 16'hFFFF, cycle + 2, 0, FMT_INT32, 7'd0);
+      drain(1000, $sformatf("clean episode after duplicate round %0d", round));
+      check_status($sformatf("clean episode after duplicate round %0d", round));
     endtask
 
     static task automatic test_errors();
@@ -1987,6 +2177,14 @@ module ctn_node_tb;
       episode(8, 16'hFFFF, cycle + 2, 0, FMT_INT32, 7'd0);
       drain(1000, "clean episode after a duplicate");
       check_status("clean episode after a duplicate");
+
+      // Duplicates on every child, spread over the event tick and pclk
+      configure(24, 16'hFFFF, OP_ADD, default_pgroup(24));
+      configure(25, 16'hFFFF, OP_XOR, default_pgroup(25));
+      for (int r = 0; r < 8; r++) begin
+        duplicate_round(24 + r % 2, (r % 2 == 0) ? 16'hFFFF : ((r % 4 == 1) ? 16'h5555 : 16'hAAAA), r);
+      end
+      check_credits("duplicates on every child");
 
       // mismatched op, format, binary point, reserved format, and a child
       // outside the expected mask
@@ -2298,17 +2496,49 @@ module ctn_node_tb;
       $display("FIGURE context_command_cycles %0d", duration);
     endtask
 
+    // A release to a parent group that no reset run maps
+    static task automatic unmapped_release();
+      logic [287:0] data;
+      data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      data[261:256] = default_pgroup(39);
+      if (own_of_pgroup[data[261:256]] >= 0) begin
+        fail("bench: the parent group of the unmapped release is mapped");
+      end
+      release_queue.push_back(data);
+      release_due.push_back(cycle);
+    endtask
+
+    // The first events after the clk_net side is ready. Every child sends
+    // group 40 on its first credit and dup_child a duplicate on its
+    // second, and the parent an unmapped release on its first release
+    // credit.
+    static task automatic first_events(input int dup_child);
+      for (int k = 0; k < CHILDREN; k++) begin
+        send(k, make_flit(40, OP_ADD, FMT_INT32, 7'd0, random_payload(FMT_INT32)), 0, 0, KIND_NORMAL);
+        if (k == dup_child) begin
+          send(k, make_flit(40, OP_ADD, FMT_INT32, 7'd0, random_payload(FMT_INT32)), 0, 0, KIND_DUPLICATE);
+        end
+      end
+      unmapped_release();
+    endtask
+
+    // A reset can set STATUS bits of its own, so only the bits of the
+    // events are required
+    static task automatic expect_status_set(input logic [31:0] bits, input string what);
+      tick(100);
+      apb_expect(ADDR_STATUS, bits, bits, {what, ": STATUS after the first events"});
+    endtask
+
     // First flits on every child link as soon as a credit arrives, before any
     // context exists. Software then writes the contexts again.
-    static task automatic after_net_reset(input int first_group, input int count, input string what);
+    static task automatic after_net_reset(input int first_group, input int count, input int dup_child,
+                                          input string what);
       int     group;
       int     reductions_before;
       int started;
       group = 40;
       reductions_before = group_reductions[group];
-      for (int k = 0; k < CHILDREN; k++) begin
-        send(k, make_flit(group, OP_ADD, FMT_INT32, 7'd0, random_payload(FMT_INT32)), 0, 0, KIND_NORMAL);
-      end
+      first_events(dup_child);
       started = cycle;
       for (int k = 0; k < CHILDREN; k++) begin
         while (child_first_send[k] < 0 && cycle - started < 400) begin
@@ -2342,7 +2572,8 @@ module ctn_node_tb;
         tick($urandom_range(100, 600));
         feeder_on = 1'b0;
         net_reset(NET_RESET_CYCLES, $urandom_range(0, 40), pick_parent_credits());
-        after_net_reset(0, 8, $sformatf("reset %0d in traffic", i));
+        after_net_reset(0, 8, 3 + 5 * i, $sformatf("reset %0d in traffic", i));
+        expect_status_set(32'h80010000 | (32'h1 << (3 + 5 * i)), $sformatf("reset %0d in traffic", i));
         settle_status();
         stream(16'hFFFF, 0, 8, 2, cycle + 2, 1'b1);
         drain(3000, $sformatf("traffic after reset %0d", i));
@@ -2418,7 +2649,17 @@ module ctn_node_tb;
               #1;
             end
             apb_reset_here(APB_RESET_CYCLES);
-            ctx_command(new_group, 16'h7FFF, OP_XOR, default_pgroup(new_group), 1'b1, 1'b1, completed_new);
+            fork
+              ctx_command(new_group, 16'h7FFF, OP_XOR, default_pgroup(new_group), 1'b1, 1'b1, completed_new);
+              begin
+                // from the first edge that samples apb_presetn high
+                repeat (2) begin
+                  @(posedge pclk);
+                end
+                tick(3 * offset);
+                unmapped_release();
+              end
+            join
           end
         join
         if (!completed_new) begin
@@ -2427,6 +2668,7 @@ module ctn_node_tb;
         if (!completed_old) begin
           ctx_apply(old_group, 16'hFFFF, OP_ADD, default_pgroup(old_group), 1'b1);
         end
+        expect_status_set(32'h00010000, "APB reset");
         settle_status();
         apb_expect(ADDR_IRQ_EN, 32'h0001FFFF, 32'h0, "IRQ_EN after an APB reset");
         if (out_irq !== 1'b0) begin
@@ -2476,9 +2718,7 @@ module ctn_node_tb;
               begin
                 net_reset(NET_RESET_CYCLES, $urandom_range(0, 40), pick_parent_credits());
                 count = group_reductions[40];
-                for (int k = 0; k < CHILDREN; k++) begin
-                  send(k, make_flit(40, OP_ADD, FMT_INT32, 7'd0, random_payload(FMT_INT32)), 0, 0, KIND_NORMAL);
-                end
+                first_events(offset % CHILDREN);
               end
               begin
                 apb_reset(APB_RESET_CYCLES);
@@ -2493,6 +2733,7 @@ module ctn_node_tb;
 
         // the first flits and the first command need no rewrite
         wait_reductions(40, count + 1, 1500, "first flits after both resets");
+        expect_status_set(32'h80010000 | (32'h1 << (offset % CHILDREN)), "both resets");
         for (int k = 0; k < CHILDREN; k++) begin
           if (child_first_send[k] != child_first_credit[k] + child_response) begin
             fail($sformatf("child %0d sent in cycle %0d, first credit in %0d", k, child_first_send[k],
@@ -2601,7 +2842,7 @@ module ctn_node_tb;
         bench::test_idle();
       end
       "latency": begin
-        cycle_budget = 20000;
+        cycle_budget = 40000;
         bench::test_latency();
       end
       "formats": begin
