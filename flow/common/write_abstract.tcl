@@ -1,0 +1,31 @@
+# ============================================================================
+# write_abstract.tcl
+# Port tile LEF and one corner's timing view
+# ============================================================================
+
+# Each Liberty view is written in a session with its own corner alone: with
+# several corners loaded, the fast view gets the slow clock-to-output. The
+# constraints are read without drivers, since the top has its own and the
+# model would otherwise count a driver's delay into every arc.
+set corner  $::env(VIEW_CORNER)
+set results $::env(RESULTS_DIR)
+
+source $::env(PLATFORM_TCL)
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $results/3_place.odb
+
+set ::env(TIMING_VIEW) 1
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# The top supplies the source latency.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name port_tile_$corner -cell_name port_tile \
+  $results/port_tile_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $results/port_tile.lef
+}

@@ -1,0 +1,89 @@
+# ============================================================================
+# config.mk
+# Combining node flow settings
+# ============================================================================
+
+export DESIGN_NAME     = ctn_node
+export DESIGN_NICKNAME = ctn_node
+export PLATFORM        = asap7
+export WORK_HOME       = build/ctn_node
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The port tile enters as its abstract: LEF and one Liberty view per corner
+# from the placed tile.
+TILE_VIEWS = build/port_tile/results/asap7/port_tile/base
+SRAM_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+             $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x28.lef \
+                         $(TILE_VIEWS)/port_tile.lef
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/port_tile_slow.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The tile's RTL stays out: its Liberty view stands for it.
+export VERILOG_FILES = $(sort $(wildcard rtl/ctn_*.v))
+
+export SDC_FILE               = constraints/ctn_node_func.sdc
+export FLOW_SDC               = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 909
+
+export ASAP7_USE_VT   = LVT RVT SLVT
+export CORNER         = WC
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/port_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/port_tile_fast.lib
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# 16 tiles, 16 channels of 6.264 um, a top logic region of 106.92 um and
+# margins of 2.16 um; the core is 289 row pairs high, one row inside the die
+# at the top and bottom
+export DIE_AREA  = 0 0    1569.672 156.600
+export CORE_AREA = 0 0.27 1569.672 156.330
+
+export POST_FLOORPLAN_TCL   = flow/ctn_node/floorplan.tcl
+export MACRO_PLACEMENT_TCL  = flow/ctn_node/macros.tcl
+
+# The stock macro placer runs after the script and checks each macro with
+# its halo against the core: with a 1 um halo the tiles fit, and with every
+# macro fixed it places nothing.
+export MACRO_PLACE_HALO     = 1 1
+export POST_MACRO_PLACE_TCL = flow/common/check_macros.tcl
+export PDN_TCL              = flow/ctn_node/pdn.tcl
+export POST_PDN_TCL         = flow/common/check_supply.tcl
+
+# Rows are cut 1 um beside a macro, which leaves 4 um of rows in each
+# channel for repeaters, and half a row pair above and below.
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 0.27
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/ctn_node/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = flow/ctn_node/pins.tcl
+
+export PLACE_DENSITY_LB_ADDON = 0.20
+export TNS_END_PERCENT        = 100
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7

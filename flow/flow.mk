@@ -1,0 +1,87 @@
+# ============================================================================
+# flow.mk
+# Implementation targets for the port tile and the node
+# ============================================================================
+
+FLOW_HOME  ?= /opt/orfs/flow
+FLOW_CORES ?= 8
+
+# The platform sets DONT_USE_CELLS itself, so DFFHQx4, which has no scan
+# twin, can only be added on the command line, together with the platform's
+# own list.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+TILE_FLOW = $(ORFS) DESIGN_CONFIG=flow/port_tile/config.mk
+TOP_FLOW  = $(ORFS) DESIGN_CONFIG=flow/ctn_node/config.mk
+
+TILE_LOGS = build/port_tile/logs/asap7/port_tile/base
+
+.PHONY: synth-port_tile place-port_tile globalplace-port_tile abstract-port_tile
+.PHONY: synth-ctn_node place-ctn_node
+.PHONY: report-place-port_tile report-place-ctn_node
+.PHONY: check-floorplan-port_tile check-floorplan-ctn_node check-floorplan-bad
+
+# ----------------------------------------------------------------------------
+# Port tile
+# ----------------------------------------------------------------------------
+
+synth-port_tile:
+	$(TILE_FLOW) synth
+
+# global placement, then resizing and detailed placement
+place-port_tile: synth-port_tile
+	$(TILE_FLOW) place
+
+globalplace-port_tile: synth-port_tile
+	$(TILE_FLOW) 3_3_place_gp
+
+# LEF, and one Liberty view per corner, each written with one corner loaded
+abstract-port_tile: place-port_tile
+	$(TILE_FLOW) run RUN_SCRIPT=flow/common/write_abstract.tcl \
+	  CORNERS=slow VIEW_CORNER=slow RUN_LOG_NAME_STEM=abstract_slow
+	$(TILE_FLOW) run RUN_SCRIPT=flow/common/write_abstract.tcl \
+	  CORNERS=fast VIEW_CORNER=fast RUN_LOG_NAME_STEM=abstract_fast
+
+# ----------------------------------------------------------------------------
+# Node
+# ----------------------------------------------------------------------------
+
+synth-ctn_node: abstract-port_tile
+	$(TOP_FLOW) synth
+
+place-ctn_node: synth-ctn_node
+	$(TOP_FLOW) place
+
+# ----------------------------------------------------------------------------
+# Placed reports
+# ----------------------------------------------------------------------------
+
+report-place-port_tile:
+	$(TILE_FLOW) run RUN_SCRIPT=flow/common/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+report-place-ctn_node:
+	$(TOP_FLOW) run RUN_SCRIPT=flow/common/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+# ----------------------------------------------------------------------------
+# Floorplan checks
+# ----------------------------------------------------------------------------
+
+check-floorplan-port_tile:
+	$(TILE_FLOW) run RUN_SCRIPT=flow/common/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan
+
+check-floorplan-ctn_node:
+	$(TOP_FLOW) run RUN_SCRIPT=flow/common/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan
+
+# The check must reject the placed tile once the case has damaged it, and
+# name each of the faults put in.
+check-floorplan-bad:
+	! $(TILE_FLOW) run RUN_SCRIPT=flow/common/check_floorplan.tcl \
+	  CHECK_EDIT=tests/cases/floorplan_faults.tcl RUN_LOG_NAME_STEM=check_floorplan_bad
+	grep -q 'child_flit_data.7. on the west edge' $(TILE_LOGS)/check_floorplan_bad.log
+	grep -q 'chain [01] broken' $(TILE_LOGS)/check_floorplan_bad.log
+	grep -q 'routing reaches M6' $(TILE_LOGS)/check_floorplan_bad.log

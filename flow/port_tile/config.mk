@@ -1,0 +1,70 @@
+# ============================================================================
+# config.mk
+# Port tile flow settings
+# ============================================================================
+
+export DESIGN_NAME     = port_tile
+export DESIGN_NICKNAME = port_tile
+export PLATFORM        = asap7
+export WORK_HOME       = build/port_tile
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export VERILOG_FILES = rtl/ctn_clock_gate.v \
+                       rtl/ctn_sync.v \
+                       $(sort $(wildcard rtl/tile_*.v)) \
+                       rtl/port_tile.v
+
+# SDC_FILE is gone from the environment after synthesis, so the hooks that
+# read the constraints again take them under a name of their own.
+export SDC_FILE               = constraints/port_tile_func.sdc
+export FLOW_SDC               = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 909
+
+# LVT comes first, so flops and clock buffers are LVT.
+export ASAP7_USE_VT   = LVT RVT SLVT
+export CORNER         = WC
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Sized for 52% from the first placed tile (6,556 um2 of cells after scan
+# and repair), in a strip of 10:1: 1,572 sites by 281 row pairs, so 50.9%.
+# The core sits one row inside the die at the top and bottom, where the
+# outer rails keep their vias. Flipped copies stay on the top's rows, and
+# the die (84.888 by 152.28 um) keeps the pins of every orientation on the
+# top's M4 and M5 tracks.
+export DIE_AREA  = 0 0    84.888 152.280
+export CORE_AREA = 0 0.27 84.888 152.010
+
+export POST_FLOORPLAN_TCL  = flow/port_tile/floorplan.tcl
+export POST_MACRO_PLACE_TCL = flow/common/check_macros.tcl
+export PDN_TCL             = flow/port_tile/pdn.tcl
+export POST_PDN_TCL        = flow/common/check_supply.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/port_tile/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = flow/port_tile/pins.tcl
+
+export PLACE_DENSITY_LB_ADDON = 0.20
+export TNS_END_PERCENT        = 100
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M5
