@@ -86,15 +86,20 @@ set_load 4 [get_ports {scan_out[*]}]
 source /opt/signoff/sdc.tcl
 set net_reference [at_mean_arrival clk_net]
 
-set_input_delay  {*}$net_reference -max 364 $child_inputs
-set_input_delay  {*}$net_reference -min 0   $child_inputs
-set_output_delay {*}$net_reference -max 364 $child_outputs
-set_output_delay {*}$net_reference -min 0   $child_outputs
+# The neighbours' registers may be clocked up to 20 ps from that arrival
+# (integration notes), so each link budget grows by 20 ps and each minimum
+# delay falls to -20 ps.
+set neighbour_mismatch 20
 
-set_input_delay  {*}$net_reference -max 500 $parent_inputs
-set_input_delay  {*}$net_reference -min 0   $parent_inputs
-set_output_delay {*}$net_reference -max 500 $parent_outputs
-set_output_delay {*}$net_reference -min 0   $parent_outputs
+set_input_delay  {*}$net_reference -max [expr {364 + $neighbour_mismatch}] $child_inputs
+set_input_delay  {*}$net_reference -min [expr {-$neighbour_mismatch}]      $child_inputs
+set_output_delay {*}$net_reference -max [expr {364 + $neighbour_mismatch}] $child_outputs
+set_output_delay {*}$net_reference -min [expr {-$neighbour_mismatch}]      $child_outputs
+
+set_input_delay  {*}$net_reference -max [expr {500 + $neighbour_mismatch}] $parent_inputs
+set_input_delay  {*}$net_reference -min [expr {-$neighbour_mismatch}]      $parent_inputs
+set_output_delay {*}$net_reference -max [expr {500 + $neighbour_mismatch}] $parent_outputs
+set_output_delay {*}$net_reference -min [expr {-$neighbour_mismatch}]      $parent_outputs
 
 # The scan ports carry nothing while scan_en is held low. A budget of 100 ps
 # keeps their paths timed without exceptions and leaves 782 ps for the chain

@@ -99,8 +99,9 @@ set_load 4 $scan_outputs
 #   inside the tile                                 372
 #   external delay: 350 + 100 + 60 =                510
 #
-# Child link: the top's budget of 364 ps, since the tile pins sit 2 um from
-# the die pins with only the port buffers between.
+# Child link: the top's budget of 364 ps and the neighbours' clock mismatch
+# of 20 ps, since the tile pins sit 2 um from the die pins with only the port
+# buffers between.
 #
 # Tile index: the top ties it off beside the pin, and it never switches.
 # 100 ps cover the tie cell and its wire.
@@ -111,10 +112,12 @@ set_load 4 $scan_outputs
 source /opt/signoff/sdc.tcl
 set reference [at_mean_arrival clk_net]
 
-set_input_delay  {*}$reference -max 364 $child_inputs
-set_input_delay  {*}$reference -min 0   $child_inputs
-set_output_delay {*}$reference -max 364 $child_outputs
-set_output_delay {*}$reference -min 0   $child_outputs
+# The child's registers may be clocked up to 20 ps from the tile's (the
+# integration notes' mismatch), as at the node's pins.
+set_input_delay  {*}$reference -max 384 $child_inputs
+set_input_delay  {*}$reference -min -20 $child_inputs
+set_output_delay {*}$reference -max 384 $child_outputs
+set_output_delay {*}$reference -min -20 $child_outputs
 
 set_input_delay  {*}$reference -max 482 $chain_inputs
 set_input_delay  {*}$reference -min 0   $chain_inputs

@@ -844,47 +844,47 @@ Port Tile Budgets
 The port tile is signed off alone, so its ports get budgets of their own. They
 count from the mean clock arrival at the tile's port registers, which the
 balanced tree makes equal in every tile and in the top. Every tile output comes
-straight from a register and every input goes into a register, so the insides
-need little time. The budgets are given in the following table.
+straight from a register and every input goes into a register. Of the 909 ps
+cycle, 882 ps remain after the uncertainty. The budgets are given in the
+following table, and the tile's SDC repeats the derivation.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 12 12 44
+   :widths: 30 11 11 48
 
    * - Ports
      - Input
      - Output
-     - Reason
+     - Derivation
    * - child_flit_*, child_rel_*
-     - 400 ps
-     - 400 ps
-     - the node's 364 ps, the clock mismatch of 20 ps (section 10.4) and about
-       16 ps for the port buffer and wire between the die pin and the tile pin
+     - 384 ps
+     - 384 ps
+     - the node's 364 ps and the neighbours' clock mismatch of 20 ps, since
+       the tile pins sit 2 um from the die pins with only the port buffers
+       between (minimum -20 ps)
    * - vec_*, rel_*, note_* (chained)
-     - 450 ps
-     - 450 ps
-     - tile to tile across a channel of 10 um at most. The two outside times
-       add to 900 ps, which leaves 432 ps inside each tile and 18 ps for the
-       wire across the channel.
-   * - req_*
-     -
-     - 600 ps
-     - up to about 570 um of M6 with repeaters from tile 0 to the top
-   * - sweep_*, rst_in_n
-     - 600 ps
-     -
-     - the same distance from the top to tiles 0 and 15
+     - 482 ps
+     - 482 ps
+     - tile to tile across one channel of 10 um at most: 25 ps of wire and a
+       repeater, 57 ps of skew and derate between neighbouring branches, and
+       400 ps inside each tile, so 882 - 400 = 482 ps outside
+   * - req_*, sweep_*, rst_in_n
+     - 510 ps
+     - 510 ps
+     - up to eight tiles (about 600 um) of M6 with repeaters: 350 ps of wire,
+       100 ps for the register end in the top and 60 ps of skew and derate
    * - tile_index
-     - constant
+     - 100 ps
      -
-     - tied in the top
-   * - scan_en, scan_in, scan_out
-     - 4 ns
-     - 4 ns
-     - shift mode only, as at the node's pins
+     - tied in the top beside the pin, never switches
+   * - scan_in, scan_out
+     - 510 ps
+     - 510 ps
+     - idle while scan_en is low, so the strip budget keeps them timed; 4 ns
+       in shift mode, as at the node's pins
 
-The minimum input and output delay is -20 ps on the child ports, for the clock
-mismatch, and 0 on every other port.
+The minimum input and output delay is -20 ps on the child ports and 0 on
+every other port.
 
 Decisions and Model Findings
 ============================

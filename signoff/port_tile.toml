@@ -32,3 +32,59 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# ----------------------------------------------------------------------------
+# Port budgets of the tile, derived in the specification from the top's
+# floorplan and cycle budget (Port Tile Budgets)
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name   = ["clk_net"]
+modes  = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name      = ["child_*"]
+modes     = ["func"]
+input_ns  = [-0.02, 0.384]
+output_ns = [-0.02, 0.384]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4
+
+[[timing.port]]
+name      = ["vec_*", "rel_*", "note_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.482]
+output_ns = [0.0, 0.482]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4
+
+[[timing.port]]
+name      = ["req_*", "sweep_*", "rst_in_n"]
+modes     = ["func"]
+input_ns  = [0.0, 0.51]
+output_ns = [0.0, 0.51]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 8
+
+[[timing.port]]
+name     = ["tile_index*"]
+modes    = ["func"]
+input_ns = [0.0, 0.1]
+driver   = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.51]
+output_ns = [0.0, 0.51]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4

@@ -1,0 +1,45 @@
+======================================
+Loudi-CTN: RTL Bench, Coverage, Mutants
+======================================
+
+rtl-1
+=====
+
+signoff run signoff/ctn_node.toml --only lock,design,bench,coverage,mutants
+on commit 5afb14c. The bench's eleven runs passed in 16.3 s of simulation, and
+coverage reached 99.3% of lines (558 of 562) and 98.5% of branches (268 of
+272). The four lines not reached are in the command engine of ctn_cfg_sync
+(a refused command whose release-map read meets a lookup). The mutant check
+failed::
+
+    FAIL  mutants      1 of 2 items passed, 894 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught
+            note: survivor 19 (all): rtl/ctn_sync.v:17: ... u_sync_event.rst_n stuck at 0
+            note: survivor 22 (all): rtl/ctn_request.v:147: ... column_q[1] stuck at 1
+            note: survivor 25 (all): rtl/ctn_request.v:235: bit 6 of 'dup_due & ...' stuck at 0
+            note: survivor 28 (all): rtl/tile_ingress.v:205: ... entry_drop[1] stuck at 0
+
+The survivors showed weak spots of the bench: duplicates on only some
+children and ingress slots, latency checked only against the bound of 33
+cycles, and no observation of the blocked rule's timing. The bench then got
+duplicates on every child and ingress slot with their STATUS bits, exact
+26-cycle latencies for every child as the late one, the blocked rule's window
+at the parent port and events right after each reset. The design was not
+changed.
+
+rtl-2
+=====
+
+The same run with --only lock,design,bench,mutants after those bench changes
+(the run folder build/signoff_mut)::
+
+    mutants_percent 96.7 (29 of 30), control_mutants_percent 100.0 (20 of 20)
+    rtl_simulation_s 13.8
+
+The one survivor holds the events mask of ctn_apb open (ready_seen_q stuck
+at 1). It changes only which STATUS bits a reset of pclk may set in its first
+pclk cycles, which the specification allows, so no test can catch it without
+forbidding permitted behaviour. It stays listed here.
+
+Figures of the bench in both runs: reductions_per_kcycle 1000,
+reduce_latency_cycles 26, release_latency_cycles 11.

@@ -1,0 +1,74 @@
+=====================
+Loudi-CTN: Table of Runs
+=====================
+
+Each run that decided something is listed in the following table. Timing is
+setup at SS (0.63 V, 100 C) with the slow corner alone loaded, 27 ps of
+uncertainty, scan flops and clock gates in, and parasitics estimated from
+placement with ideal clocks (flow/common/report_place.tcl). Hold is not judged
+before the clock tree, overflow is that of a global route on the placed
+database, and no run has reached detailed routing, so there is no DRC count.
+Areas are standard-cell areas without macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 9 10 8 9 10 10
+
+   * - Run
+     - Design (commit)
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - Cells
+     - Area (um2)
+   * - tile-1
+     - port_tile, depths 4/20 (edf1daf)
+     - detailed placement
+     - +81.3
+     - 0
+     - not run
+     - 0
+     - 40,244
+     - 6,543
+   * - tile-2
+     - port_tile, depths 2/23 (49a207c)
+     - detailed placement
+     - +71.7
+     - 0
+     - not run
+     - 0
+     - 40,440
+     - 6,649
+   * - node-1
+     - ctn_node (43f10fb) on the tile-1 views
+     - detailed placement
+     - -728.8
+     - -367,455
+     - not run
+     - not read
+     - 66,961
+     - 7,770
+   * - rtl-1
+     - ctn_node (5afb14c)
+     - bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - rtl-2
+     - ctn_node (bench of this table's commit)
+     - bench, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
+The records of these runs are in this folder: tile_place.rst (tile-1 and
+tile-2), node_place.rst (node-1) and rtl_checks.rst (rtl-1 and rtl-2). The
+layout pictures are in pictures/.
