@@ -986,28 +986,40 @@ pclk side.
 Measured Results
 ================
 
-The figures to be measured are given in the following table, with the estimate
-of this specification.
+The measured figures are given in the following table, with the estimate of
+this specification. Each names the run of the table of runs that gave it.
+Placed timing uses estimated placement parasitics and ideal clocks at SS.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 35 25
+   :widths: 34 24 42
 
    * - Figure
      - Estimate
      - Measured
-   * - Cells per tile
+   * - Cells per tile, synthesized
      - 26,000 to 30,000
-     - not yet measured
-   * - Cells of the top (own)
+     - 39,187 at depths 4 and 20 (tile-1), 39,036 at 2 and 23 (tile-2)
+   * - Cells of the top (own), synthesized
      - 18,000
-     - not yet measured
-   * - Chosen INGRESS_DEPTH
-     - 4 (2 to 6)
-     - not yet measured
+     - 48,085 (node-1)
+   * - Chosen INGRESS_DEPTH and FOLD_DEPTH
+     - 4 (2 to 6) and about 22
+     - 2 and 23 (section 10.1)
    * - Placed setup WNS and TNS at SS, port_tile
      - no worse than -45 ps
-     - not yet measured
+     - +71.7 ps and 0 (tile-2)
    * - Placed setup WNS and TNS at SS, ctn_node
      - no worse than -45 ps
-     - not yet measured
+     - -728.8 ps and -367 ns (node-1), not met
+   * - Tile outline and utilization
+     - 69 by 125 um, 52%
+     - 84.888 by 152.28 um, 51.6% (tile-2)
+   * - Reductions per 1,000 cycles, latencies
+     - 1,000, 26 and 11 cycles
+     - 1,000, 26 and 11 (bench workload and latency runs)
+
+The tile's first floorplan at the estimated outline could not be placed (a
+density of 0.82 was needed), so the outline was set from the placed cell area.
+The strip is therefore 1,569.7 by 156.6 um, about 10:1, and the outline is fixed
+again from measured area at RTL freeze.
