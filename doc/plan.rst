@@ -1014,12 +1014,12 @@ Placed timing uses estimated placement parasitics and ideal clocks at SS.
      - -728.8 ps and -367 ns (node-1), not met
    * - Tile outline and utilization
      - 69 by 125 um, 52%
-     - 84.888 by 152.28 um, 51.6% (tile-2)
+     - 87.048 by 152.28 um (84.888 for tile-2, 51.6%)
    * - Reductions per 1,000 cycles, latencies
      - 1,000, 26 and 11 cycles
      - 1,000, 26 and 11 (bench workload and latency runs)
 
 The tile's first floorplan at the estimated outline could not be placed (a
 density of 0.82 was needed), so the outline was set from the placed cell area.
-The strip is therefore 1,569.7 by 156.6 um, about 10:1, and the outline is fixed
+The strip is therefore 1,604.2 by 156.6 um, about 10:1, and the outline is fixed
 again from measured area at RTL freeze.

@@ -42,3 +42,21 @@ loop of the innermost tiles (commit 49a207c). Synthesis gave 39,036 cells and
 Worst path: u_convert.queue0[332] to u_fold.out_data[335], +71.7 ps. The
 tile meets the placed target (no worse than -45 ps) with 72 ps to spare.
 Hold, the clock tree and routing were not run.
+
+ci-1
+====
+
+The first run of the CI checks in a fresh clone (commit of the plan's
+measured results) placed the tile with the widened child budgets of the
+neighbours' clock mismatch. The floorplan check then failed on its
+utilization target::
+
+    FAIL  utilization of the core is 52.1%, over 52%
+    ok    every pin on its side, 859 chained pairs at mirrored heights
+    ok    2 scan chains, each in one clock domain, covering 9729 flops
+
+The tile was widened by 2.16 um, 40 sites and a whole number of M4 and M5
+pitches so that mirrored pins stay on track, to 87.048 by 152.28 um, and the
+strip by 16 times that, to 1,604.232 um. The same run's early sign-off of the
+tile on its global placement passed lock, placement (taps), sdc, constrained
+and exceptions.

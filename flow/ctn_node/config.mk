@@ -51,8 +51,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/port_til
 # 16 tiles, 16 channels of 6.264 um, a top logic region of 106.92 um and
 # margins of 2.16 um; the core is 289 row pairs high, one row inside the die
 # at the top and bottom
-export DIE_AREA  = 0 0    1569.672 156.600
-export CORE_AREA = 0 0.27 1569.672 156.330
+export DIE_AREA  = 0 0    1604.232 156.600
+export CORE_AREA = 0 0.27 1604.232 156.330
 
 export POST_FLOORPLAN_TCL   = flow/ctn_node/floorplan.tcl
 export MACRO_PLACEMENT_TCL  = flow/ctn_node/macros.tcl

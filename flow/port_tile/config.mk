@@ -39,12 +39,15 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # Sized for 52% from the first placed tile (6,556 um2 of cells after scan
 # and repair), in a strip of 10:1: 1,572 sites by 281 row pairs, so 50.9%.
+# With depths 2 and 23 and the child budget widened by the neighbours' clock
+# mismatch, repair took the placed tile to 52.1%, so the tile grew by
+# 2.16 um (40 sites, a whole number of M4 and M5 pitches) to 1,612 sites.
 # The core sits one row inside the die at the top and bottom, where the
 # outer rails keep their vias. Flipped copies stay on the top's rows, and
-# the die (84.888 by 152.28 um) keeps the pins of every orientation on the
+# the die (87.048 by 152.28 um) keeps the pins of every orientation on the
 # top's M4 and M5 tracks.
-export DIE_AREA  = 0 0    84.888 152.280
-export CORE_AREA = 0 0.27 84.888 152.010
+export DIE_AREA  = 0 0    87.048 152.280
+export CORE_AREA = 0 0.27 87.048 152.010
 
 export POST_FLOORPLAN_TCL  = flow/port_tile/floorplan.tcl
 export POST_MACRO_PLACE_TCL = flow/common/check_macros.tcl
