@@ -38,9 +38,23 @@ model = ["models/fakeram7_64x28.v"]
 
 [[macro]]
 name = "port_tile"
-lef  = "build/port_tile/views/port_tile.lef"
+lef  = "build/port_tile/results/asap7/port_tile/base/port_tile.lef"
 gds  = "build/port_tile/results/asap7/port_tile/base/6_final.gds"
-lib  = { slow = "build/port_tile/views/port_tile_ss.lib", fast = "build/port_tile/views/port_tile_ff.lib" }
+lib  = { slow = "build/port_tile/results/asap7/port_tile/base/port_tile_slow.lib", fast = "build/port_tile/results/asap7/port_tile/base/port_tile_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan ports in functional mode
+# ----------------------------------------------------------------------------
+
+# scan_en is held at 0 in func, so the scan ports carry nothing; the SDC
+# keeps them timed with a budget of 100 ps against clk_net.
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4
 
 # ----------------------------------------------------------------------------
 # Scan
