@@ -44,6 +44,8 @@ abstract-port_tile: place-port_tile
 	  CORNERS=slow VIEW_CORNER=slow RUN_LOG_NAME_STEM=abstract_slow
 	$(TILE_FLOW) run RUN_SCRIPT=flow/common/write_abstract.tcl \
 	  CORNERS=fast VIEW_CORNER=fast RUN_LOG_NAME_STEM=abstract_fast
+	$(TILE_FLOW) run RUN_SCRIPT=flow/common/write_abstract.tcl \
+	  CORNERS=typical VIEW_CORNER=typical RUN_LOG_NAME_STEM=abstract_typical
 
 # ----------------------------------------------------------------------------
 # Node

@@ -40,7 +40,7 @@ model = ["models/fakeram7_64x28.v"]
 name = "port_tile"
 lef  = "build/port_tile/results/asap7/port_tile/base/port_tile.lef"
 gds  = "build/port_tile/results/asap7/port_tile/base/6_final.gds"
-lib  = { slow = "build/port_tile/results/asap7/port_tile/base/port_tile_slow.lib", fast = "build/port_tile/results/asap7/port_tile/base/port_tile_fast.lib" }
+lib  = { slow = "build/port_tile/results/asap7/port_tile/base/port_tile_slow.lib", typical = "build/port_tile/results/asap7/port_tile/base/port_tile_typical.lib", fast = "build/port_tile/results/asap7/port_tile/base/port_tile_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan ports in functional mode

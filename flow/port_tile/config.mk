@@ -33,6 +33,9 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
+# The typical view serves only the power and typical-corner checks at the top.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
