@@ -1,6 +1,6 @@
-==========================
+=========================
 Loudi-CTN: Node Placement
-==========================
+=========================
 
 node-1
 ======

@@ -1,6 +1,6 @@
-======================================
+=======================================
 Loudi-CTN: RTL Bench, Coverage, Mutants
-======================================
+=======================================
 
 rtl-1
 =====

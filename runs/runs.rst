@@ -1,6 +1,6 @@
-=====================
+========================
 Loudi-CTN: Table of Runs
-=====================
+========================
 
 Each run that decided something is listed in the following table. Timing is
 setup at SS (0.63 V, 100 C) with the slow corner alone loaded, 27 ps of
@@ -52,23 +52,32 @@ Areas are standard-cell areas without macros.
      - 7,770
    * - rtl-1
      - ctn_node (5afb14c)
-     - bench, coverage, mutants
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - bench, coverage, mutants (25 of 30)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - rtl-2
-     - ctn_node (bench of this table's commit)
-     - bench, mutants
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - ctn_node (bench of 6202b48 and later)
+     - bench, mutants (29 of 30, 20 of 20)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ci-1
+     - port_tile, depths 2/23, widened budgets
+     - detailed placement, floorplan check failed (52.1%)
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+     - not read
 
-The records of these runs are in this folder: tile_place.rst (tile-1 and
-tile-2), node_place.rst (node-1) and rtl_checks.rst (rtl-1 and rtl-2). The
+The records of these runs are in this folder: tile_place.rst (tile-1,
+tile-2 and ci-1), node_place.rst (node-1) and rtl_checks.rst (rtl-1 and rtl-2). The
 layout pictures are in pictures/.

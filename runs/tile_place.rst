@@ -1,6 +1,6 @@
-============================
+==============================
 Loudi-CTN: Port Tile Placement
-============================
+==============================
 
 tile-1
 ======
