@@ -68,6 +68,15 @@ Areas are standard-cell areas without macros.
      - n/a
      - n/a
      - n/a
+   * - ci-2
+     - both levels, widened tile
+     - CI: tile placement, early sign-off of both levels
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+     - not read
    * - ci-1
      - port_tile, depths 2/23, widened budgets
      - detailed placement, floorplan check failed (52.1%)
@@ -79,5 +88,5 @@ Areas are standard-cell areas without macros.
      - not read
 
 The records of these runs are in this folder: tile_place.rst (tile-1,
-tile-2 and ci-1), node_place.rst (node-1) and rtl_checks.rst (rtl-1 and rtl-2). The
+tile-2, ci-1 and ci-2), node_place.rst (node-1) and rtl_checks.rst (rtl-1 and rtl-2). The
 layout pictures are in pictures/.

@@ -60,3 +60,18 @@ pitches so that mirrored pins stay on track, to 87.048 by 152.28 um, and the
 strip by 16 times that, to 1,604.232 um. The same run's early sign-off of the
 tile on its global placement passed lock, placement (taps), sdc, constrained
 and exceptions.
+
+ci-2
+====
+
+The CI checks in a fresh clone after the widening (commit of the tile's
+typical view) passed all ten steps::
+
+    ok    utilization of the core is 50.7% (at most 52%)
+    ok    2 scan chains, each in one clock domain, covering 9729 flops
+    PASS  mutants      2 of 2 items passed, 864 s
+    10 passed, 0 failed
+
+The early sign-off of the tile (on its global placement) and of the node (on
+its synthesized netlist with the tile's views) passed sdc, constrained and
+exceptions.

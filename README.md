@@ -30,7 +30,7 @@ Each measured figure names the run (runs/runs.rst) and the commit that gave it.
 | Cells per tile (estimate 26,000, limit 52,000 x 1.5) | 26,000 | 39,036 synthesized, 40,440 placed | tile-2, 49a207c |
 | Cells of the top (estimate 18,000, limit 36,000 x 1.5) | 18,000 | 48,085 synthesized (own) | node-1, 43f10fb |
 | INGRESS_DEPTH, FOLD_DEPTH | 2 to 6 | 2 and 23 | tile-1, tile-2 |
-| Tile utilization | 52% | 51.6% | tile-2 |
+| Tile utilization | 52% | 50.7% on the widened tile (51.6% before) | ci-2, tile-2 |
 | Global route overflow, tile | 0 | 0 | tile-2 |
 | Mutants caught | 85% of 30, 70% of 20 | 96.7% and 100% | rtl-2 |
 | Coverage | 90% lines and branches | 99.3% and 98.5% | rtl-1, 5afb14c |
@@ -76,9 +76,9 @@ The test command is `bash .ci/run`. It installs its Debian packages, then runs
 scripts/ci_checks.sh: the lock; `signoff run --only lock,design,bench,mutants`
 on ctn_node; the port tile's flow through global placement and its early
 sign-off; the tile's placement, views and the floorplan and scan check (and
-that check on a bad input); the top's synthesis and its early sign-off. It
-takes about an hour, over the 20 minutes aimed at, mostly in the tile's
-placement.
+that check on a bad input); the top's synthesis and its early sign-off. Its last run
+(ci-2) gave 10 passed, 0 failed in about 50 minutes, over the 20 minutes
+aimed at, mostly in the tile's placement and the mutants.
 
 build/ is a link to a folder under /var/cache, made by hand and not
 committed.
