@@ -37,3 +37,18 @@ route of this database was started by the report script and had not ended its
 overflow iterations when the database was replaced by a later run, so its
 overflow is not recorded. The top's placed picture was not kept for the same
 reason.
+
+node-2
+======
+
+A second placement of the top on the RTL of 08:15, with the chain-end check
+fixed to see through the reset gate in front of a synchronizer's first stage
+(node-1's floorplan check had failed on chain 4 for that reason), gave a
+placed WNS of -907.4 ps and TNS of -409 ns with the same stage-B path, and a
+global route overflow of 1,393 after 10 iterations. The overflow lies over
+tile 8 (x 850 to 900 um) in the bands of the M8 straps, where the M5-to-M8 via
+stacks leave M6 pads that block horizontal tracks. Limiting those via arrays or
+narrowing the M8 straps is the next fix; neither was tried. In shift mode,
+with scan_en held at 1, OpenSTA passes no edge through the clock gates and
+leaves 7,421 tile and 2,924 top endpoints untimed in the flow's own check;
+signoff times them itself.

@@ -41,6 +41,24 @@ Areas are standard-cell areas without macros.
      - 0
      - 40,440
      - 6,649
+   * - tile-3
+     - port_tile, depths 2/23, 87.048 um wide, child 384 ps
+     - detailed placement
+     - +33.3
+     - 0
+     - not run
+     - 0
+     - 40,386
+     - 6,644
+   * - node-2
+     - ctn_node (RTL of 08:15) on the tile views
+     - detailed placement
+     - -907.4
+     - -409,073
+     - not run
+     - 1,393 after 10 iterations
+     - 67,168
+     - 7,792
    * - node-1
      - ctn_node (43f10fb) on the tile-1 views
      - detailed placement

@@ -22,8 +22,8 @@ Each measured figure names the run (runs/runs.rst) and the commit that gave it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| clk_net period at SS | 909 ps | tile: +71.7 ps placed setup WNS, TNS 0 | tile-2, 49a207c |
-| | | top: -728.8 ps placed setup WNS, TNS -367 ns | node-1, 43f10fb |
+| clk_net period at SS | 909 ps | tile: +33.3 ps placed setup WNS, TNS 0 (widened tile) | tile-3 |
+| | | top: -728.8 ps (node-1, 43f10fb) and -907.4 ps with 1,393 overflow (node-2) | node-1, node-2 |
 | Reductions per 1,000 cycles | 1,000 | 1,000 | rtl-2 |
 | Reduction latency | 33 cycles or fewer | 26 | rtl-2 |
 | Release latency | 12 cycles or fewer | 11 | rtl-2 |
