@@ -489,8 +489,9 @@ following table.
      - It is dropped, its credit is returned and STATUS[k] is set. The
        episode goes on with the first flit, and its result is unchanged.
    * - A context command for a group during a sweep of that group
-     - The sweep in flight keeps the op, parent group and expected mask that
-       it read at issue. The next sweep uses the new context. The requests
+     - The command waits until the sweep in flight has written back, so that
+       sweep completes with the op, parent group and expected mask that it
+       had at issue. The next sweep uses the new context. The requests
        and the stored partial result are kept. The context SRAM write takes
        one cycle in which nothing is issued.
    * - A release and a completion notice for one group

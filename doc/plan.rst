@@ -224,15 +224,19 @@ Arbitration and the Busy Window
 
 The arbiter is a round robin over the group numbers that starts after the last
 group issued. It picks one group per cycle from those that are ready and not
-busy. It picks only when a parent credit can be reserved (the credit count is
-above zero) and no context SRAM write is due in the next cycle. Every ready
-group is therefore issued within 64 issues.
+busy. It picks only when a parent credit can be reserved (the credit count,
+less one while a sweep is in I0, is above zero) and no context SRAM write is
+due in the next cycle. Every ready group is therefore issued within 64 issues.
 
 A group is busy from the cycle in which it is chosen (I0, cycle E-2) to its
 write-back (E+19), both included. The partial sum and the arrival word of a
-group are read at E+16 and written at E+19. Because a busy group is never
-chosen, the next sweep of a group reads what the previous one wrote, and no
-bypass is needed.
+group are read at E+15, one cycle ahead of its vectors, and written at E+19.
+The ready register sees the cleared busy flag in E+20, so the arbiter can pick
+the group again in E+21 at the earliest. That sweep is in I0 at E+22 and reads
+at E+39, 20 cycles after the write-back. Because a busy group is never chosen,
+a read never meets a write of its own group and always returns the last
+write-back, so no bypass or forwarding is needed. A read and a write of two
+different groups in one cycle use the two ports of each 1R1W macro.
 
 Partial Sweeps and the Blocked Rule
 -----------------------------------
@@ -258,11 +262,13 @@ Completion
 
 A sweep completes its group when (mask_new & expected) == expected. Here
 mask_new is the stored arrived mask ORed with the fold masks of both vectors,
-and expected is the value read from the context at issue. On completion the
-reduction goes to the parent on the reserved credit, the arrival word is
-written to zero, a completion notice is sent and the bits of mask_new are
-cleared in req_mask. Otherwise the arrival word and the partial sum are written
-back and the reserved credit is returned.
+and expected is the group's expected flop, looked up at E+16 and held in the P
+register. The command engine loads that flop only while the group is not busy
+(section 3.7), so it is the mask of the context the sweep was issued with. On
+completion the reduction goes to the parent on the reserved credit, the arrival
+word is written to zero, a completion notice is sent and the bits of mask_new
+are cleared in req_mask. Otherwise the arrival word and the partial sum are
+written back and the reserved credit is returned.
 
 Each tile keeps an open bit per group. It is set when the tile accepts a flit
 of that group and cleared by the completion notice. A flit of a group that is
@@ -290,11 +296,13 @@ FOLD_DEPTH = 23, so CREDITS = 25. Section 10.1 derives them.
 Parent and Release Links
 ------------------------
 
-A parent credit is reserved at issue (I0). A completing sweep uses it for the
-reduction, and any other sweep returns it at write-back. The credit count is 8
-bits wide. The parent must grant at least 28 credits for full rate (section
-10.2), and credits on parent_flit_credit are counted from the fourth cycle after
-rst_net_n is sampled high.
+A parent credit is reserved at issue (I0). The count takes it off in I0, from
+the chosen register, which keeps the pick out of the counter's input, and the
+arbiter meanwhile sees the count less that credit. A completing sweep uses the
+credit for the reduction, and any other sweep returns it at write-back. The
+credit count is 8 bits wide. The parent must grant at least 28 credits for full
+rate (section 10.2), and credits on parent_flit_credit are counted from the
+fourth cycle after rst_net_n is sampled high.
 
 The release link from the parent has 8 credits, granted after init_done. One
 credit is returned for each release once it has been looked up, including a
@@ -381,15 +389,21 @@ Cycle        Step
 2            request registered in the tile
 3            request registered in the top
 4            req_mask and ready registers updated
-5 (I0)       chosen register loaded, busy set, parent credit reserved,
-             context SRAM read issued
-6 (I1)       context out (op, parent group, expected), sweep_early to tiles 0, 15
-7 (E)        sweep register drives valid, group, op and parent group
+5 (I0)       chosen register loaded, busy set, parent credit reserved and taken
+             off the count, context SRAM read issued
+6 (I1)       context out (op, parent group), sweep_early to tiles 0 and 15
+7 (E)        sweep register drives valid, group, op and parent group, and feeds
+             the group delay line of the top
 E+1          sweep captured in fold stage 1 of tiles 0 and 15
 E+2+2k       vector out of the tile at distance k (k = 0 to 7)
-E+16         vectors out of tiles 7 and 8, partial-sum and arrival reads issued
-E+17         stage A register holds west op east
-E+18         stage B register holds A op stored partial, masks and flags merged
+E+15         partial-sum and arrival reads issued from the delay line's stage 15
+E+16         vectors out of tiles 7 and 8, SRAM read data out, stage B lane
+             controls decoded, expected flop looked up from stage 16
+E+17         stage A register holds west op east, P register holds the stored
+             partial sum, the arrival word and the expected mask
+E+18         stage B register holds A op P, the merged masks and flags,
+             completion, MISMATCH and the stage C controls, and the completing
+             group is predecoded for the request clear
 E+19 (= 26)  stage C is the parent link output register, write-back of both SRAM
              kinds, completion notice sent, busy cleared, unused credit returned
 ===========  ===================================================================
@@ -399,9 +413,14 @@ empty side (has = 0) is ignored. A difference in fmt, or in bp for FP32, between
 two sides that both hold data sets MISMATCH. Stage B combines the result with
 the stored partial sum, which is used only when the stored arrived mask is not
 zero. The stored has, fmt and bp come from the arrival word and are compared in
-the same way. Stage C resolves the remaining INT64 carries, judges OVERFLOW of
-integer sums on completion, converts FP32 min and max keys back to FP32 bits,
-forces the lanes to zero on MISMATCH and builds the parent header.
+the same way. Stage B starts from registers alone: the stage A register, the P
+register and one-hot operation controls held in every lane, which are decoded
+at E+16 from the op, the has bits of both vectors and the stored has bit. It
+also merges the masks and flags, judges completion and MISMATCH against the
+expected mask and registers the controls of stage C. Stage C resolves the remaining INT64
+carries, judges OVERFLOW of integer sums on completion from the stage B
+register and the pending carries, converts FP32 min and max keys back to FP32
+bits, forces the lanes to zero on MISMATCH and builds the parent header.
 
 Release Path
 ------------
@@ -560,8 +579,9 @@ Memories
 ========
 
 All SRAMs stand in the top and are clocked by clk_net. Both kinds read
-synchronously, with data valid only in the cycle after the read. They are
-listed in the following table.
+synchronously, with data valid only in the cycle after the read. A 1R1W macro
+has a read port and a write port, and a 1P macro has one port for both. They
+are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -574,15 +594,17 @@ listed in the following table.
    * - u_psum_0 to u_psum_7
      - ctn_ram_1r1w_64x64, fakeregfile_64x64
      - lane k of the group's partial sum in bank k
-     - read E+16, write E+19
+     - read port at E+15, data into the P register at E+16. Write port at
+       E+19.
    * - u_arrival
      - ctn_ram_1r1w_64x64, fakeregfile_64x64
      - arrival word
-     - read E+16, write E+19, cleared by the initialisation pass
+     - read port at E+15, data into the P register at E+16. Write port at
+       E+19 and in the initialisation pass.
    * - u_ctx
      - ctn_ram_1p_64x28, fakeram7_64x28
      - context of group g
-     - read at I0, written by a context command
+     - read at I0, written by a context command, never both in one cycle
    * - u_relmap
      - ctn_ram_1p_64x28, fakeram7_64x28
      - own group for parent group p
@@ -929,8 +951,17 @@ its reason.
 #. The top combine has three stages (A, B and C), and the sweep register adds
    one cycle, so E = 7. The sweep starts from a register because its wires run
    to both ends of the strip, and the third combine stage takes the last INT64
-   carries, the FP32 key conversion and the completion. The reduction still
-   reaches the parent port in cycle 26.
+   carries and the FP32 key conversion. The partial-sum and arrival SRAMs are
+   read at E+15, one cycle ahead of the vectors, with the group taken from a
+   16-stage delay line in the top, and their read data is registered in the P
+   register. Stage B judges completion, and the controls of stages B and C are
+   decoded one cycle ahead into registers. The first placed top (node-1)
+   missed setup at SS by 729 ps on the 1,574 ps path from the arrival SRAM's
+   read data through stage B, because the SRAM's access time, the decision
+   whether the stored partial is used and the 64-bit add lay in one cycle. The
+   same change predecodes the completing group for the request clear and takes
+   the reserved parent credit off the count in I0. It adds 753 flops (counted
+   in the RTL), and the reduction still reaches the parent port in cycle 26.
 #. The request bus carries no op, fmt or bp. They reach the top with the
    vector, which keeps each request bus at 16 wires.
 
@@ -945,13 +976,17 @@ round-robin issue, the vectors on a two-tile west and a one-tile east chain,
 the combine with the stored partial, completion notices, releases and
 rst_net_n on every link. It checks ownership, data, order, credit
 conservation and progress, and reached 7.7 million states in about 160 s. The
-pipeline model holds every clk_net cycle of the pick, I0, I1, E, the vector's
-arrival, stages B and C, the ready, busy, request and partial flops, the three
-kinds of SRAM, the command engine, parent credits and the initialisation pass.
-It checks that no group is issued while busy, that no read sees a stale
-write-back, one access per cycle to the context SRAM and that a ready group is
-picked within 64 cycles. It reached 3.7 million states in about 140 s. Each
-model is also edited in twelve places, and every edit must fail its check.
+pipeline model holds every clk_net cycle of the pick, I0, I1, E, the arrival
+and partial-sum read one cycle ahead of the vectors, the vector's arrival, the
+P register, stages B and C, the ready, busy, request and partial flops, the
+port of the context SRAM, the contents of the arrival and partial-sum SRAMs,
+the command engine, parent credits and the initialisation pass. It checks that
+no group is issued while busy, that no read sees a stale write-back, that the
+P register takes the read data of its own sweep, one access per cycle to the
+context SRAM and that a ready group is picked within 64 cycles. With the early
+read it reached 3,704,821 states in 292 s on 2 threads (the pipeline target of
+make model), the same count as before the change. The models are also edited
+in thirteen places, and every edit must fail its check.
 
 The models found the following, and each finding is now a rule of this
 specification and a case of the bench.
@@ -976,12 +1011,15 @@ specification and a case of the bench.
 Decisions that the models had to make, and what they leave out, are these. The
 protocol model has no cycle timing, takes notices and releases to every tile
 at once and leaves the 32-cycle wait of the blocked rule free. The pipeline
-model shortens the inward chain to 4 cycles and takes at most one request per
-cycle. With two groups a tile never holds more than two flits, so the limit of
-the credit storage is not reached, and starvation of one group by many others
-needs at least three groups, which the bench covers (+test=drift). Neither
-model holds flit data, formats, release credits, the release-map port or the
-pclk side.
+model shortens the inward chain to 4 cycles, so it reads the SRAMs at E+3, and
+takes at most one request per cycle. With two groups a tile never holds more
+than two flits, so the limit of the credit storage is not reached, and
+starvation of one group by many others needs at least three groups, which the
+bench covers (+test=drift). Every context of the pipeline model expects all
+three children, so the engine's wait for an idle group, which keeps the
+expected mask that a sweep looks up at E+16, is not checked by the model.
+Neither model holds flit data, formats, release credits, the release-map port
+or the pclk side.
 
 Measured Results
 ================
@@ -1011,7 +1049,8 @@ Placed timing uses estimated placement parasitics and ideal clocks at SS.
      - +71.7 ps and 0 (tile-2)
    * - Placed setup WNS and TNS at SS, ctn_node
      - no worse than -45 ps
-     - -728.8 ps and -367 ns (node-1), not met
+     - -728.8 ps and -367 ns (node-1), not met, on the RTL before the early
+       SRAM read of decision 8, which is not yet placed
    * - Tile outline and utilization
      - 69 by 125 um, 52%
      - 87.048 by 152.28 um (84.888 for tile-2, 51.6%)

@@ -50,7 +50,8 @@ $(MODELS): %: $(BUILD)/%
 MUTANTS := no_partial_sweep context_clears_requests stale_partial \
            notice_keeps_open duplicate_keeps_credit reset_keeps_credits \
            issue_while_busy engine_read_unstalled pipeline_issue_while_busy \
-           pipeline_stale_partial arbiter_one_group partial_keeps_credit
+           pipeline_stale_partial arbiter_one_group partial_keeps_credit \
+           pipeline_late_read
 
 no_partial_sweep.model           := ctn_protocol
 no_partial_sweep.edit            := s/(all_children(req_mask\[g\]) | partial\[g\])/all_children(req_mask[g])/
@@ -99,6 +100,10 @@ arbiter_one_group.error          := not picked within GROUPS cycles
 partial_keeps_credit.model       := ctn_pipeline
 partial_keeps_credit.edit        := /^  if reserve_back then$$/{n;s/credits := credits + 1;//}
 partial_keeps_credit.error       := parent credits conserved
+
+pipeline_late_read.model         := ctn_pipeline
+pipeline_late_read.edit          := s/^  STAGE_READ     : STAGE_VECTOR - 1;$$/  STAGE_READ     : STAGE_VECTOR;/
+pipeline_late_read.error         := P register loaded without a read
 
 mutants: $(MUTANTS:%=mutant-%)
 

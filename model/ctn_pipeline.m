@@ -4,10 +4,12 @@
 -- ============================================================================
 
 -- One clock rule firing is one clk_net cycle. Stage a of the pipeline holds
--- the sweep picked a cycles ago: I0 at 1, I1 at 2, E at 3, vectors out of the
--- innermost tiles at E + CHAIN, stages A, B and C after that, with the
--- write-back in stage C. CHAIN is 16 at full size and 4 here (two tiles).
--- Stage A (west op east) keeps no state of its own in this model.
+-- the sweep picked a cycles ago: I0 at 1, I1 at 2, E at 3, the arrival and
+-- partial-sum read at E + CHAIN - 1, vectors and read data out at E + CHAIN,
+-- the stage A and P registers, then stages B and C, with the write-back in
+-- stage C. CHAIN is 16 at full size and 4 here (two tiles). Stage A (west op
+-- east) keeps no state of its own in this model, so its record is the P
+-- register.
 -- Tiles are reduced to a state per group: idle, flit pending, flit at the
 -- converted head (one per tile), or flit folded and waiting for the completion
 -- notice. Every group expects all three children, which are symmetric here.
@@ -22,6 +24,8 @@ const
   STAGE_I1       : 2;
   STAGE_E        : 3;
   STAGE_VECTOR   : STAGE_E + CHAIN;
+  STAGE_READ     : STAGE_VECTOR - 1;
+  STAGE_A        : STAGE_VECTOR + 1;
   STAGE_B        : STAGE_VECTOR + 2;
   STAGE_C        : STAGE_VECTOR + 3;
 
@@ -48,6 +52,7 @@ type
     stored_sum : sum_t;
     mask       : children_t;
     sum        : sum_t;
+    complete   : boolean;
   end;
 
 var
@@ -69,10 +74,12 @@ var
   -- pipeline registers
   stage          : array [stage_t] of sweep_t;
 
-  -- SRAM contents: context (u_ctx), arrival word and partial sum
-  ctx_expect     : array [group_t] of children_t;
+  -- SRAM contents (arrival word and partial sum) and their read data
   arrival        : array [group_t] of children_t;
   psum           : array [group_t] of sum_t;
+  read_group     : group_t;
+  read_stored    : children_t;
+  read_sum       : sum_t;
 
   -- context command engine
   engine         : engine_t;
@@ -97,6 +104,12 @@ begin
     end;
   end;
   return n;
+end;
+
+-- a pick's credit is taken off the count in I0
+function credit_due(): 0..1;
+begin
+  return stage[STAGE_I0].valid ? 1 : 0;
 end;
 
 function sweeps_in_flight(): 0..GROUPS;
@@ -158,7 +171,11 @@ begin
     undefine stage[a].stored_sum;
     undefine stage[a].mask;
     undefine stage[a].sum;
+    undefine stage[a].complete;
   end;
+  undefine read_group;
+  undefine read_stored;
+  undefine read_sum;
   last_issued := GROUPS - 1;
   credits := 0;
   parent_owes := PARENT_CREDITS;
@@ -170,9 +187,6 @@ begin
   reset_flops();
   cmd_pending := false;
   for g: group_t do
-    for k: child_t do
-      ctx_expect[g][k] := true;
-    end;
     undefine arrival[g];
     undefine psum[g];
   end;
@@ -215,13 +229,14 @@ end;
 -- ============================================================================
 
 procedure clock(blocked: choice_t; credit_in: boolean);
-var pick: choice_t; ports: 0..3; g: group_t; complete: boolean;
+var pick: choice_t; ports: 0..3; g: group_t; taken: boolean;
     eligible: boolean; reserve_back: boolean; finished: boolean;
 begin
 
   -- arbiter, round robin from the group after the last one issued
   pick := NONE;
-  eligible := init_done & credits > 0 & !engine_access_next();
+  taken := stage[STAGE_I0].valid;
+  eligible := init_done & credits > credit_due() & !engine_access_next();
   if eligible then
     g := (last_issued + 1) % GROUPS;
     for step := 1 to GROUPS do
@@ -259,20 +274,14 @@ begin
     error "two accesses to the context SRAM in one cycle";
   end;
 
-  -- I1: context data out, from the SRAM as it was before this cycle's write
-  if stage[STAGE_I1].valid then
-    stage[STAGE_I1].expect := ctx_expect[stage[STAGE_I1].group];
-  end;
-
-  -- vectors arrive with the heads of their group folded, and the arrival and
-  -- partial-sum read is issued; a write of the same group by an older sweep
-  -- would be missed
+  -- vectors arrive with the heads of their group folded, and the P register
+  -- takes the SRAM read data and the group's expected flops
   alias s: stage[STAGE_VECTOR] do
     if s.valid then
-      for a := STAGE_VECTOR + 1 to STAGE_C do
-        if stage[a].valid & stage[a].group = s.group then
-          error "arrival or partial sum read before the previous write-back";
-        end;
+      if isundefined(read_group) then
+        error "P register loaded without a read";
+      elsif read_group != s.group then
+        error "P register loaded with another group's read data";
       end;
       for k: child_t do
         s.vector[k] := tile[k][s.group] = HEAD;
@@ -280,17 +289,40 @@ begin
           tile[k][s.group] := FOLDED;
         end;
       end;
-      s.stored := arrival[s.group];
-      if isundefined(psum[s.group]) then
+      s.stored := read_stored;
+      if isundefined(read_sum) then
         undefine s.stored_sum;
       else
-        s.stored_sum := psum[s.group];
+        s.stored_sum := read_sum;
+      end;
+      s.expect := expected[s.group];
+    end;
+  end;
+
+  -- Arrival and partial-sum read, one cycle ahead of the vectors. It sees
+  -- the SRAMs before this cycle's write-back, so a sweep of the same group
+  -- that has not written back would be missed.
+  undefine read_group;
+  undefine read_stored;
+  undefine read_sum;
+  alias s: stage[STAGE_READ] do
+    if s.valid then
+      for a := STAGE_READ + 1 to STAGE_C do
+        if stage[a].valid & stage[a].group = s.group then
+          error "arrival or partial sum read before the previous write-back";
+        end;
+      end;
+      read_group := s.group;
+      read_stored := arrival[s.group];
+      if !isundefined(psum[s.group]) then
+        read_sum := psum[s.group];
       end;
     end;
   end;
 
-  -- stage B: stored partial only when its arrived mask is not empty
-  alias s: stage[STAGE_B] do
+  -- stage B on the A and P registers, with the stored partial used only
+  -- when its arrived mask is not empty
+  alias s: stage[STAGE_A] do
     if s.valid then
       s.mask := s.vector;
       s.sum := popcount(s.vector);
@@ -303,6 +335,7 @@ begin
         end;
         s.sum := s.sum + s.stored_sum;
       end;
+      s.complete := forall k: child_t do s.mask[k] | !s.expect[k] end;
     end;
   end;
 
@@ -319,8 +352,7 @@ begin
       if s.sum != popcount(s.mask) then
         error "result differs from the episode's contributions";
       end;
-      complete := forall k: child_t do s.mask[k] | !s.expect[k] end;
-      if complete then
+      if s.complete then
         for k: child_t do
           arrival[g][k] := false;
           if s.mask[k] then
@@ -351,7 +383,6 @@ begin
   end;
   stage[1].valid := false;
   undefine stage[1].group;
-  undefine stage[1].expect;
 
   -- blocked report; the issue clear below wins over it in the same cycle
   if blocked != NONE & !busy[blocked] then
@@ -365,10 +396,12 @@ begin
     last_issued := pick;
     stage[STAGE_I0].valid := true;
     stage[STAGE_I0].group := pick;
-    credits := credits - 1;
   end;
 
   -- parent credit count
+  if taken then
+    credits := credits - 1;
+  end;
   if reserve_back then
     credits := credits + 1;
   end;
@@ -392,9 +425,6 @@ begin
   case ENGINE_CHECK:
     engine := ENGINE_WRITE;
   case ENGINE_WRITE:
-    for k: child_t do
-      ctx_expect[GROUPS - 1][k] := true;
-    end;
     engine := ENGINE_MAP;
   case ENGINE_MAP:
     engine := ENGINE_LOAD;
@@ -463,7 +493,7 @@ invariant "busy exactly while the group's sweep is in flight"
   end;
 
 invariant "parent credits conserved"
-  credits + parent_owes + sweeps_in_flight() = PARENT_CREDITS;
+  credits + parent_owes + sweeps_in_flight() = PARENT_CREDITS + credit_due();
 
 invariant "request bit set for every pending or folded flit"
   forall g: group_t do forall k: child_t do
@@ -482,6 +512,9 @@ cover "partial write-back on a stored partial"
 
 cover "two sweeps in flight"
   busy[0] & busy[1];
+
+cover "read in the cycle of another group's write-back"
+  stage[STAGE_READ].valid & stage[STAGE_C].valid;
 
 cover "context written while the group's sweep is in flight"
   engine = ENGINE_WRITE & busy[GROUPS - 1];

@@ -28,12 +28,12 @@ module ctn_combine (
   input  [2:0]   east_flags,
   input  [3:0]   east_carry,
   input  [511:0] east_data,
-  // stored partial and merged state from the arrival unit
+  // stored partial at E+16 and the merge decisions of stage B
   input  [511:0] stored_data,
   input          stored_use,
-  input  [1:0]   b_fmt,
-  input          complete,
-  input          mismatch,
+  input  [1:0]   merge_fmt,
+  input          merge_complete,
+  input          merge_mismatch,
   // stage A state for the arrival merge
   output         a_valid,
   output         a_has,
@@ -46,7 +46,7 @@ module ctn_combine (
   output [5:0]   b_group,
   output [2:0]   b_op,
   output [5:0]   b_pgroup,
-  // stage C lanes and the integer overflow judgement
+  // stage C lanes and the judged integer overflow
   output [511:0] c_data,
   output         int_overflow
 );
@@ -54,7 +54,9 @@ module ctn_combine (
   localparam OP_ADD   = 3'd0;
   localparam OP_MIN   = 3'd1;
   localparam OP_MAX   = 3'd2;
+  localparam OP_AND   = 3'd3;
   localparam OP_OR    = 3'd4;
+  localparam OP_XOR   = 3'd5;
   localparam FMT_I32  = 2'd0;
   localparam FMT_I64  = 2'd1;
   localparam FMT_FP32 = 2'd2;
@@ -67,6 +69,7 @@ module ctn_combine (
   // --------------------------------------------------------------------------
 
   wire       a_both     = west_has & east_has;
+  wire       a_has_next = west_has | east_has;
   wire [1:0] a_fmt_next = west_has ? west_fmt : east_fmt;
   wire [6:0] a_bp_next  = west_has ? west_bp : east_bp;
   wire       a_int64    = (west_op == OP_ADD) & (a_fmt_next == FMT_I64);
@@ -85,6 +88,7 @@ module ctn_combine (
   reg  [6:0] a_bp_q;
   reg [15:0] a_mask_q;
   reg  [2:0] a_flags_q;
+  reg        a_int64_q;
   reg  [3:0] a_carry_q;
   reg  [3:0] a_east_carry_q;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -114,22 +118,33 @@ module ctn_combine (
     a_group_q      <= west_group;
     a_op_q         <= west_op;
     a_pgroup_q     <= west_pgroup;
-    a_has_q        <= west_has | east_has;
+    a_has_q        <= a_has_next;
     a_fmt_q        <= a_fmt_next;
     a_bp_q         <= a_bp_next;
     a_mask_q       <= west_mask | east_mask;
     a_flags_q      <= west_flags | east_flags | {a_mismatch, 2'b00};
+    a_int64_q      <= a_int64;
     a_carry_q      <= {a_carry_out[6], a_carry_out[4], a_carry_out[2], a_carry_out[0]} & {4{a_int64}};
     a_east_carry_q <= east_carry & {4{a_int64}};
   end
 
   // --------------------------------------------------------------------------
-  // Stage B, A op stored partial
+  // Stage B controls, decoded at E+16 into registers in every lane
   // --------------------------------------------------------------------------
 
-  wire       b_both   = a_has_q & stored_use;
-  wire       b_int64  = (a_op_q == OP_ADD) & (a_fmt_q == FMT_I64);
-  wire [2:0] b_select = (a_op_q == OP_ADD) ? OP_ADD : (b_both ? a_op_q : OP_OR);
+  // The stored partial is used only when it holds data, as for stage A.
+  wire       b_both_next = a_has_next & stored_use;
+  wire       b_add_next  = (west_op == OP_ADD);
+  wire       b_min_next  = b_both_next & (west_op == OP_MIN);
+  wire       b_max_next  = b_both_next & (west_op == OP_MAX);
+  wire       b_and_next  = b_both_next & (west_op == OP_AND);
+  wire       b_xor_next  = b_both_next & (west_op == OP_XOR);
+  wire       b_or_next   = ~b_add_next & ~b_min_next & ~b_max_next & ~b_and_next & ~b_xor_next;
+  wire [5:0] b_control_next = {b_add_next, b_min_next | b_max_next, b_max_next, b_and_next, b_xor_next, b_or_next};
+
+  // --------------------------------------------------------------------------
+  // Stage B, A op stored partial
+  // --------------------------------------------------------------------------
 
   reg        b_valid_q;
   reg  [5:0] b_group_q;
@@ -137,10 +152,18 @@ module ctn_combine (
   reg  [5:0] b_pgroup_q;
   reg  [3:0] b_carry_q;
   reg  [3:0] b_east_carry_q;
+  reg        b_judge32_q;
+  reg        b_judge64_q;
   /* verilator lint_off UNUSEDSIGNAL */
   wire [7:0] b_carry_out;
   /* verilator lint_on UNUSEDSIGNAL */
   wire       b_clk;
+
+  // stage C decisions, taken at E+17 from the merge
+  wire       c_zero_next    = merge_complete & merge_mismatch;
+  wire       c_fp_key_next  = merge_complete & (merge_fmt == FMT_FP32) & ((a_op_q == OP_MIN) | (a_op_q == OP_MAX));
+  wire       c_judge        = merge_complete & ~merge_mismatch & (a_op_q == OP_ADD);
+  wire [1:0] c_control_next = {c_zero_next, c_fp_key_next};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -161,24 +184,19 @@ module ctn_combine (
     b_group_q      <= a_group_q;
     b_op_q         <= a_op_q;
     b_pgroup_q     <= a_pgroup_q;
-    b_carry_q      <= {b_carry_out[6], b_carry_out[4], b_carry_out[2], b_carry_out[0]} & {4{b_int64}};
+    b_carry_q      <= {b_carry_out[6], b_carry_out[4], b_carry_out[2], b_carry_out[0]} & {4{a_int64_q}};
     b_east_carry_q <= a_east_carry_q;
+    b_judge32_q    <= c_judge & (merge_fmt == FMT_I32);
+    b_judge64_q    <= c_judge & (merge_fmt == FMT_I64);
   end
-
-  // --------------------------------------------------------------------------
-  // Stage C controls
-  // --------------------------------------------------------------------------
-
-  wire c_zero   = complete & mismatch;
-  wire c_fp_key = complete & (b_fmt == FMT_FP32) & ((b_op_q == OP_MIN) | (b_op_q == OP_MAX));
 
   // --------------------------------------------------------------------------
   // Lanes, with lane 2j the low and lane 2j+1 the high half of an INT64 pair
   // --------------------------------------------------------------------------
 
-  // only the upper bits of the low lanes enter the overflow judgement
+  // the low bits of the low lanes do not enter the overflow judgement
   /* verilator lint_off UNUSEDSIGNAL */
-  wire [511:0] c_raw;
+  wire [511:0] b_value;
   /* verilator lint_on UNUSEDSIGNAL */
 
   generate
@@ -198,25 +216,24 @@ module ctn_combine (
       end
 
       ctn_combine_lane u_lane (
-        .clk         (clk),
-        .scan_en     (scan_en),
-        .a_load      (a_enable_q),
-        .west_data   (west_data[64*k +: 64]),
-        .east_data   (east_data[64*k +: 64]),
-        .a_select    (a_select),
-        .a_carry_in  (a_carry_in),
-        .a_carry_out (a_carry_out[k]),
-        .b_load      (a_valid_q),
-        .stored_data (stored_data[64*k +: 64]),
-        .stored_use  (stored_use),
-        .b_select    (b_select),
-        .b_carry_in  (b_carry_in),
-        .b_carry_out (b_carry_out[k]),
-        .c_carry_in  (c_carry_in),
-        .c_zero      (c_zero),
-        .c_fp_key    (c_fp_key),
-        .c_raw       (c_raw[64*k +: 64]),
-        .c_data      (c_data[64*k +: 64])
+        .clk            (clk),
+        .scan_en        (scan_en),
+        .a_load         (a_enable_q),
+        .west_data      (west_data[64*k +: 64]),
+        .east_data      (east_data[64*k +: 64]),
+        .a_select       (a_select),
+        .a_carry_in     (a_carry_in),
+        .a_carry_out    (a_carry_out[k]),
+        .stored_data    (stored_data[64*k +: 64]),
+        .stored_use     (stored_use),
+        .b_control_next (b_control_next),
+        .b_load         (a_valid_q),
+        .b_carry_in     (b_carry_in),
+        .b_carry_out    (b_carry_out[k]),
+        .c_control_next (c_control_next),
+        .c_carry_in     (c_carry_in),
+        .b_value        (b_value[64*k +: 64]),
+        .c_data         (c_data[64*k +: 64])
       );
     end
   endgenerate
@@ -225,19 +242,35 @@ module ctn_combine (
   // Integer overflow on the exact sum
   // --------------------------------------------------------------------------
 
+  // An INT32 sum never carries at stage C, so b_value is its exact sum.
   wire [7:0] overflow32;
-  wire [3:0] overflow64;
 
   generate
     for (k = 0; k < 8; k = k + 1) begin : gen_overflow32
-      assign overflow32[k] = ~((&c_raw[64*k+31 +: 33]) | ~(|c_raw[64*k+31 +: 33]));
-    end
-    for (j = 0; j < 4; j = j + 1) begin : gen_overflow64
-      assign overflow64[j] = c_raw[128*j+64 +: 64] != {64{c_raw[128*j+63]}};
+      assign overflow32[k] = ~((&b_value[64*k+31 +: 33]) | ~(|b_value[64*k+31 +: 33]));
     end
   endgenerate
 
-  assign int_overflow = (b_op_q == OP_ADD) & (((b_fmt == FMT_I32) & (|overflow32)) | ((b_fmt == FMT_I64) & (|overflow64)));
+  // The high lane of a pair fits the sign of the low lane when high + carry
+  // is all zeros or all ones. That is decided on b_value and the carry
+  // without waiting for the stage C adder.
+  wire [3:0] overflow64;
+
+  generate
+    for (j = 0; j < 4; j = j + 1) begin : gen_overflow64
+      wire [63:0] high       = b_value[128*j+64 +: 64];
+      wire        sign       = b_value[128*j+63];
+      wire [1:0]  carry      = {b_east_carry_q[j] & b_carry_q[j], b_east_carry_q[j] ^ b_carry_q[j]};
+      wire        upper_zero = ~(|high[63:2]);
+      wire        upper_ones = &high[63:2];
+      wire        sum_zero   = (carry == 2'd0) ? (upper_zero & (high[1:0] == 2'd0)) : (upper_ones & (high[1:0] == (2'd0 - carry)));
+      wire        sum_ones   = upper_ones & (high[1:0] == ~carry);
+
+      assign overflow64[j] = sign ? ~sum_ones : ~sum_zero;
+    end
+  endgenerate
+
+  assign int_overflow = (b_judge32_q & (|overflow32)) | (b_judge64_q & (|overflow64));
 
   assign a_valid  = a_valid_q;
   assign a_has    = a_has_q;

@@ -12,16 +12,15 @@ module ctn_combine_lane (
   input  [2:0]  a_select,
   input         a_carry_in,
   output        a_carry_out,
-  input         b_load,
   input  [63:0] stored_data,
   input         stored_use,
-  input  [2:0]  b_select,
+  input  [5:0]  b_control_next,
+  input         b_load,
   input         b_carry_in,
   output        b_carry_out,
+  input  [1:0]  c_control_next,
   input  [1:0]  c_carry_in,
-  input         c_zero,
-  input         c_fp_key,
-  output [63:0] c_raw,
+  output [63:0] b_value,
   output [63:0] c_data
 );
 
@@ -61,9 +60,19 @@ module ctn_combine_lane (
     end
   endfunction
 
-  // stage A, west op east
+  // --------------------------------------------------------------------------
+  // Stage A, west op east, and the P register of the stored partial
+  // --------------------------------------------------------------------------
+
   wire        a_clk;
   reg  [63:0] a_data;
+  reg  [63:0] p_data;
+  reg         b_add;
+  reg         b_compare;
+  reg         b_max;
+  reg         b_and;
+  reg         b_xor;
+  reg         b_or;
   wire [64:0] a_result = combine(west_data, east_data, a_select, a_carry_in);
 
   ctn_clock_gate u_cg_a (
@@ -73,15 +82,41 @@ module ctn_combine_lane (
     .gclk    (a_clk)
   );
 
+  // an unused stored partial enters stage B as zero
   always @(posedge a_clk) begin
-    a_data <= a_result[63:0];
+    a_data    <= a_result[63:0];
+    p_data    <= stored_data & {64{stored_use}};
+    b_add     <= b_control_next[5];
+    b_compare <= b_control_next[4];
+    b_max     <= b_control_next[3];
+    b_and     <= b_control_next[2];
+    b_xor     <= b_control_next[1];
+    b_or      <= b_control_next[0];
   end
 
-  // stage B, A op stored partial
+  // --------------------------------------------------------------------------
+  // Stage B, A op P with one-hot controls from the lane's own registers
+  // --------------------------------------------------------------------------
+
   wire        b_clk;
   reg  [63:0] b_data;
-  wire [63:0] stored_operand = stored_data & {64{stored_use}};
-  wire [64:0] b_result = combine(a_data, stored_operand, b_select, b_carry_in);
+  reg         c_zero;
+  reg         c_fp_key;
+
+  // MIN and MAX use a comparator beside the adder, so they do not wait for
+  // the carry-out of a subtraction.
+  wire [64:0] b_sum      = {1'b0, a_data} + {1'b0, p_data} + {64'd0, b_carry_in};
+  wire        b_low_less = a_data[62:0] < p_data[62:0];
+  wire        b_less     = (a_data[63] ^ p_data[63]) ? a_data[63] : b_low_less;
+  wire        b_take_a   = b_compare & (b_less ^ b_max);
+  wire        b_take_p   = b_compare & ~(b_less ^ b_max);
+
+  wire [63:0] b_result = ({64{b_add}} & b_sum[63:0])
+                       | ({64{b_take_a}} & a_data)
+                       | ({64{b_take_p}} & p_data)
+                       | ({64{b_and}} & (a_data & p_data))
+                       | ({64{b_xor}} & (a_data ^ p_data))
+                       | ({64{b_or}} & (a_data | p_data));
 
   ctn_clock_gate u_cg_b (
     .clk     (clk),
@@ -91,15 +126,22 @@ module ctn_combine_lane (
   );
 
   always @(posedge b_clk) begin
-    b_data <= b_result[63:0];
+    b_data   <= b_result;
+    c_zero   <= c_control_next[1];
+    c_fp_key <= c_control_next[0];
   end
 
-  // stage C, pending carries, FP32 key to bits, forcing to zero
-  wire [31:0] fp_bits = c_raw[31:0] ^ {1'b0, {31{c_raw[31]}}};
+  // --------------------------------------------------------------------------
+  // Stage C, pending carries, FP32 key to bits, forcing to zero
+  // --------------------------------------------------------------------------
 
-  assign c_raw       = b_data + {62'd0, c_carry_in};
+  // A key lane never carries, so the sign comes from b_data ahead of the add.
+  wire [63:0] c_raw   = b_data + {62'd0, c_carry_in};
+  wire [31:0] fp_bits = b_data[31:0] ^ {1'b0, {31{b_data[31]}}};
+
   assign c_data      = c_zero ? 64'd0 : (c_fp_key ? {32'd0, fp_bits} : c_raw);
+  assign b_value     = b_data;
   assign a_carry_out = a_result[64];
-  assign b_carry_out = b_result[64];
+  assign b_carry_out = b_sum[64];
 
 endmodule

@@ -184,6 +184,8 @@ module ctn_node (
   wire [5:0]   chosen_group;
 
   // combine, arrival and parent link
+  wire [5:0]   lookup_group;
+  wire [15:0]  lookup_expected;
   wire [511:0] stored_data;
   wire         stored_use;
   wire         a_valid;
@@ -202,9 +204,12 @@ module ctn_node (
   wire [15:0]  b_mask;
   wire         b_invalid;
   wire         b_overflow;
-  wire [15:0]  b_expected;
-  wire         complete;
-  wire         mismatch;
+  wire [1:0]   merge_fmt;
+  wire         merge_complete;
+  wire         merge_mismatch;
+  wire         b_complete;
+  wire         b_mismatch;
+  wire         finish_valid;
   wire         int_overflow;
   wire [511:0] c_next;
   wire         c_send;
@@ -656,12 +661,13 @@ module ctn_node (
     .busy            (busy),
     .chosen_valid    (chosen_valid),
     .chosen_group    (chosen_group),
+    .finish_valid    (finish_valid),
+    .finish_group    (b_group),
     .done_valid      (c_send),
-    .done_group      (done_group),
     .done_mask       (done_mask),
     .event_tick      (event_tick),
-    .lookup_group    (b_group),
-    .lookup_expected (b_expected),
+    .lookup_group    (lookup_group),
+    .lookup_expected (lookup_expected),
     .group_enable    (group_enable),
     .group_full      (group_full),
     .group_partial   (group_partial),
@@ -701,84 +707,91 @@ module ctn_node (
   // --------------------------------------------------------------------------
 
   ctn_combine u_combine (
-    .clk          (clk_net),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .west_valid   (vec_07_valid),
-    .west_early   (vec_07_early),
-    .west_group   (vec_07_group),
-    .west_op      (vec_07_op),
-    .west_pgroup  (vec_07_pgroup),
-    .west_has     (vec_07_has),
-    .west_fmt     (vec_07_fmt),
-    .west_bp      (vec_07_bp),
-    .west_mask    (vec_07_mask),
-    .west_flags   (vec_07_flags),
-    .west_carry   (vec_07_carry),
-    .west_data    (vec_07_data),
-    .east_has     (vec_08_has),
-    .east_fmt     (vec_08_fmt),
-    .east_bp      (vec_08_bp),
-    .east_mask    (vec_08_mask),
-    .east_flags   (vec_08_flags),
-    .east_carry   (vec_08_carry),
-    .east_data    (vec_08_data),
-    .stored_data  (stored_data),
-    .stored_use   (stored_use),
-    .b_fmt        (b_fmt),
-    .complete     (complete),
-    .mismatch     (mismatch),
-    .a_valid      (a_valid),
-    .a_has        (a_has),
-    .a_fmt        (a_fmt),
-    .a_bp         (a_bp),
-    .a_mask       (a_mask),
-    .a_flags      (a_flags),
-    .b_valid      (b_valid),
-    .b_group      (b_group),
-    .b_op         (b_op),
-    .b_pgroup     (b_pgroup),
-    .c_data       (c_next),
-    .int_overflow (int_overflow)
+    .clk            (clk_net),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .west_valid     (vec_07_valid),
+    .west_early     (vec_07_early),
+    .west_group     (vec_07_group),
+    .west_op        (vec_07_op),
+    .west_pgroup    (vec_07_pgroup),
+    .west_has       (vec_07_has),
+    .west_fmt       (vec_07_fmt),
+    .west_bp        (vec_07_bp),
+    .west_mask      (vec_07_mask),
+    .west_flags     (vec_07_flags),
+    .west_carry     (vec_07_carry),
+    .west_data      (vec_07_data),
+    .east_has       (vec_08_has),
+    .east_fmt       (vec_08_fmt),
+    .east_bp        (vec_08_bp),
+    .east_mask      (vec_08_mask),
+    .east_flags     (vec_08_flags),
+    .east_carry     (vec_08_carry),
+    .east_data      (vec_08_data),
+    .stored_data    (stored_data),
+    .stored_use     (stored_use),
+    .merge_fmt      (merge_fmt),
+    .merge_complete (merge_complete),
+    .merge_mismatch (merge_mismatch),
+    .a_valid        (a_valid),
+    .a_has          (a_has),
+    .a_fmt          (a_fmt),
+    .a_bp           (a_bp),
+    .a_mask         (a_mask),
+    .a_flags        (a_flags),
+    .b_valid        (b_valid),
+    .b_group        (b_group),
+    .b_op           (b_op),
+    .b_pgroup       (b_pgroup),
+    .c_data         (c_next),
+    .int_overflow   (int_overflow)
   );
 
+  // a completing sweep clears its request bits at E+19
+  assign finish_valid = b_valid & b_complete;
+
   ctn_arrival u_arrival (
-    .clk         (clk_net),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .init_active (init_active),
-    .init_index  (init_index),
-    .west_valid  (vec_07_valid),
-    .west_group  (vec_07_group),
-    .stored_data (stored_data),
-    .stored_use  (stored_use),
-    .a_valid     (a_valid),
-    .a_has       (a_has),
-    .a_fmt       (a_fmt),
-    .a_bp        (a_bp),
-    .a_mask      (a_mask),
-    .a_flags     (a_flags),
-    .b_valid     (b_valid),
-    .b_group     (b_group),
-    .expected    (b_expected),
-    .b_has       (b_has),
-    .b_fmt       (b_fmt),
-    .b_bp        (b_bp),
-    .b_mask      (b_mask),
-    .b_invalid   (b_invalid),
-    .b_overflow  (b_overflow),
-    .complete    (complete),
-    .mismatch    (mismatch),
-    .c_send      (c_send),
-    .c_flags     (c_flags),
-    .c_fmt       (c_fmt),
-    .c_bp        (c_bp),
-    .c_data      (c_data),
-    .done_valid  (done_valid),
-    .done_group  (done_group),
-    .done_mask   (done_mask),
-    .note_valid  (note_valid),
-    .note_group  (note_group)
+    .clk             (clk_net),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .init_active     (init_active),
+    .init_index      (init_index),
+    .sweep_valid     (sweep_valid),
+    .sweep_group     (sweep_group),
+    .lookup_group    (lookup_group),
+    .lookup_expected (lookup_expected),
+    .stored_data     (stored_data),
+    .stored_use      (stored_use),
+    .a_valid         (a_valid),
+    .a_has           (a_has),
+    .a_fmt           (a_fmt),
+    .a_bp            (a_bp),
+    .a_mask          (a_mask),
+    .a_flags         (a_flags),
+    .merge_fmt       (merge_fmt),
+    .merge_complete  (merge_complete),
+    .merge_mismatch  (merge_mismatch),
+    .b_valid         (b_valid),
+    .b_group         (b_group),
+    .b_has           (b_has),
+    .b_fmt           (b_fmt),
+    .b_bp            (b_bp),
+    .b_mask          (b_mask),
+    .b_invalid       (b_invalid),
+    .b_overflow      (b_overflow),
+    .b_complete      (b_complete),
+    .b_mismatch      (b_mismatch),
+    .c_send          (c_send),
+    .c_flags         (c_flags),
+    .c_fmt           (c_fmt),
+    .c_bp            (c_bp),
+    .c_data          (c_data),
+    .done_valid      (done_valid),
+    .done_group      (done_group),
+    .done_mask       (done_mask),
+    .note_valid      (note_valid),
+    .note_group      (note_group)
   );
 
   ctn_parent_link u_parent_link (
@@ -794,8 +807,8 @@ module ctn_node (
     .b_mask            (b_mask),
     .b_invalid         (b_invalid),
     .b_overflow        (b_overflow),
-    .complete          (complete),
-    .mismatch          (mismatch),
+    .b_complete        (b_complete),
+    .b_mismatch        (b_mismatch),
     .int_overflow      (int_overflow),
     .c_next            (c_next),
     .c_send            (c_send),

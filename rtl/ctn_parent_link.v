@@ -16,8 +16,8 @@ module ctn_parent_link (
   input  [15:0]  b_mask,
   input          b_invalid,
   input          b_overflow,
-  input          complete,
-  input          mismatch,
+  input          b_complete,
+  input          b_mismatch,
   input          int_overflow,
   input  [511:0] c_next,
   output         c_send,
@@ -33,21 +33,32 @@ module ctn_parent_link (
 
   // Format and binary point are reported only when every contribution
   // agreed, so the header does not depend on the arrival order.
-  wire       agreed       = b_has & ~mismatch;
+  wire       agreed       = b_has & ~b_mismatch;
   wire [1:0] header_fmt   = agreed ? b_fmt : 2'd0;
   wire [6:0] header_bp    = (agreed & (b_fmt == FMT_FP32)) ? b_bp : 7'd0;
-  wire       overflow     = b_overflow | (complete & ~mismatch & int_overflow);
+  wire       overflow     = b_overflow | int_overflow;
 
-  // contributing children
-  reg  [4:0] count;
-  integer    i;
+  // contributing children, counted by a balanced tree
+  wire [15:0] count_pairs;
+  wire [11:0] count_quads;
+  wire [7:0]  count_octets;
+  wire [4:0]  count;
 
-  always @(*) begin
-    count = 5'd0;
-    for (i = 0; i < 16; i = i + 1) begin
-      count = count + {4'd0, b_mask[i]};
+  genvar i;
+
+  generate
+    for (i = 0; i < 8; i = i + 1) begin : gen_count_pair
+      assign count_pairs[2*i +: 2] = {1'b0, b_mask[2*i]} + {1'b0, b_mask[2*i+1]};
     end
-  end
+    for (i = 0; i < 4; i = i + 1) begin : gen_count_quad
+      assign count_quads[3*i +: 3] = {1'b0, count_pairs[4*i +: 2]} + {1'b0, count_pairs[4*i+2 +: 2]};
+    end
+    for (i = 0; i < 2; i = i + 1) begin : gen_count_octet
+      assign count_octets[4*i +: 4] = {1'b0, count_quads[6*i +: 3]} + {1'b0, count_quads[6*i+3 +: 3]};
+    end
+  endgenerate
+
+  assign count = {1'b0, count_octets[3:0]} + {1'b0, count_octets[7:4]};
 
   // output register
   reg          send_q;
@@ -64,7 +75,7 @@ module ctn_parent_link (
     if (!rst_n) begin
       send_q <= 1'b0;
     end else begin
-      send_q <= b_valid & complete;
+      send_q <= b_valid & b_complete;
     end
   end
 
@@ -81,7 +92,7 @@ module ctn_parent_link (
     op_q     <= b_op;
     fmt_q    <= header_fmt;
     bp_q     <= header_bp;
-    flags_q  <= {mismatch, b_invalid, overflow};
+    flags_q  <= {b_mismatch, b_invalid, overflow};
     count_q  <= count;
   end
 

@@ -20,8 +20,9 @@ module ctn_request (
   input  [63:0]   busy,
   input           chosen_valid,
   input  [5:0]    chosen_group,
+  input           finish_valid,
+  input  [5:0]    finish_group,
   input           done_valid,
-  input  [5:0]    done_group,
   input  [15:0]   done_mask,
   input           event_tick,
   input  [5:0]    lookup_group,
@@ -125,8 +126,31 @@ module ctn_request (
   // Request masks, one column of 64 groups per tile
   // --------------------------------------------------------------------------
 
-  wire [63:0]   done_select = decode(done_group, done_valid);
+  // The completing group is predecoded at E+18 from stage B, so the clear at
+  // E+19 is one gate from registers ahead of the ready logic.
+  reg  [7:0]    finish_high_q;
+  reg  [7:0]    finish_low_q;
+  wire [63:0]   done_select;
   wire [1023:0] mask_next;
+  integer       b;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      finish_high_q <= 8'd0;
+      finish_low_q  <= 8'd0;
+    end else begin
+      for (b = 0; b < 8; b = b + 1) begin
+        finish_high_q[b] <= finish_valid & (finish_group[5:3] == b[2:0]);
+        finish_low_q[b]  <= (finish_group[2:0] == b[2:0]);
+      end
+    end
+  end
+
+  generate
+    for (g = 0; g < 64; g = g + 1) begin : gen_done
+      assign done_select[g] = finish_high_q[g / 8] & finish_low_q[g % 8];
+    end
+  endgenerate
 
   generate
     for (k = 0; k < 16; k = k + 1) begin : gen_column

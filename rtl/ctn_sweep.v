@@ -49,6 +49,33 @@ module ctn_sweep (
     end
   endfunction
 
+  // bit g is set when any bit below g is set
+  function [63:0] lower_any;
+    input [63:0] bits;
+    integer      step;
+    reg   [63:0] prefix;
+    begin
+      prefix = {bits[62:0], 1'b0};
+      for (step = 1; step < 64; step = step * 2) begin
+        prefix = prefix | (prefix << step);
+      end
+      lower_any = prefix;
+    end
+  endfunction
+
+  // index of a one-hot vector
+  function [5:0] encode;
+    input [63:0] onehot;
+    begin
+      encode[0] = |(onehot & 64'hAAAAAAAAAAAAAAAA);
+      encode[1] = |(onehot & 64'hCCCCCCCCCCCCCCCC);
+      encode[2] = |(onehot & 64'hF0F0F0F0F0F0F0F0);
+      encode[3] = |(onehot & 64'hFF00FF00FF00FF00);
+      encode[4] = |(onehot & 64'hFFFF0000FFFF0000);
+      encode[5] = |(onehot & 64'hFFFFFFFF00000000);
+    end
+  endfunction
+
   genvar g;
 
   reg  [63:0] ready_q;
@@ -81,14 +108,19 @@ module ctn_sweep (
   // Round-robin arbiter, starting after the last group issued
   // --------------------------------------------------------------------------
 
-  wire [63:0] candidate = ready_q & ~busy_q;
+  // The groups above the last pick and all groups are searched side by side,
+  // and the upper result is taken when it has a candidate.
   wire [63:0] above;
-  wire [63:0] upper;
-  wire [63:0] search;
-  wire [63:0] pick_onehot;
-  wire [5:0]  pick_index;
-  wire        credit_available = |credit_q;
-  wire        pick_valid = (|candidate) & credit_available & ~hold;
+  wire [63:0] candidate        = ready_q & ~busy_q;
+  wire [63:0] upper            = candidate & above;
+  wire [63:0] upper_first      = upper & ~lower_any(upper);
+  wire [63:0] candidate_first  = candidate & ~lower_any(candidate);
+  wire        upper_any        = |upper;
+  wire [63:0] pick_onehot      = upper_any ? upper_first : candidate_first;
+  wire [5:0]  pick_index       = upper_any ? encode(upper_first) : encode(candidate_first);
+  wire        ready_any        = |ready_q;
+  wire        credit_available = (|credit_q[7:1]) | (credit_q[0] & ~chosen_valid_q);
+  wire        pick_valid       = (|candidate) & credit_available & ~hold;
 
   assign above[0] = 1'b0;
 
@@ -97,17 +129,6 @@ module ctn_sweep (
       assign above[g] = (chosen_group_q < g);
     end
   endgenerate
-
-  assign upper       = candidate & above;
-  assign search      = (|upper) ? upper : candidate;
-  assign pick_onehot = search & (~search + 64'd1);
-
-  assign pick_index[0] = |(pick_onehot & 64'hAAAAAAAAAAAAAAAA);
-  assign pick_index[1] = |(pick_onehot & 64'hCCCCCCCCCCCCCCCC);
-  assign pick_index[2] = |(pick_onehot & 64'hF0F0F0F0F0F0F0F0);
-  assign pick_index[3] = |(pick_onehot & 64'hFF00FF00FF00FF00);
-  assign pick_index[4] = |(pick_onehot & 64'hFFFF0000FFFF0000);
-  assign pick_index[5] = |(pick_onehot & 64'hFFFFFFFF00000000);
 
   // --------------------------------------------------------------------------
   // Busy flags and last issued group
@@ -118,9 +139,11 @@ module ctn_sweep (
   wire [63:0] busy_set   = pick_onehot & {64{pick_valid}};
   wire [63:0] busy_clear = decode(done_group, done_valid);
 
+  // The gates of the issue state open on any ready group rather than on the
+  // late pick, and the pick selects the data.
   ctn_clock_gate u_cg_busy (
     .clk     (clk),
-    .en      (pick_valid | done_valid | ~rst_n),
+    .en      (ready_any | done_valid | ~rst_n),
     .test_en (scan_en),
     .gclk    (busy_clk)
   );
@@ -135,7 +158,7 @@ module ctn_sweep (
 
   ctn_clock_gate u_cg_chosen (
     .clk     (clk),
-    .en      (pick_valid | ~rst_n),
+    .en      (ready_any | ~rst_n),
     .test_en (scan_en),
     .gclk    (chosen_clk)
   );
@@ -144,7 +167,7 @@ module ctn_sweep (
   always @(posedge chosen_clk) begin
     if (!rst_n) begin
       chosen_group_q <= 6'd63;
-    end else begin
+    end else if (pick_valid) begin
       chosen_group_q <= pick_index;
     end
   end
@@ -161,6 +184,9 @@ module ctn_sweep (
   // Parent credits, reserved at issue and returned unused at write-back
   // --------------------------------------------------------------------------
 
+  // The count takes a reserved credit off one cycle after the pick, from
+  // chosen_valid_q, which keeps the late pick out of the counter. The pick
+  // sees the count less that credit.
   wire credit_clk;
   wire credit_return = done_valid & ~done_send;
 
@@ -174,7 +200,7 @@ module ctn_sweep (
 
   ctn_clock_gate u_cg_credit (
     .clk     (clk),
-    .en      (credit_in_q | credit_return | pick_valid | ~rst_n),
+    .en      (credit_in_q | credit_return | chosen_valid_q | ~rst_n),
     .test_en (scan_en),
     .gclk    (credit_clk)
   );
@@ -183,7 +209,7 @@ module ctn_sweep (
     if (!rst_n) begin
       credit_q <= 8'd0;
     end else begin
-      credit_q <= credit_q + {7'd0, credit_in_q} + {7'd0, credit_return} - {7'd0, pick_valid};
+      credit_q <= credit_q + {7'd0, credit_in_q} + {7'd0, credit_return} - {7'd0, chosen_valid_q};
     end
   end
 

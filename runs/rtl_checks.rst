@@ -43,3 +43,22 @@ forbidding permitted behaviour. It stays listed here.
 
 Figures of the bench in both runs: reductions_per_kcycle 1000,
 reduce_latency_cycles 26, release_latency_cycles 11.
+
+rtl-3
+=====
+
+The top RTL with the stage-B timing fix (the SRAMs read at E+15 from the
+group delay line, the P register at E+16, precomputed stage-B and stage-C
+controls, the prefix arbiter and the credit taken from the registered pick)
+was run with --only lock,design,bench,coverage,mutants (run folder
+build/signoff_mut3)::
+
+    PASS  bench        15 of 15 items passed, 101 s
+    PASS  coverage     lines 99.3 % (610 of 614), branches 98.6 % (277 of 281)
+    PASS  mutants      96.7 % (29 of 30), control 100 % (20 of 20), 862 s
+
+The survivor is the same one as in rtl-2. The bench figures did not change:
+reductions_per_kcycle 1000, reduce_latency_cycles 26, release_latency_cycles
+11. make lint passed on the same tree. The pipeline model on the new read
+timing passed with 3,704,821 states in 292 s on two threads (make -C model
+ctn_pipeline), the same state count as before the change.

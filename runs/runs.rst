@@ -86,6 +86,15 @@ Areas are standard-cell areas without macros.
      - n/a
      - n/a
      - n/a
+   * - rtl-3
+     - ctn_node, stage-B timing fix
+     - bench, coverage (99.3 %, 98.6 %), mutants (29 of 30, 20 of 20)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - ci-2
      - both levels, widened tile
      - CI: tile placement, early sign-off of both levels
