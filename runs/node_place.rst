@@ -52,3 +52,40 @@ narrowing the M8 straps is the next fix; neither was tried. In shift mode,
 with scan_en held at 1, OpenSTA passes no edge through the clock gates and
 leaves 7,421 tile and 2,924 top endpoints untimed in the flow's own check;
 signoff times them itself.
+
+node-3
+======
+
+The top with the stage-B fix (commit 55b2d2f) was synthesized on the tile-3
+views (47,041 cells of its own) and placed with the M5-to-M8 via stacks of
+the strip and tile grids cut to two cuts in height (flow/ctn_node/pdn.tcl).
+The placed report::
+
+    cells          61551 (scan flops 6128, clock gates 136)
+    cell area      7402 um2
+    worst slack max -214.5
+    tns max -23425.1
+    M6  2670016  355322  13.31%  1 / 0 / 10
+    Total wirelength: 1036386 um
+
+The overflow over tile 8 fell from 1,393 to 10, so the M6 pads of the tall
+via stacks had been its cause. Stage B now starts from registers (a_data and
+the P register), and its worst endpoint
+(u_combine.gen_lane[7].u_lane.b_data[55]) is at -213.8 ps. Its 1,056 ps
+hold the 64-bit add, the XOR of the sum bit and the select, with long wires
+between them (a_data drives 11 fF, the adder's first cells 14 fF each, 72
+to 116 ps a cell). The worst path
+runs from a request capture register (u_request.capture_group[3]),
+which the placer had pulled half way to its tile, through seven BUFx6f
+repeaters over about 500 um back to the ready flags in the top logic::
+
+    u_request.capture_group[3]$_DFF_P_/QN                           58.3
+    place28000 ... place27994 (7 x BUFx6f_ASAP7_75t_L)             594.4
+    u_sweep.ready_q[28]$_SDFF_PN0_/D                              1067.1
+    slack (VIOLATED)                                              -214.5
+
+Fix for the next run: every cell of the synthesized netlist is fenced into
+the top logic region (an inclusive region made in flow/ctn_node/macros.tcl),
+while port and repair buffers stay free. The flow's metrics report after
+resizing was cut off after 16 minutes and the stage rerun with
+SKIP_REPORT_METRICS = 1.

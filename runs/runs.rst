@@ -50,6 +50,15 @@ Areas are standard-cell areas without macros.
      - 0
      - 40,386
      - 6,644
+   * - node-3
+     - ctn_node, stage-B fix, via stacks two cuts tall (55b2d2f)
+     - detailed placement
+     - -214.5
+     - -23,425
+     - not run
+     - 10 after 10 iterations
+     - 61,551
+     - 7,402
    * - node-2
      - ctn_node (RTL of 08:15) on the tile views
      - detailed placement

@@ -71,4 +71,5 @@ report_check_types -max_slew -max_capacitance -max_fanout
 
 puts "global route for congestion"
 source $::env(FASTROUTE_TCL)
-global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt
+global_route -allow_congestion -congestion_iterations 10 -verbose \
+  -congestion_report_file $reports/place_congestion.rpt

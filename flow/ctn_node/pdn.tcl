@@ -26,10 +26,13 @@ add_pdn_stripe -grid strip -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4   -of
 add_pdn_stripe -grid strip -layer M8 -width 1.6  -spacing 9.2   -pitch 21.6  -offset 4.6
 add_pdn_stripe -grid strip -layer M9 -width 1.6  -spacing 23.4  -pitch 50.0  -offset 10.0
 
-# The via stacks use the cut pitches that keep V6 and V8 spacing legal.
+# The via stacks use the cut pitches that keep V6 and V8 spacing legal. A
+# stack from M5 to M8 as tall as the M8 strap leaves M6 pads that block
+# about 25 horizontal tracks in every M8 band, which overflowed M6 over the
+# tiles next to the top logic, so the stacks are two cuts tall.
 add_pdn_connect -grid strip -layers {M1 M2}
 add_pdn_connect -grid strip -layers {M2 M5}
-add_pdn_connect -grid strip -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid strip -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 add_pdn_connect -grid strip -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
@@ -39,7 +42,7 @@ add_pdn_connect -grid strip -layers {M8 M9} -cut_pitch 0.114
 # Tiles: their M5 straps meet the M8 straps through stacks of V5 to V7.
 define_pdn_grid -name tiles -macro -cells port_tile -voltage_domains CORE \
   -halo {0 0 0 0}
-add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 
 # SRAMs: their M4 supply bars meet the M5 straps.
 define_pdn_grid -name srams -macro -cells {fakeregfile_64x64 fakeram7_64x28} \
