@@ -749,6 +749,24 @@ then clocked at about the same time, which is the reference of the port
 budgets (section 10.4). pclk has a small tree of its own for the APB registers
 and synchronizers.
 
+Inside a tile, the tree builder makes one tree below each clock gate and
+balances the gates' outputs, but not the depth of the subtrees below them.
+After the tree, each gate whose registers are early gets delay buffers in
+front of its clock pin until the mean latency of its registers is within one
+buffer delay of the latest branch (flow/common/balance_gates.tcl). The
+ingress gates are the one exception and are left early on purpose (useful
+skew). The ingress registers take the child flits with a hold budget of
+-20 ps, and the input ports needed about 1,900 hold buffers, crowded at the
+child pins, when they were balanced with the rest. Left about 30 ps before
+the latest branch, they brought the tile's hold buffers from 2,050 to 1,609
+and cleared the global-route overflow at the child pins (run tile-6). The
+child data inputs still take about three hold buffers each at FF.
+
+The scan chains are stitched by clock branch. The branches are taken in
+order of their centres and the flops of each in order of location, so
+neighbours in a chain share a clock gate and most of its tree. That keeps
+the derated skew between them, and the hold buffers that it costs, small.
+
 Scan
 ----
 

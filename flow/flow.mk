@@ -87,3 +87,43 @@ check-floorplan-bad:
 	grep -q 'child_flit_data.7. on the west edge' $(TILE_LOGS)/check_floorplan_bad.log
 	grep -q 'chain [01] broken' $(TILE_LOGS)/check_floorplan_bad.log
 	grep -q 'routing reaches M6' $(TILE_LOGS)/check_floorplan_bad.log
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ----------------------------------------------------------------------------
+
+.PHONY: cts-port_tile grt-port_tile route-port_tile final-port_tile
+
+cts-port_tile: place-port_tile
+	$(TILE_FLOW) cts
+
+grt-port_tile: cts-port_tile
+	$(TILE_FLOW) grt
+
+route-port_tile: grt-port_tile
+	$(TILE_FLOW) route
+
+final-port_tile: route-port_tile
+	$(TILE_FLOW) finish
+
+# Views of the routed tile for the top, one corner to a session
+.PHONY: views-port_tile
+views-port_tile: final-port_tile
+	$(TILE_FLOW) run RUN_SCRIPT=flow/common/write_abstract.tcl ABSTRACT_STAGE=6_final \
+	  CORNERS=slow VIEW_CORNER=slow RUN_LOG_NAME_STEM=views_slow
+	$(TILE_FLOW) run RUN_SCRIPT=flow/common/write_abstract.tcl ABSTRACT_STAGE=6_final \
+	  CORNERS=fast VIEW_CORNER=fast RUN_LOG_NAME_STEM=views_fast
+	$(TILE_FLOW) run RUN_SCRIPT=flow/common/write_abstract.tcl ABSTRACT_STAGE=6_final \
+	  CORNERS=typical VIEW_CORNER=typical RUN_LOG_NAME_STEM=views_typical
+
+# The top's tree, routing and finishing use the routed tile's views.
+.PHONY: cts-ctn_node route-ctn_node final-ctn_node
+
+cts-ctn_node: place-ctn_node views-port_tile
+	$(TOP_FLOW) cts
+
+route-ctn_node: cts-ctn_node
+	$(TOP_FLOW) route
+
+final-ctn_node: route-ctn_node
+	$(TOP_FLOW) finish

@@ -118,3 +118,44 @@ proc stitch {source flops sink} {
   }
   move_sink $sink $net
 }
+
+# The flops grouped by the clock net on their clock pin, the groups taken in
+# serpentine order of their centres and each group in serpentine order of its
+# own. Neighbours in a chain then share a clock gate and most of its tree,
+# which keeps the derated skew between them, and the hold buffers that it
+# costs, small.
+proc by_clock_branch {flops start band_width {axis y}} {
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set centres {}
+  dict for {net members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach flop $members {
+      lassign [$flop getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $members]
+    lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $net]
+  }
+  set keyed {}
+  foreach centre $centres {
+    lassign $centre x y net
+    if {$axis eq "y"} {
+      set band  [expr {int(abs($y - $start) / $band_width)}]
+      set along [expr {$band % 2 ? $x : -$x}]
+    } else {
+      set band  [expr {int(abs($x - $start) / $band_width)}]
+      set along [expr {$band % 2 ? -$y : $y}]
+    }
+    lappend keyed [list $band $along $net]
+  }
+  set order {}
+  foreach entry [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] {
+    lappend order {*}[serpentine [dict get $groups [lindex $entry 2]] $start $band_width $axis]
+  }
+  return $order
+}

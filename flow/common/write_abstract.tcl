@@ -14,12 +14,23 @@ source $::env(PLATFORM_TCL)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-read_db $results/3_place.odb
+# The routed tile is read with its extracted parasitics and its built tree,
+# so that every arc carries the tile's own clock insertion delay. The placed
+# tile serves the top's placement with ideal clocks.
+set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "3_place"}]
+read_db $results/$stage.odb
 
 set ::env(TIMING_VIEW) 1
-read_sdc $::env(FLOW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$stage eq "6_final"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $results/6_final.spef
+} else {
+  read_sdc $::env(FLOW_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # The top supplies the source latency.
 set_clock_latency -source 0 [all_clocks]

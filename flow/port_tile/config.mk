@@ -74,3 +74,34 @@ export TNS_END_PERCENT        = 100
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M5
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Setup and hold are repaired after the constraints are read again with the
+# tree's mean arrival, in the hook.
+export PRE_CTS_TCL            = flow/common/pre_cts.tcl
+export POST_CTS_TCL           = flow/common/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+
+# The ingress registers take child flits with a hold budget of -20 ps, and
+# clocked with the rest they needed about 1,800 hold buffers, crowded at the
+# child pins, which overflowed global routing. Their clock gates get no
+# balancing delay, so they are clocked about 45 ps before the mean, which
+# the 384 ps setup budget of the child inputs easily gives up.
+export CLOCK_EARLY_GATES = u_ingress.*
+
+# Hold inside a tile reads 4 to 6 ps worse in flat timing than alone.
+export HOLD_SLACK_MARGIN  = 6
+export SETUP_SLACK_MARGIN = 5
+
+export SKIP_REPORT_METRICS = 1
+
+# ----------------------------------------------------------------------------
+# Routing and finishing
+# ----------------------------------------------------------------------------
+
+# The timing ECO runs on the detailed-routed database, ahead of the fillers.
+export PRE_FILLCELL_TCL = flow/common/eco.tcl

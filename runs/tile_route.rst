@@ -1,0 +1,59 @@
+======================================
+Loudi-CTN: Port Tile Clock Tree, Route
+======================================
+
+The tile's clock tree, routing and finishing were run on the placement of
+tile-3 (87.048 um wide, INGRESS_DEPTH 2, FOLD_DEPTH 23). Setup and hold
+were repaired after the tree with the constraints read again against the
+tree's mean clock arrival (flow/common/post_cts.tcl), with a hold margin of
+6 ps and a setup margin of 5 ps, both corners loaded.
+
+tile-4
+======
+
+The stock tree builder (BUFx12, clock wires estimated on M5) left the
+registers' latencies spread over 190 ps, and hold repair stopped at the
+buffer limit::
+
+    [INFO RSZ-0046] Found 8049 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 9002 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+Two causes were found in the paths. The builder balances the clock gates'
+outputs but not the subtrees below them, whose depth follows their spread
+(a fold-queue entry on two levels at 1,133 ps, another on three at 1,185
+ps, a fold stage on four). And the chains, stitched by location alone, ran
+between registers of different gates, so that each Q-to-SI path saw the
+full derated skew of two branches. The fixes: delay buffers in front of the
+early gates (flow/common/balance_gates.tcl), and chains stitched by clock
+branch (by_clock_branch in flow/common/scan_util.tcl).
+
+tile-5
+======
+
+With both fixes the gates' mean latencies came within 30 ps, and::
+
+    [INFO RSZ-0046] Found 930 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 2050 hold buffers.
+    worst slack max 14.6   worst slack min 6.0   tns max 0.0
+
+Global routing then overflowed by 172 in the north-west corner, where 785
+BUFx2 stood in 12 by 9 um beside 192 pins. Counted by what they feed, 1,900
+of the 2,050 hold buffers served input ports: the child flit data (about
+four each, hold budget -20 ps), rel_in_data and vec_in_data.
+
+tile-6
+======
+
+The ingress clock gates were left out of the balancing (CLOCK_EARLY_GATES
+in flow/port_tile/config.mk), so their registers are clocked 28 to 33 ps
+before the latest branch::
+
+    balance_gates: 2 buffers, branch means within 25.0 ps
+    balance_gates: u_ingress.g_entry\[0\].u_gate.u_icg left 29.0 ps early
+    [INFO RSZ-0032] Inserted 1609 hold buffers.
+    worst slack max 14.6   worst slack min 6.0   tns max 0.0
+
+Global routing finished without overflow (M3 at 74% of its resources, the
+fullest layer), with a clock slack of +8.2 ps after its repair (105 hold
+buffers more).
