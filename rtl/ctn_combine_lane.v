@@ -40,13 +40,15 @@ module ctn_combine_lane (
     input        carry_in;
     reg          compare;
     reg   [63:0] operand;
+    reg   [65:0] wide;
     reg   [64:0] sum;
     reg          less;
     reg          take_x;
     begin
       compare = (select == OP_MIN) || (select == OP_MAX);
       operand = y ^ {64{compare}};
-      sum     = {1'b0, x} + {1'b0, operand} + {64'd0, compare | carry_in};
+      wide    = {1'b0, x, 1'b1} + {1'b0, operand, compare | carry_in};
+      sum     = wide[65:1];
       less    = (x[63] ^ y[63]) ? x[63] : ~sum[64];
       take_x  = (select == OP_MIN) ? less : ~less;
       case (select)
@@ -103,10 +105,18 @@ module ctn_combine_lane (
   reg         c_zero;
   reg         c_fp_key;
 
+  // The carry-in enters as a bit below both operands, so that synthesis
+  // sees one two-operand adder and builds a prefix tree. Written as a sum of
+  // three terms, it became a carry-save row over a ripple of MAJ cells.
+  wire [65:0] b_wide     = {1'b0, a_data, 1'b1} + {1'b0, p_data, b_carry_in};
+  wire [64:0] b_sum      = b_wide[65:1];
+
   // MIN and MAX use a comparator beside the adder, so they do not wait for
-  // the carry-out of a subtraction.
-  wire [64:0] b_sum      = {1'b0, a_data} + {1'b0, p_data} + {64'd0, b_carry_in};
-  wire        b_low_less = a_data[62:0] < p_data[62:0];
+  // the carry-out of a subtraction. The low bits are compared by the
+  // carry-out of A + ~P + 1, which maps to a prefix tree, where a less-than
+  // operator was mapped to chains of OR gates.
+  wire [64:0] b_low_diff = {1'b0, a_data[62:0], 1'b1} + {1'b0, ~p_data[62:0], 1'b1};
+  wire        b_low_less = ~b_low_diff[64];
   wire        b_less     = (a_data[63] ^ p_data[63]) ? a_data[63] : b_low_less;
   wire        b_take_a   = b_compare & (b_less ^ b_max);
   wire        b_take_p   = b_compare & ~(b_less ^ b_max);

@@ -62,3 +62,17 @@ reductions_per_kcycle 1000, reduce_latency_cycles 26, release_latency_cycles
 11. make lint passed on the same tree. The pipeline model on the new read
 timing passed with 3,704,821 states in 292 s on two threads (make -C model
 ctn_pipeline), the same state count as before the change.
+
+rtl-4
+=====
+
+The lane adders of stages A and B written as two-operand adds with the
+carry-in as a bit below the operands (run folder build/signoff_mut4)::
+
+    PASS  bench        15 of 15 items passed, 109 s
+    PASS  coverage     3 of 3 items passed, 136 s
+    PASS  mutants      2 of 2 items passed, 855 s   (29 of 30, 20 of 20)
+
+The same survivor as in rtl-2 and rtl-3, and the same bench figures. The
+comparator of stage B, rewritten after it as the carry-out of A + ~P + 1,
+passed make lint and all eleven bench runs; its mutants run in CI.
