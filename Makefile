@@ -51,6 +51,20 @@ bench: $(BENCH_DIR)/Vctn_node_tb
 	done
 
 -include flow/flow.mk
+-include flow/clock.mk
+-include checks/area_checks.mk
+-include checks/sims.mk
+-include checks/power.mk
+-include checks/flat_timing.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Both levels to GDS, the sign-off command on each, then the own checks.
+# Every step runs, and the tally at the end names what failed.
+signoff:
+	bash scripts/signoff_all.sh
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -698,6 +698,14 @@ The parent, release and APB interfaces sit along the north edge of the top
 logic region. The combine lanes are in the middle, with the west and east
 vectors entering from the sides. The SRAMs are placed in the southern half.
 
+Global placement pulls the registers that take the tiles' request and
+release buses part of the way towards their tiles, since their inputs come
+from far along the strip. After global placement, every register standing
+more than 20 um outside the top logic is moved to the centre of the cells
+that it drives (flow/ctn_node/gather.tcl), so the long wire lies ahead of
+it and is buffered within the tile's output budget. A fence around the
+whole netlist was tried and stalled the placer (runs node-4 and node-5).
+
 A 1R1W macro is 8.36 um by 28 um with every signal pin on one long side (M4).
 The nine stand upright in mirrored pairs, in two rows, so that the pin sides of
 each pair face a shared channel of about 10 um. Partial-sum banks 0 to 3 stand

@@ -89,3 +89,80 @@ the top logic region (an inclusive region made in flow/ctn_node/macros.tcl),
 while port and repair buffers stay free. The flow's metrics report after
 resizing was cut off after 16 minutes and the stage rerun with
 SKIP_REPORT_METRICS = 1.
+
+node-4 and node-5
+=================
+
+Two runs fenced every cell of the synthesized netlist into the top logic
+region (an inclusive region of 16,744 um2, 41% filled). Neither placed:
+
+- node-4, at the flow's density (0.42 in the region): the region's overflow
+  stopped at 0.25 and detailed placement failed (DPL-0017 on
+  u_combine.gen_lane[1].u_lane.b_data[28]).
+- node-5, at a density of 0.60: the region converged (overflow 0.108 at
+  iteration 360), but the cells outside it (the 9,366 port buffers in the
+  2 um margins) stayed at an overflow of 0.55, and in the second
+  timing-driven pass the wirelength grew from 8.0e5 to 1.8e7 um. The run
+  was stopped.
+
+A count on the node-3 database showed what had left the region: apart from
+port and repair buffers, 788 flops (u_combine 228, u_request 222, u_apb 92,
+u_release 85, u_arrival 83, u_parent_link 56, u_sweep 18, u_reset 4) and
+about 40 other cells. The next run places freely and then moves those cells
+just inside the region (flow/ctn_node/gather.tcl) before resizing and
+legalization.
+
+node-6
+======
+
+Placed freely, then every netlist cell outside the top logic (7,619 cells
+at that point) was moved just inside the region's edge at its own height
+before resizing and legalization. The placed WNS fell to -908.5 ps (TNS
+-84.9 ns): the moved cells stood in clumps at the region's edges, away from
+the logic they feed, and combine lane 5 (b_data[56], 1,753 ps) and the
+request capture registers (capture_blocked[2], -789.6 ps) got the worst of
+it. The next run moves only the registers that stand more than 20 um
+outside the region, each to the centre of the cells it drives.
+
+node-7
+======
+
+With only the far registers moved (22 of them, each beside the cells it
+drives), the placed WNS was -208.9 ps and the TNS -14.9 ns. The request
+capture paths no longer limited. The worst path was combine stage B of
+lane 0 (b_data[51], 1,051.5 ps), whose 64-bit add had been mapped as a row
+of carry-save cells over a ripple of seven MAJx2 cells::
+
+    u_combine.gen_lane[0].u_lane.a_data[47]$_DFF_P_/QN        57.1
+    _50170_ ... _50176_ (7 x MAJx2)                          477.9
+    u_combine.gen_lane[0].u_lane.b_data[51]$_DFF_P_/D       1051.5
+
+The three-term sum A + P + carry in the RTL became a multi-operand add in
+synthesis. Written as one two-operand add with the carry-in as a bit below
+both operands, it maps to the flow's prefix tree (rtl/ctn_combine_lane.v,
+stages A and B). The bench passed on the change, as did the mutants and
+coverage (run rtl-4).
+
+node-8
+======
+
+On that netlist the placement without pins (3_1) held an overflow of 0.81
+for 2,500 iterations while its wirelength grew from 5.3e5 to 3.7e7 um. The
+run was stopped, and PLACE_DENSITY_LB_ADDON was raised from 0.20 to 0.22.
+
+node-9
+======
+
+The placed top::
+
+    cells          61414 (scan flops 6128, clock gates 136)
+    cell area      7405 um2
+    worst slack max -176.5
+    tns max -6373.8
+
+The add no longer limits. The worst path (lane 5, b_data[42], 1,019.4 ps)
+runs from the P register through the 63-bit less-than comparator of MIN and
+MAX, mapped as chains of OR gates, and the select that it drives across 64
+bits (fanout 11 after buffering). The comparator is now the carry-out of a
+two-operand add of A and the inverted P, which maps to a prefix tree
+(bench passing, lint clean); its placed result is the next run.

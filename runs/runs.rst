@@ -50,6 +50,60 @@ Areas are standard-cell areas without macros.
      - 0
      - 40,386
      - 6,644
+   * - node-9
+     - ctn_node, two-operand lane adders, far registers moved
+     - detailed placement
+     - -176.5
+     - -6,374
+     - not run
+     - not read
+     - 61,414
+     - 7,405
+   * - node-7
+     - ctn_node, far registers moved beside their loads
+     - detailed placement
+     - -208.9
+     - -14,908
+     - not run
+     - not read
+     - not read
+     - not read
+   * - node-6
+     - ctn_node, every outside cell moved to the region's edge
+     - detailed placement
+     - -908.5
+     - -84,895
+     - not run
+     - not read
+     - 61,618
+     - 7,445
+   * - node-4, node-5
+     - ctn_node, netlist fenced in the top logic
+     - global placement (stalled)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - tile-6
+     - port_tile, gate balancing, chains by branch, early ingress
+     - global route (detailed route running)
+     - +8.2 after global route
+     - 0
+     - +6.0 after the tree
+     - 0
+     - not read
+     - not read
+   * - tile-4, tile-5
+     - port_tile, stock tree (tile-4), then gate balancing (tile-5)
+     - clock tree, global route (tile-5)
+     - +14.6 after the tree (tile-5)
+     - 0
+     - 9,002 hold buffers, stopped (tile-4); 2,050 (tile-5)
+     - 172 (tile-5)
+     - not read
+     - not read
    * - node-3
      - ctn_node, stage-B fix, via stacks two cuts tall (55b2d2f)
      - detailed placement
@@ -89,6 +143,15 @@ Areas are standard-cell areas without macros.
    * - rtl-2
      - ctn_node (bench of 6202b48 and later)
      - bench, mutants (29 of 30, 20 of 20)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - rtl-4
+     - ctn_node, two-operand lane adders
+     - bench, coverage, mutants (29 of 30, 20 of 20)
      - n/a
      - n/a
      - n/a

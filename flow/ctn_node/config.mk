@@ -77,8 +77,15 @@ export MACRO_ROWS_HALO_Y = 0.27
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/ctn_node/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = flow/ctn_node/pins.tcl
 
-export PLACE_DENSITY_LB_ADDON = 0.20
+# At 0.20 the placement without pins held an overflow of 0.81 for 2,500
+# iterations on the netlist with two-operand lane adders (run node-8).
+export PLACE_DENSITY_LB_ADDON = 0.22
+export POST_GLOBAL_PLACE_TCL  = flow/ctn_node/gather.tcl
 export TNS_END_PERCENT        = 100
+
+# The flow's metrics report after resizing ran for over 16 minutes on the
+# top without ending.
+export SKIP_REPORT_METRICS = 1
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -87,3 +94,24 @@ export TNS_END_PERCENT        = 100
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The hooks build the trunk to the tile clock pins and leave the tree
+# builder only the top's registers, whose branch is delayed by the tiles'
+# own insertion delay. Setup and hold are repaired in the hook once the
+# constraints are read again with the tree's mean arrival.
+export PRE_CTS_TCL            = flow/ctn_node/clock_tree.tcl
+export POST_CTS_TCL           = flow/ctn_node/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# The tiles' insertion delay in ps at each corner, from their clock pin to
+# their registers. It is not measured yet: 150 ps at SS stands in for it,
+# and the FF value is 0.6 of that, the FF to SS ratio of the top's own
+# register branch in run cts_dev.
+export TILE_CLOCK_LATENCY = slow 150 fast 90
+
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 5

@@ -5,8 +5,8 @@
 
 # Chains 0 to 15 run on clk_net: scan_in[k], tile k chain 0, tile k chain 1,
 # then segment k of the top's clk_net flops, to scan_out[k]. The segments
-# are cut from one pass over the top's flops from west to east, so that the
-# western tiles get the western segments. Chain 16 holds the pclk flops.
+# are cut from one pass over the top's clock branches from west to east, so
+# that the western tiles get the western segments. Chain 16 holds the pclk flops.
 source flow/common/scan_util.tcl
 
 set block [ord::get_db_block]
@@ -45,15 +45,19 @@ foreach inst [$block getInsts] {
 if {[dict size $tiles] != 16} { utl::error FLW 893 "[dict size $tiles] port tiles, not 16" }
 
 set west_end [lindex [[$block getDieArea] ll] 0]
-set order    [serpentine $net_flops $west_end $band x]
+set order    [by_clock_branch $net_flops $west_end $band x]
 set count    [llength $order]
 if {$count < 16} { utl::error FLW 894 "$count clk_net flops for 16 segments" }
 
+# A clock branch of synchronizer first stages can fill a whole segment, so
+# each cut moves on to the next flop that may end a chain.
+set first 0
 for {set chain 0} {$chain < 16} {incr chain} {
-  set tile    [dict get $tiles $chain]
-  set first   [expr {$chain * $count / 16}]
-  set last    [expr {($chain + 1) * $count / 16 - 1}]
+  set tile [dict get $tiles $chain]
+  set last [expr {max($first, ($chain + 1) * $count / 16 - 1)}]
+  while {$chain < 15 && $last < $count - 1 && [lindex $order $last] in $crossing} { incr last }
   set segment [keep_off_end [lrange $order $first $last] $crossing]
+  set first   [expr {$last + 1}]
 
   move_sink [tile_pin $tile "scan_in\[0\]"] [port_net "scan_in\[$chain\]"]
   move_sink [tile_pin $tile "scan_in\[1\]"] [net_of [tile_pin $tile "scan_out\[0\]"] "[$tile getName]_scan_0"]

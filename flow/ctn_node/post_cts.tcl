@@ -1,0 +1,388 @@
+# ============================================================================
+# post_cts.tcl
+# Node trunk, register branch and SRAM clocks, then repair
+# ============================================================================
+
+if {[info commands ::clock_tree::latencies] eq ""} {
+  utl::error FLW 950 "no clock trunk in this session: PRE_CTS_TCL must be flow/ctn_node/clock_tree.tcl"
+}
+
+namespace eval ::clock_tree {
+  variable pad_buffer  BUFx4f_ASAP7_75t_L
+  variable pad_choices {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+                        BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+                        BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  variable pads        {}
+  variable sram_buffers {}
+  variable branch      ""
+}
+
+# ----------------------------------------------------------------------------
+# Tile latency and pins
+# ----------------------------------------------------------------------------
+
+# The tiles' own insertion delay at each corner, in ps: one value for every
+# corner, or corner and value pairs
+proc ::clock_tree::tile_latency {} {
+  if {![info exists ::env(TILE_CLOCK_LATENCY)] || $::env(TILE_CLOCK_LATENCY) eq ""} {
+    utl::error FLW 951 "TILE_CLOCK_LATENCY is not set"
+  }
+  set words $::env(TILE_CLOCK_LATENCY)
+  set result {}
+  if {[llength $words] == 1} {
+    foreach scene [sta::scenes] { dict set result $scene $words }
+  } elseif {[llength $words] % 2 == 0} {
+    set result $words
+  } else {
+    utl::error FLW 952 "TILE_CLOCK_LATENCY is neither one value nor corner and value pairs: $words"
+  }
+  dict for {scene value} $result {
+    if {![string is double -strict $value]} {
+      utl::error FLW 953 "TILE_CLOCK_LATENCY gives $scene no number: $value"
+    }
+  }
+  return $result
+}
+
+proc ::clock_tree::tile_pins {{indices {}}} {
+  variable lanes
+  set pins {}
+  dict for {side row} $lanes {
+    foreach entry $row {
+      if {[llength $indices] && [lindex $entry 0] ni $indices} continue
+      set iterm [lindex $entry 3]
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $pins
+}
+
+# Mean latency of the pins at one corner
+proc ::clock_tree::mean_at {pins scene} {
+  lassign [dict get [spread [latencies $pins]] $scene] count low mean high
+  return $mean
+}
+
+# ----------------------------------------------------------------------------
+# Register branch
+# ----------------------------------------------------------------------------
+
+# Rebuild the delay pads between the trunk root and the register branch
+# with the given masters. They are left to legalisation, which may move
+# them by a few sites.
+proc ::clock_tree::set_pads {masters} {
+  variable pads
+  variable root
+  variable branch
+  set block [ord::get_db_block]
+  foreach inst $pads {
+    set out [[lindex [buffer_pins $inst] 1] getNet]
+    odb::dbInst_destroy $inst
+    if {$out ne $branch} { odb::dbNet_destroy $out }
+  }
+  set pads {}
+
+  set root_inst [$block findInst $root]
+  set net       [[lindex [buffer_pins $root_inst] 1] getNet]
+  lassign [$root_inst getLocation] x y
+  set count [llength $masters]
+  foreach master_name $masters {
+    set master [[ord::get_db] findMaster $master_name]
+    set inst   [place_buffer clock_branch_pad_[llength $pads] $master $x [expr {$y - 2 * [$master getHeight]}] PLACED]
+    [input_of $inst] connect $net
+    if {[llength $pads] == $count - 1} {
+      [lindex [buffer_pins $inst] 1] connect $branch
+    } else {
+      set net [odb::dbNet_create $block "[$inst getName]_out"]
+      $net setSigType CLOCK
+      [lindex [buffer_pins $inst] 1] connect $net
+    }
+    lappend pads $inst
+  }
+}
+
+proc ::clock_tree::swap_pad {index master_name} {
+  variable pads
+  [lindex $pads $index] swapMaster [[ord::get_db] findMaster $master_name]
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clocks
+# ----------------------------------------------------------------------------
+
+# Buffers of the register tree that drive register clock pins, reached from
+# the branch without passing a clock gate
+proc ::clock_tree::leaf_buffers {} {
+  variable branch
+  set leaves {}
+  set queue  [list $branch]
+  while {[llength $queue]} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[string match BUF* $name]} {
+        set out [[lindex [buffer_pins $inst] 1] getNet]
+        if {$out eq "NULL"} continue
+        lappend queue $out
+        foreach load [$out getITerms] {
+          if {[[$load getMTerm] getName] eq "CLK" && ![string match ICG* [[[$load getInst] getMaster] getName]]} {
+            lappend leaves $inst
+            break
+          }
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
+# Each SRAM gets a buffer of the leaf type nearest to its clock pins, driven
+# from that leaf's input, so that it passes as many stages as its flops.
+proc ::clock_tree::attach_srams {} {
+  variable sram_pins
+  variable sram_buffers
+  set block  [ord::get_db_block]
+  set leaves [leaf_buffers]
+  if {![llength $leaves]} {
+    utl::error FLW 954 "the register tree has no buffer that drives registers"
+  }
+  set groups {}
+  foreach entry $sram_pins {
+    lassign $entry inst_name pin_name
+    dict lappend groups $inst_name [[$block findInst $inst_name] findITerm $pin_name]
+  }
+  dict for {inst_name iterms} $groups {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      set box [$iterm getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2 / [llength $iterms]}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2 / [llength $iterms]}]
+    }
+    set nearest ""
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$nearest eq "" || $distance < $best} { set nearest $leaf; set best $distance }
+    }
+    set buffer [place_buffer clock_sram_[llength $sram_buffers] [$nearest getMaster] $x $y PLACED]
+    [input_of $buffer] connect [[input_of $nearest] getNet]
+    set net [odb::dbNet_create $block "[$buffer getName]_out"]
+    $net setSigType CLOCK
+    [lindex [buffer_pins $buffer] 1] connect $net
+    foreach iterm $iterms { $iterm connect $net }
+    lappend sram_buffers $buffer
+    utl::info FLW 955 [format "%s clocked by %s from the input of %s, %.1f um away" \
+                         $inst_name [$buffer getName] [$nearest getName] [ord::dbu_to_microns $best]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Trunk trim
+# ----------------------------------------------------------------------------
+
+# The even quads' rise is trimmed until the even and odd tiles of each side
+# meet at the first corner, by the secant method on the timed trunk.
+proc ::clock_tree::trim_quads {scene} {
+  variable quads
+  variable lanes
+  set tried {}
+  for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -placement
+    set done 1
+    dict for {side quad} $quads {
+      lassign $quad inst x base rise mirror
+      set row  [dict get $lanes $side]
+      set even [tile_pins [lmap j {0 2 4 6} { lindex $row $j 0 }]]
+      set odd  [tile_pins [lmap j {1 3 5 7} { lindex $row $j 0 }]]
+      set error [expr {[mean_at $even $scene] - [mean_at $odd $scene]}]
+      utl::info FLW 956 [format "%s even quad %.2f um from the trunk: even tiles %+.2f ps from odd" \
+                           $side [ord::dbu_to_microns [expr {abs($rise)}]] $error]
+      dict lappend tried $side [list $rise $error]
+      if {abs($error) < 0.5} continue
+      set done 0
+      set points [dict get $tried $side]
+      if {[llength $points] == 1} {
+        # about 0.9 ps a micron on the trunk of run cts_dev
+        set next [expr {round($rise - ($rise > 0 ? 1 : -1) * $error / 0.9e-3)}]
+      } else {
+        lassign [lindex $points end-1] r0 e0
+        if {$error == $e0} break
+        set next [expr {round($rise - $error * ($rise - $r0) / ($error - $e0))}]
+      }
+      move_buffer $inst $x [expr {$base + $next}] $mirror
+      dict set quads $side [list $inst $x $base $next $mirror]
+    }
+    if {$done} break
+  }
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Assembly
+# ----------------------------------------------------------------------------
+
+set block    [ord::get_db_block]
+set sources  [get_property [get_clocks $::clock_tree::clock] sources]
+set port_net [[$block findBTerm [get_full_name [lindex $sources 0]]] getNet]
+set root     [$block findInst $::clock_tree::root]
+
+# The builder's tree moves onto the register branch, and the trunk root
+# takes the port.
+set ::clock_tree::branch [odb::dbNet_create $block clock_branch]
+$::clock_tree::branch setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  $iterm disconnect
+  $iterm connect $::clock_tree::branch
+}
+[::clock_tree::input_of $root] connect $port_net
+::clock_tree::set_pads [list $::clock_tree::pad_buffer]
+set_propagated_clock [all_clocks]
+
+set first_scene [lindex [sta::scenes] 0]
+log_cmd ::clock_tree::trim_quads $first_scene
+log_cmd ::clock_tree::attach_srams
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# The gates' branches are balanced as in the tiles, before the pads, which
+# shift every branch alike. The balancing compares each gate with the
+# latest of any clock, so the gates of pclk, which has a tree of its own,
+# are left as they are.
+set other_gates {}
+set gate_pins   {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    dict set gate_pins [$inst getName] [get_pins "[$inst getName]/CLK"]
+  }
+}
+set on_clock [::clock_tree::latencies [dict values $gate_pins]]
+dict for {name pin} $gate_pins {
+  if {![dict exists $on_clock [get_full_name $pin]]} {
+    lappend other_gates [string map {\\ \\\\ * \\* ? \\? [ \\[ ] \\]} $name]
+  }
+}
+if {![info exists ::env(CLOCK_EARLY_GATES)]} { set ::env(CLOCK_EARLY_GATES) {} }
+set ::env(CLOCK_EARLY_GATES) [concat $::env(CLOCK_EARLY_GATES) $other_gates]
+log_cmd source flow/common/balance_gates.tcl
+
+# ----------------------------------------------------------------------------
+# Register branch delay
+# ----------------------------------------------------------------------------
+
+# The top's registers must be clocked when the tiles' registers are: at the
+# tile pins' mean latency plus the tiles' own insertion delay. The pads are
+# sized at the first corner that has a tile latency.
+set tile_latency [::clock_tree::tile_latency]
+set scene ""
+foreach candidate [sta::scenes] {
+  if {[dict exists $tile_latency $candidate]} { set scene $candidate; break }
+}
+if {$scene eq ""} {
+  utl::error FLW 957 "TILE_CLOCK_LATENCY names none of the corners [sta::scenes]"
+}
+set registers [::clock_tree::register_pins]
+set tiles     [::clock_tree::tile_pins]
+set target    [expr {[::clock_tree::mean_at $tiles $scene] + [dict get $tile_latency $scene]}]
+
+# A pad shifts every register alike, so the pads are sized on the outputs
+# of the branch's first buffers, with the registers' offset from them taken
+# once. Timing every register after each change takes minutes.
+set references {}
+foreach iterm [$::clock_tree::branch getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set output [lindex [::clock_tree::buffer_pins [$iterm getInst]] 1]
+  lappend references [get_pins "[[$iterm getInst] getName]/[[$output getMTerm] getName]"]
+}
+set offset [expr {[::clock_tree::mean_at $registers $scene] - [::clock_tree::mean_at $references $scene]}]
+proc ::clock_tree::branch_error {references offset target scene} {
+  expr {[mean_at $references $scene] + $offset - $target}
+}
+
+set first [::clock_tree::branch_error $references $offset $target $scene]
+::clock_tree::set_pads [lrepeat 2 $::clock_tree::pad_buffer]
+estimate_parasitics -placement
+set stage [expr {[::clock_tree::branch_error $references $offset $target $scene] - $first}]
+if {$stage <= 0} {
+  utl::error FLW 962 [format "a second pad changed the register latency by %.1f ps" $stage]
+}
+set count [expr {max(1, 1 + int(round(-$first / $stage)))}]
+if {$first > $stage / 2} {
+  utl::warn FLW 958 [format "the register tree alone is %.1f ps later than the target of %.1f ps at %s" \
+                       $first $target $scene]
+}
+::clock_tree::set_pads [lrepeat $count $::clock_tree::pad_buffer]
+estimate_parasitics -placement
+
+# fine trim on the last two pads
+set best_error [::clock_tree::branch_error $references $offset $target $scene]
+set last [expr {[llength $::clock_tree::pads] - 1}]
+foreach index [list $last [expr {$last - 1}]] {
+  if {$index < 0 || abs($best_error) < 2.0} break
+  set best_master [[[lindex $::clock_tree::pads $index] getMaster] getName]
+  foreach master_name $::clock_tree::pad_choices {
+    ::clock_tree::swap_pad $index $master_name
+    set error [::clock_tree::branch_error $references $offset $target $scene]
+    if {abs($error) < abs($best_error)} { set best_error $error; set best_master $master_name }
+  }
+  ::clock_tree::swap_pad $index $best_master
+}
+utl::info FLW 959 [format "register branch: %d pads, mean register latency %+.1f ps from the target of %.1f ps at %s" \
+                     [llength $::clock_tree::pads] $best_error $target $scene]
+
+# Later repair must leave the trunk and the pads as they are.
+foreach inst [concat $::clock_tree::trunk_insts $::clock_tree::pads] {
+  $inst setDoNotTouch 1
+  set net [[lindex [::clock_tree::buffer_pins $inst] 1] getNet]
+  if {$net ne $::clock_tree::branch} { $net setDoNotTouch 1 }
+}
+
+# ----------------------------------------------------------------------------
+# Constraints and repair
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the mean register latency, known only now.
+set ::clock_tree_built 1
+log_cmd source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+if {[info exists ::env(CTS_DEV_SKIP_REPAIR)] && $::env(CTS_DEV_SKIP_REPAIR) == 1} {
+  utl::warn FLW 960 "setup and hold repair skipped (CTS_DEV_SKIP_REPAIR = 1): this database is for clock development only"
+} else {
+  repair_timing_helper
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+
+set srams {}
+foreach entry $::clock_tree::sram_pins {
+  lappend srams [get_pins [join $entry /]]
+}
+foreach {label pins} [list "tile clock pins" $tiles "top registers" $registers "SRAM clock pins" $srams] {
+  dict set measured $label [::clock_tree::spread [::clock_tree::latencies $pins]]
+}
+foreach scene [sta::scenes] {
+  foreach label {"tile clock pins" "top registers" "SRAM clock pins"} {
+    lassign [dict get $measured $label $scene] count low mean high
+    utl::info FLW 961 [format "%-5s %-16s %5d  min %6.1f  mean %6.1f  max %6.1f ps" \
+                         $scene $label $count $low $mean $high]
+  }
+}
+
+report_clock_min_period
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
