@@ -36,13 +36,13 @@ verdict() {
 mkdir -p build/ci
 
 # ----------------------------------------------------------------------------
-# Lock, design, bench and mutants of the top, beside the flow
+# Lock, design, bench, coverage and mutants of the top, beside the flow
 # ----------------------------------------------------------------------------
 
 step "lock" signoff lock
 
 # The RTL checks need no layout, so they run while the tile is placed.
-signoff run signoff/ctn_node.toml --only lock,design,bench,mutants \
+signoff run signoff/ctn_node.toml --only lock,design,bench,coverage,mutants \
   --out build/ci/bench > build/ci/bench.log 2>&1 &
 bench_pid=$!
 
