@@ -166,3 +166,15 @@ MAX, mapped as chains of OR gates, and the select that it drives across 64
 bits (fanout 11 after buffering). The comparator is now the carry-out of a
 two-operand add of A and the inverted P, which maps to a prefix tree
 (bench passing, lint clean); its placed result is the next run.
+
+node-10
+=======
+
+With the comparator as the carry-out of A + ~P + 1 (commit 93d3904) the
+placed WNS was -183.7 ps and the TNS -9.3 ns, slightly worse than node-9.
+The worst path (lane 5, b_data[10], 1,034.2 ps) again starts with a ripple
+of five MAJx2 cells at the low bits of the comparison, followed by the
+prefix logic, the select and long wires (19 fF on two BUFx6f). Synthesis
+maps with ABC against the whole 909 ps period and no wire delay, and a
+ripple meets that in its model. The next run synthesizes the top against
+700 ps.

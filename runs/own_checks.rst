@@ -61,3 +61,37 @@ tree and the top has no wire loads, which would raise both ratios.
 check-power-bad failed on swapped activity (idle to workload 106.2).
 Operand isolation of the tile's lane ALUs when no flit is folded is the
 next RTL change; it was not made in this run.
+
+Flat Timing
+===========
+
+make flat-timing ran its four sessions (func and shift at SS and FF) on
+netlists written from the placed tile (tile-3) and top (node-2), with
+parasitics estimated from placement standing in for the final SPEF files:
+about 25 minutes and 13 GB a session, 713,355 leaf instances flat, no
+unannotated net with a load, check_setup clean. Its slacks (setup WNS
+-25,018 ps at func SS) come from clock nets of 10,000 pins without a tree
+and are no timing result. flat-timing-bad stopped the check on each of four
+broken inputs (a missing tile SPEF, a renamed tile, an unknown module, a
+tile SPEF of one net).
+
+Clock Tree Report (cts_dev)
+===========================
+
+The top's strip tree (flow/ctn_node/clock_tree.tcl and post_cts.tcl) was
+built on a copy of the node-2 placement, with repair skipped, and measured
+by make clock-report-ctn_node, one corner a session::
+
+                                      SS                FF
+    tile clock pins, min/mean/max     508.4/509.5/510.7  346.3/347.6/348.7 ps
+    top registers, min/mean/max       601.7/660.2/878.8  385.7/401.8/631.7 ps
+    worst neighbouring tiles          1.0 ps             0.7 ps
+    innermost tiles to top registers  0.2 ps             36.9 ps  FAIL
+
+The trunk reaches every tile within 2.5 ps. The top's own registers spread
+over 277 ps at SS, because about 400 of them stood in the channels up to
+700 um away on that placement, and at FF their branch misses the innermost
+tiles by 36.9 ps against the 20 ps allowed, since it scales with the corner
+differently from the wire-heavy trunk. TILE_CLOCK_LATENCY is a stand-in
+until the routed tile is measured. clock-report-bad failed on a delay cell
+in front of u_tile_05's clock pin (828 ps against both neighbours).

@@ -50,6 +50,15 @@ Areas are standard-cell areas without macros.
      - 0
      - 40,386
      - 6,644
+   * - node-10
+     - ctn_node, comparator as an add (93d3904)
+     - detailed placement
+     - -183.7
+     - -9,313
+     - not run
+     - not read
+     - 60,712
+     - 7,336
    * - node-9
      - ctn_node, two-operand lane adders, far registers moved
      - detailed placement
@@ -167,6 +176,15 @@ Areas are standard-cell areas without macros.
      - n/a
      - n/a
      - n/a
+   * - ci-3
+     - both levels, fresh clone of b382b06, empty HOME
+     - CI: 10 passed, 0 failed in 34 minutes (coverage 99.4 %, 98.6 %; mutants 29 of 30, 20 of 20)
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+     - not read
    * - ci-2
      - both levels, widened tile
      - CI: tile placement, early sign-off of both levels

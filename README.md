@@ -13,8 +13,9 @@ doc/interface.rst, and doc/integration.rst holds the integration notes.
 
 ![Placed port tile: flops blue, clock gates red, buffers green, logic grey](runs/pictures/port_tile_placed.png)
 
-The design is **not signed off**. It has been placed at both levels; clock
-tree, routing, GDS and a whole `signoff run` are the next milestone.
+The design is **not signed off**. Both levels are placed, and the port
+tile has its clock tree and global route; detailed routing, GDS, the whole
+`signoff run` of each level and the top's clock tree are open.
 
 ## Targets and results
 
@@ -22,20 +23,26 @@ Each measured figure names the run (runs/runs.rst) and the commit that gave it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| clk_net period at SS | 909 ps | tile: +33.3 ps placed setup WNS, TNS 0 (widened tile) | tile-3 |
-| | | top: -728.8 ps (node-1, 43f10fb) and -907.4 ps with 1,393 overflow (node-2) | node-1, node-2 |
-| Reductions per 1,000 cycles | 1,000 | 1,000 | rtl-2 |
-| Reduction latency | 33 cycles or fewer | 26 | rtl-2 |
-| Release latency | 12 cycles or fewer | 11 | rtl-2 |
-| Cells per tile (estimate 26,000, limit 52,000 x 1.5) | 26,000 | 39,036 synthesized, 40,440 placed | tile-2, 49a207c |
-| Cells of the top (estimate 18,000, limit 36,000 x 1.5) | 18,000 | 48,085 synthesized (own) | node-1, 43f10fb |
+| clk_net period at SS, tile | 909 ps, WNS no worse than -45 ps placed | +33.3 ps placed, TNS 0; +14.6 ps after the tree, +8.2 ps after global route | tile-3; tile-6, 4e18260 |
+| Hold, tile | 0 ps | +6.0 ps after the tree (margin 6 ps), 1,609 hold buffers | tile-6, 4e18260 |
+| clk_net period at SS, top | 909 ps, WNS no worse than -45 ps placed | -183.7 ps, TNS -9.3 ns placed (-176.5 ps in node-9, -728.8 ps in node-1) | node-10, b382b06 |
+| Global route overflow | 0 | tile 0 after the tree; top 10 placed | tile-6; node-3, 267b433 |
+| Reductions per 1,000 cycles | 1,000 | 1,000 | rtl-4, 93d3904 |
+| Reduction latency | 33 cycles or fewer | 26 | rtl-4 |
+| Release latency | 12 cycles or fewer | 11 | rtl-4 |
+| Cells per tile | 26,000 (estimate) | 39,036 synthesized | tile-2, 49a207c |
+| Cells of the top | 18,000 (estimate) | 47,822 synthesized (own) | node-9 |
 | INGRESS_DEPTH, FOLD_DEPTH | 2 to 6 | 2 and 23 | tile-1, tile-2 |
-| Tile utilization | 52% | 50.7% on the widened tile (51.6% before) | ci-2, tile-2 |
-| Global route overflow, tile | 0 | 0 | tile-2 |
-| Mutants caught | 85% of 30, 70% of 20 | 96.7% and 100% | rtl-2 |
-| Coverage | 90% lines and branches | 99.3% and 98.5% | rtl-1, 5afb14c |
-| Channels between tiles | 10 um at most | 6.264 um (floorplan) | flow/ctn_node/config.mk |
-| Static IR drop, idle and quarter power, gated flops, SLVT share | see doc/plan.rst | not measured yet | |
+| Tile utilization | 52% | 50.7% placed | tile-3 (check-area) |
+| Top logic utilization | 52% | 39.4% placed | node-2 (check-area) |
+| Channels between tiles | 10 um at most | 6.264 um, 7.354 um to the top logic | node-2 (check-area) |
+| SLVT share | 28% of cells at most | tile 8.3%, top 11.8% placed | tile-3, node-2 (check-area) |
+| Flops behind clock gates | 90% at least | tile 99.4%, top 92.5% | tile-3, node-2 (check-area) |
+| Idle power | 15% of full load at most | 0.9% (no clock tree, top unplaced) | power-1, 55b2d2f |
+| Quarter-load power | 50% of full load at most | **55.0% (miss)** (no clock tree, top unplaced) | power-1, 55b2d2f |
+| Mutants caught | 85% of all, 70% of control | 96.7% and 100% | rtl-4 |
+| Coverage | 90% lines and branches | 99.3% and 98.6% | rtl-3, rtl-4 |
+| Static IR drop | 3% per rail | not measured yet | |
 
 ## What is closed and what is open
 
@@ -46,15 +53,23 @@ both levels at full size; the self-checking bench with eleven runs, passing,
 with the mutants and coverage bars met; constraints for both modes at both
 levels; the flow of both levels through placement with its own floorplan,
 pin plan, macro placement, power grid and scan scripts; the tile's placed
-timing.
+timing; the tile's clock tree (own gate balancing) and global route; the
+own checks of what sign-off does not measure (runs/own_checks.rst), each
+seen to fail on its bad input; make signoff.
 
 Open, each listed in signoff/pending with its figure:
-- The top's placed timing misses 909 ps by 729 ps. The worst paths start at
-  the SRAMs' read data and run through the combine's stage B.
+- The top's placed timing misses by 183.7 ps (node-10), on the 64-bit add
+  and 63-bit comparator of combine stage B, which synthesis maps partly as
+  ripples of MAJ cells while meeting 909 ps in its own model without wires.
+- Quarter-load power is 55% of full load on stand-in netlists (power-1):
+  a tile whose child is silent still toggles its lane ALUs as the sweep
+  vector passes. Operand isolation of the lane ALUs is the next RTL change.
+- The tile's detailed routing, ECO stage, GDS and views, and the top's
+  clock tree (scripts written, flow/ctn_node/clock_tree.tcl, not yet run
+  on the current placement), routing and GDS. No whole `signoff run`, flat
+  timing or IR drop yet.
 - The tile and the top are above their cell estimates (39,000 and 48,000
   cells against 26,000 and 18,000), within the sign-off size bars.
-- Clock trees, routing, GDS, the whole sign-off run, power, IR drop and the
-  project's own scripts for the targets that signoff does not measure.
 
 ## Tools
 
@@ -70,15 +85,18 @@ $FLOW_HOME, Yosys, Verilator, Icarus Verilog, KLayout, rumur (apt, for
     make model                      # Murphi models (outside CI)
     make place-port_tile            # tile through detailed placement
     make place-ctn_node             # tile views, then the top through placement
+    make final-port_tile            # tile clock tree, routing, ECO and GDS
+    make signoff                    # both levels to GDS, signoff, own checks
     bash .ci/run                    # the CI checks (test command)
 
 The test command is `bash .ci/run`. It installs its Debian packages, then runs
-scripts/ci_checks.sh: the lock; `signoff run --only lock,design,bench,mutants`
+scripts/ci_checks.sh: the lock; `signoff run --only lock,design,bench,coverage,mutants`
 on ctn_node; the port tile's flow through global placement and its early
 sign-off; the tile's placement, views and the floorplan and scan check (and
 that check on a bad input); the top's synthesis and its early sign-off. Its last run
-(ci-2) gave 10 passed, 0 failed in about 50 minutes, over the 20 minutes
-aimed at, mostly in the tile's placement and the mutants.
+(ci-3, a fresh clone of b382b06 with an empty HOME) gave 10 passed, 0 failed
+in 34 minutes, over the 20 minutes aimed at, mostly in the tile's global
+placement and the mutants.
 
 build/ is a link to a folder under /var/cache, made by hand and not
 committed.
