@@ -178,3 +178,8 @@ prefix logic, the select and long wires (19 fF on two BUFx6f). Synthesis
 maps with ABC against the whole 909 ps period and no wire delay, and a
 ripple meets that in its model. The next run synthesizes the top against
 700 ps.
+
+The placed node of node-10 is drawn in runs/pictures/ctn_node_placed.png
+(scripts/layout_boxes.tcl and scripts/layout_picture.py): the top's logic
+fills the region between tiles 7 and 8, the SRAM pairs stand in its
+southern half, and the repeaters of the strip buses stand in the channels.

@@ -13,6 +13,8 @@ doc/interface.rst, and doc/integration.rst holds the integration notes.
 
 ![Placed port tile: flops blue, clock gates red, buffers green, logic grey](runs/pictures/port_tile_placed.png)
 
+![Placed node (run node-10): 16 tiles and the top logic with its SRAM pairs; flops blue, clock gates red, buffers green](runs/pictures/ctn_node_placed.png)
+
 The design is **not signed off**. Both levels are placed, and the port
 tile has its clock tree and global route; detailed routing, GDS, the whole
 `signoff run` of each level and the top's clock tree are open.
