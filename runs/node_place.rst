@@ -183,3 +183,12 @@ The placed node of node-10 is drawn in runs/pictures/ctn_node_placed.png
 (scripts/layout_boxes.tcl and scripts/layout_picture.py): the top's logic
 fills the region between tiles 7 and 8, the SRAM pairs stand in its
 southern half, and the repeaters of the strip buses stand in the channels.
+
+node-11
+=======
+
+A rerun meant to synthesize the top against 700 ps (ABC_CLOCK_PERIOD_IN_PS
+on the command line) did not take effect: the flow passes ABC the period
+of the SDC (-D 909), so the run repeated node-10 exactly (-183.7 ps, TNS
+-9,313.3 ps), which shows that the top's flow repeats. A tighter mapping
+target needs its own synthesis setting and was not tried.
