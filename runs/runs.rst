@@ -97,7 +97,7 @@ Areas are standard-cell areas without macros.
      - n/a
    * - tile-6
      - port_tile, gate balancing, chains by branch, early ingress
-     - global route (detailed route running)
+     - detailed route, 0 violations (antenna, ECO and GDS not run)
      - +8.2 after global route
      - 0
      - +6.0 after the tree

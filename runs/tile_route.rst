@@ -57,3 +57,11 @@ before the latest branch::
 Global routing finished without overflow (M3 at 74% of its resources, the
 fullest layer), with a clock slack of +8.2 ps after its repair (105 hold
 buffers more).
+
+Detailed routing of tile-6 (6 threads) ran its iterations from 21,120
+violations after the first pass to 3,806, 2,511, 26, 22 and 12, and to 0
+after the eighth (stubborn tiles) iteration, at a peak of 17.9 GB. A first
+attempt had been killed by the kernel for memory while two flat-timing
+sessions of 13 GB each ran beside it. The antenna repair, the ECO stage,
+the fillers, GDS, views and the whole signoff run of the tile had not run
+when the session stopped, so there is no routed timing yet.

@@ -16,7 +16,7 @@ doc/interface.rst, and doc/integration.rst holds the integration notes.
 ![Placed node (run node-10): 16 tiles and the top logic with its SRAM pairs; flops blue, clock gates red, buffers green](runs/pictures/ctn_node_placed.png)
 
 The design is **not signed off**. Both levels are placed, and the port
-tile has its clock tree and global route; detailed routing, GDS, the whole
+tile has its clock tree and a detailed route without violations; detailed routing, GDS, the whole
 `signoff run` of each level and the top's clock tree are open.
 
 ## Targets and results
@@ -66,7 +66,8 @@ Open, each listed in signoff/pending with its figure:
 - Quarter-load power is 55% of full load on stand-in netlists (power-1):
   a tile whose child is silent still toggles its lane ALUs as the sweep
   vector passes. Operand isolation of the lane ALUs is the next RTL change.
-- The tile's detailed routing, ECO stage, GDS and views, and the top's
+- The tile routed with 0 violations (tile-6), but its antenna repair, ECO
+  stage, GDS and views did not run, and neither did the top's
   clock tree (scripts written, flow/ctn_node/clock_tree.tcl, not yet run
   on the current placement), routing and GDS. No whole `signoff run`, flat
   timing or IR drop yet.
