@@ -62,6 +62,7 @@ Detailed routing of tile-6 (6 threads) ran its iterations from 21,120
 violations after the first pass to 3,806, 2,511, 26, 22 and 12, and to 0
 after the eighth (stubborn tiles) iteration, at a peak of 17.9 GB. A first
 attempt had been killed by the kernel for memory while two flat-timing
-sessions of 13 GB each ran beside it. The antenna repair, the ECO stage,
+sessions of 13 GB each ran beside it. The router's antenna check then found
+no violation (ANT-0002: 0 net violations). The ECO stage,
 the fillers, GDS, views and the whole signoff run of the tile had not run
 when the session stopped, so there is no routed timing yet.

@@ -66,8 +66,8 @@ Open, each listed in signoff/pending with its figure:
 - Quarter-load power is 55% of full load on stand-in netlists (power-1):
   a tile whose child is silent still toggles its lane ALUs as the sweep
   vector passes. Operand isolation of the lane ALUs is the next RTL change.
-- The tile routed with 0 violations (tile-6), but its antenna repair, ECO
-  stage, GDS and views did not run, and neither did the top's
+- The tile routed with 0 violations and no antenna violation (tile-6), but
+  its ECO stage, GDS and views did not run, and neither did the top's
   clock tree (scripts written, flow/ctn_node/clock_tree.tcl, not yet run
   on the current placement), routing and GDS. No whole `signoff run`, flat
   timing or IR drop yet.
