@@ -26,6 +26,10 @@ if {$stage eq "6_final"} {
   read_sdc $::env(FLOW_SDC)
   set_propagated_clock [all_clocks]
   read_spef $results/6_final.spef
+  # The top's tree allows for this: its register branch is matched to a
+  # tile branch plus the tile's own insertion delay (TILE_CLOCK_LATENCY).
+  puts [format "views: %s insertion delay, mean arrival at the registers %.1f ps" \
+    $corner [mean_clock_arrival clk_net]]
 } else {
   read_sdc $::env(FLOW_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl

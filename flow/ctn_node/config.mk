@@ -40,6 +40,12 @@ export CORNER         = WC
 export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
 
+# ABC's area script maps with 'map' against the clock period, where its
+# speed script (&nf) built stage B's 64-bit add and comparator partly as a
+# ripple of MAJ cells: on the netlist without wires the lane path went from
+# 167 ps to 316 ps of slack, for 5.5% more cells (runs synth-abc, node-12).
+export ABC_AREA       = 1
+
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/port_tile_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/port_tile_fast.lib
@@ -108,10 +114,9 @@ export POST_CTS_TCL           = flow/ctn_node/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # The tiles' insertion delay in ps at each corner, from their clock pin to
-# their registers. It is not measured yet: 150 ps at SS stands in for it,
-# and the FF value is 0.6 of that, the FF to SS ratio of the top's own
-# register branch in run cts_dev.
-export TILE_CLOCK_LATENCY = slow 150 fast 90
+# the mean arrival at their registers, as the routed tile's views print it
+# (views-port_tile on tile-6: 269.5 ps at SS, 167.3 at FF, 204.3 at TT).
+export TILE_CLOCK_LATENCY = slow 269.5 fast 167.3
 
 export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 5
