@@ -28,6 +28,8 @@
   "bench": {
     "top": "ctn_node_tb",
     "files": [
+      "models/fakeregfile_64x64.v",
+      "models/fakeram7_64x28.v",
       "rtl/ctn_ram_1r1w_64x64.v",
       "rtl/ctn_ram_1p_64x28.v",
       "rtl/ctn_reset.v",

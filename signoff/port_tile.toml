@@ -34,6 +34,17 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
 # ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+
+# Header bits [31:18] of a child flit are reserved and ignored (Interface
+# Specification, Flit Formats, Child Flit), so the tile does not store them.
+[[allow]]
+what   = "unread_input"
+names  = ["child_flit_data[274]", "child_flit_data[275]", "child_flit_data[276]", "child_flit_data[277]", "child_flit_data[278]", "child_flit_data[279]", "child_flit_data[280]", "child_flit_data[281]", "child_flit_data[282]", "child_flit_data[283]", "child_flit_data[284]", "child_flit_data[285]", "child_flit_data[286]", "child_flit_data[287]"]
+reason = "reserved header bits [31:18] of the child flit, ignored by the specification"
+
+# ----------------------------------------------------------------------------
 # Port budgets of the tile, derived in the specification from the top's
 # floorplan and cycle budget (Port Tile Budgets)
 # ----------------------------------------------------------------------------
