@@ -118,5 +118,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # (views-port_tile on tile-6: 269.5 ps at SS, 167.3 at FF, 204.3 at TT).
 export TILE_CLOCK_LATENCY = slow 269.5 fast 167.3
 
+# Share of failing endpoints for repair after the tree and after global
+# routing (flow/ctn_node/repair_share.tcl, run node-12)
+export REPAIR_TNS_END_PERCENT = 5
+export PRE_GLOBAL_ROUTE_TCL   = flow/ctn_node/repair_share.tcl
+
 export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 5

@@ -357,6 +357,7 @@ estimate_parasitics -placement
 if {[info exists ::env(CTS_DEV_SKIP_REPAIR)] && $::env(CTS_DEV_SKIP_REPAIR) == 1} {
   utl::warn FLW 960 "setup and hold repair skipped (CTS_DEV_SKIP_REPAIR = 1): this database is for clock development only"
 } else {
+  source flow/ctn_node/repair_share.tcl
   repair_timing_helper
 }
 detailed_placement
