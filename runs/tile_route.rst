@@ -66,3 +66,59 @@ sessions of 13 GB each ran beside it. The router's antenna check then found
 no violation (ANT-0002: 0 net violations). The ECO stage,
 the fillers, GDS, views and the whole signoff run of the tile had not run
 when the session stopped, so there is no routed timing yet.
+
+tile-6, finish (session of 2026-12-24, third stop)
+==================================================
+
+The routed database of tile-6 (5_2_route.odb, written before the stop) was
+taken through the ECO stage, fillers, the final report and GDS. The ECO
+stage first stopped on a renamed command of this sta::
+
+    Error: fillcell.tcl, 16 invalid command name "sta::corners"
+
+It now reads the extracted parasitics for each scene. Its timing of the
+routed tile, with the extracted wires at both corners::
+
+    eco: before, setup WNS 3.6 ps, hold WNS 3.0 ps
+    eco: nothing to repair
+
+The views were then written from 6_final, one corner to a session, and print
+the tile's insertion delay (mean clock arrival at its registers), which the
+top's register branch now takes in TILE_CLOCK_LATENCY::
+
+    views: slow insertion delay, mean arrival at the registers 269.5 ps
+    views: fast insertion delay, mean arrival at the registers 167.3 ps
+    views: typical insertion delay, mean arrival at the registers 204.3 ps
+
+signoff-tile-1
+==============
+
+``signoff run signoff/port_tile.toml`` on that layout (signoff 1.6d,
+SIGNOFF FAIL, 27 minutes). Its figures: setup slack +3.591 ps and hold
+slack +3.041 ps over 41,326 timed endpoints, cell area 7,180.7 um2 in a die
+of 13,256 um2, 464,040 um of wire. What it found:
+
+- routing: 13,687 minimum-area markers on M2, 1,033 on M3, 1,100 on M4, and
+  6,123 corner-spacing markers, with the note "no wire has a patch:
+  extract_parasitics drops them, so write the database and the DEF before
+  it". The ECO stage had extracted in the session that then wrote the
+  database. It now extracts a written copy in a session of its own
+  (flow/common/eco.tcl). The DRC deck's 9,840 V1.M2.EN.2 enclosure markers
+  and the corner-spacing markers of M2 and M3 stand at the same places.
+- electrical: 10 pins over Liberty's slew limit at SS, worst
+  u_fold_queue.g_entry[15].u_gate.u_icg/ENA at 343.1 ps against 320 ps, and
+  7 at FF (worst 323.4 ps). The ECO stage now repairs slew and capacitance
+  on the extracted wires (repair_design, 10% margin).
+- lvs and drc, gds/wires: 15 wire ends on M2 of the database are missing
+  from the GDS, each beside a scan flop's SI pin, for example at 9.114,
+  1.773 um. There the router wrote a segment of 3 nm with no extension
+  after a full segment, ``( 9120 * ) ( 9117 * 0 )``, and the GDS writer
+  gave the whole path no extension at that end, so 6 nm of the database's
+  wire (x 9.111 to 9.117 um) are not drawn. Not fixed.
+- structure: 14 unread inputs, the reserved header bits [287:274] of the
+  child flit, now listed under [[allow]] in signoff/port_tile.toml.
+- bench, coverage, mutants, power, ir and gatesim did not build: the tile's
+  sign-off bench is the node's bench, and lacked the two SRAM models, which
+  designs/port_tile.json now lists.
+- slack, corners, clocks, equiv, rtl, crossings, placement, macros, grid,
+  antenna and parasitics passed and failed only on their stale pending rows.

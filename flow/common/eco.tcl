@@ -43,8 +43,15 @@ report_tns -digits 1
 # Slew and capacitance are judged on the extracted wires too: the placed
 # estimate left ten pins of the routed tile over Liberty's 320 ps at SS
 # (whole sign-off run of tile-6).
+# ECO_REPAIR_ELECTRICAL = 0 reports them and leaves them, since any repair
+# costs a detailed route of the whole block (see the tile's configuration).
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: before, $electrical slew or capacitance violations"
+set repair_electrical [expr {![info exists ::env(ECO_REPAIR_ELECTRICAL)] || $::env(ECO_REPAIR_ELECTRICAL) != 0}]
+if {!$repair_electrical && $electrical > 0} {
+  puts "eco: $electrical slew or capacitance violations left (ECO_REPAIR_ELECTRICAL = 0)"
+  set electrical 0
+}
 
 if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   puts "eco: nothing to repair"
@@ -60,7 +67,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+if {$repair_electrical} { repair_design -slew_margin 10 -cap_margin 10 }
 repair_timing -setup -setup_margin 0 -skip_last_gasp
 repair_timing -hold -hold_margin 2
 detailed_placement

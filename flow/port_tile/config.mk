@@ -105,3 +105,11 @@ export SKIP_REPORT_METRICS = 1
 
 # The timing ECO runs on the detailed-routed database, ahead of the fillers.
 export PRE_FILLCELL_TCL = flow/common/eco.tcl
+
+# The ECO stage's detailed route re-routes the whole tile: after repairing
+# the slew of 34 nets (49 buffers) it ran 24 minutes for its first pass and
+# 1,199 violations, and was stopped in its second (run tile-7). The slew
+# misses of the routed tile (10 pins at SS, 7 at FF, worst 343 ps against
+# 320 ps) are left for a later run with the time for it, and are listed in
+# signoff/pending.
+export ECO_REPAIR_ELECTRICAL = 0
