@@ -354,8 +354,8 @@ log_cmd source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-if {[info exists ::env(CTS_DEV_SKIP_REPAIR)] && $::env(CTS_DEV_SKIP_REPAIR) == 1} {
-  utl::warn FLW 960 "setup and hold repair skipped (CTS_DEV_SKIP_REPAIR = 1): this database is for clock development only"
+if {[info exists ::env(CTS_SKIP_REPAIR)] && $::env(CTS_SKIP_REPAIR) == 1} {
+  utl::warn FLW 960 "setup and hold repair skipped (CTS_SKIP_REPAIR = 1): the tree's hold misses are left in this database"
 } else {
   source flow/ctn_node/repair_share.tcl
   repair_timing_helper
