@@ -192,3 +192,103 @@ on the command line) did not take effect: the flow passes ABC the period
 of the SDC (-D 909), so the run repeated node-10 exactly (-183.7 ps, TNS
 -9,313.3 ps), which shows that the top's flow repeats. A tighter mapping
 target needs its own synthesis setting and was not tried.
+
+synth-abc (session of 2026-12-24, third stop)
+=============================================
+
+Two syntheses of the top in their own work folders, timed on the netlist
+without wires at SS (/var/cache scratch script, not committed):
+
+=========================================  ==========  =========  =======
+Synthesis                                  Worst slack Lane path  Cells
+=========================================  ==========  =========  =======
+stock speed script (node-10's netlist)     +110.7 ps   +167.2 ps  46,906
+ABC_AREA = 1 (area script, 'map' to -D)    +26.8 ps    +316.2 ps  49,484
+ABC_AREA = 1 with ABC_CLOCK_PERIOD 600     identical to the line above
+=========================================  ==========  =========  =======
+
+The lane path is a_data[23] to b_data[55] of lane 7. With the area script
+the worst path became u_parent_link.send_q to u_sweep.credit_q[7], whose
+NOR2x1 drives ten loads unbuffered (295 ps), which placement buffers. A
+fresh work folder takes ABC_CLOCK_PERIOD_IN_PS, but the area script's
+result did not change with it.
+
+node-12
+=======
+
+ABC_AREA = 1 (commit 62f81ea), placed while the routed tile's views
+replaced the placed ones (the synthesis read the placed tile's view, the
+placement the routed tile's). Placed at SS with ideal clocks: WNS -254.8
+ps, TNS -66.8 ns, 69,797 cells with 42.1% LVT, 49.6% RVT and 8.3% SLVT.
+The figures are not comparable with node-10: the routed tile's view now
+holds the tile's insertion delay in its clock-to-output (vec_out_data of
+tile 8 at 335.7 ps), which an ideal top clock does not offset, so every
+path from a tile into the top lost about 270 ps. The worst paths:
+
+- u_reset.stage2_n to u_request.capture_blocked[1] (-254.8 ps): the
+  synchronous reset and the AND3 with the tile's req_blocked cross the
+  strip twice, through twelve BUFx6f repeaters.
+- stage A of lanes 0 and 5 from tile 8's vec_out_data (-160 to -166 ps),
+  which the top's register branch is to offset after the tree.
+- stage B of lane 5 (-181.6 ps), still a chain of OR3, OA21 and AOI21
+  after the adder's prefix logic.
+
+Global routing of the placed node (10 congestion iterations) left an
+overflow of 465, 373 of it on M6, in the region of x 650 to 750 um and y
+100 to 150 um: over tile 7 at the mouth of the top logic region, where the
+west side's request and sweep buses turn down into the region.
+
+node-12, clock tree
+===================
+
+The trunk of 45 BUFx16f reached the 16 tile clock pins within 2.3 ps at SS
+(476.2 to 478.5 ps). The register branch took five pads to meet the target
+of 746.8 ps (tile pins plus the tiles' 269.5 ps) within -1.4 ps. Repair
+with the whole TNS (1,025 failing endpoints) was stopped after 740 moves in
+8 minutes, having taken the end-point TNS only from -148 to -131 ns. With
+5% of the endpoints (commit 21e334c), setup repair ended at -283.5 ps and
+hold repair then stopped at the buffer limit::
+
+    [INFO RSZ-0032] Inserted 18848 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The tree without repair (CTS_SKIP_REPAIR) measured, at the two corners:
+
+==========  ==================  =========  =========  =========
+Corner      Sinks               Min (ps)   Mean (ps)  Max (ps)
+==========  ==================  =========  =========  =========
+SS          16 tile clock pins  476.2      477.3      478.5
+SS          5,961 top registers 637.4      746.6      793.5
+SS          20 SRAM clock pins  717.2      770.1      811.8
+FF          16 tile clock pins  326.1      327.4      328.5
+FF          5,961 top registers 398.8      471.8      520.5
+FF          20 SRAM clock pins  455.7      503.9      541.5
+==========  ==================  =========  =========  =========
+
+At FF the top's registers are clocked 22.9 ps before the tiles' registers
+(327.4 + 167.3 ps), and their spread is 122 ps. By clock gate, the 463
+ungated registers are clocked about 130 ps before the latest gated branches
+(the 64 context gates of u_request), and the gated branches themselves
+spread over 100 ps after legalization of the balancing buffers. Hold
+misses before repair (estimated parasitics, constraints re-read with the
+tree's mean arrival):
+
+==============================  ==========  ==========
+Endpoint                        SS          FF
+==============================  ==========  ==========
+tile child_flit_data pins       2,792       4,384 (worst -96.0 ps)
+top register D pins             329         819 (-183.2 ps)
+SRAM wdata_in pins              285         472 (-237.5 ps)
+register SE and SI pins         178         518
+other SRAM and tile pins        45          146
+all                             3,629       6,339
+==============================  ==========  ==========
+
+The child flit pins take the top's child ports straight to the tiles, with
+the tile's ingress registers clocked at the tile pin plus the tile's own
+insertion delay, so 5% OCV on about 500 ps of clock path comes on top of
+the 23 ps mismatch. The causes to remove next: the ungated register branch
+(which the gate balancing does not delay), the gated branches' spread, the
+SRAM clocks (23 ps after the registers' mean at SS), and the FF mismatch
+to the tiles. Until then the layout goes to GDS without repair after the
+tree (commit of CTS_SKIP_REPAIR), with its hold misses listed.
