@@ -1075,11 +1075,23 @@ Placed timing uses estimated placement parasitics and ideal clocks at SS.
      - +71.7 ps and 0 (tile-2)
    * - Placed setup WNS and TNS at SS, ctn_node
      - no worse than -45 ps
-     - -728.8 ps and -367 ns (node-1), not met, on the RTL before the early
-       SRAM read of decision 8, which is not yet placed
+     - -183.7 ps and -9.3 ns (node-10), not met; -254.8 ps and -66.8 ns
+       with the routed tile's views (node-12), whose clock-to-output holds
+       the tile's insertion delay against the top's ideal clock
+   * - Routed tile at sign-off: setup and hold slack
+     - 0 or better at SS and FF
+     - +3.6 ps and +3.0 ps, 41,326 endpoints (signoff-tile-2)
+   * - Routed tile: power at TT, static drop
+     - drop 0.5% of the supply at most
+     - 6.01 mW (1.33 mW clock), drop 0.15% (1.03 mV) (signoff-tile-2)
+   * - Tile insertion delay (clock pin to registers' mean)
+     - allowed for by the top's register branch
+     - 269.5 ps SS, 167.3 ps FF, 204.3 ps TT (views of tile-6)
    * - Tile outline and utilization
      - 69 by 125 um, 52%
-     - 87.048 by 152.28 um (84.888 for tile-2, 51.6%)
+     - 87.048 by 152.28 um (84.888 for tile-2, 51.6%); 54.8% routed
+       (7,238.2 um2 of cells in 13,208.7 um2 of core, check-area on
+       tile-6's final layout), over the 52% bar
    * - Reductions per 1,000 cycles, latencies
      - 1,000, 26 and 11 cycles
      - 1,000, 26 and 11 (bench workload and latency runs)
