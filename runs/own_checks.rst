@@ -95,3 +95,24 @@ tiles by 36.9 ps against the 20 ps allowed, since it scales with the corner
 differently from the wire-heavy trunk. TILE_CLOCK_LATENCY is a stand-in
 until the routed tile is measured. clock-report-bad failed on a delay cell
 in front of u_tile_05's clock pin (828 ps against both neighbours).
+
+Clock Tree Report (node-12)
+===========================
+
+make clock-report-ctn_node on node-12's tree without repair (4_cts.odb,
+TILE_CLOCK_LATENCY from the routed tile's views), one corner a session::
+
+                                      SS                 FF
+    tile insertion delay (views)      269.5              167.3 ps
+    tile clock pins, min/mean/max     476.2/477.3/478.5  326.1/327.4/328.5 ps
+    top registers, min/mean/max       637.4/746.6/793.5  398.8/471.8/520.5 ps
+    SRAM clock pins, min/mean/max     717.2/770.1/811.8  455.7/503.9/541.5 ps
+    worst neighbouring tiles          1.0 ps             0.7 ps
+    innermost tiles to top registers  1.0 ps  pass       24.0 ps  FAIL
+
+The trunk reaches every tile within 2.3 ps and neighbouring tiles differ by
+1.0 ps at most. The register branch, matched at SS, misses the tiles by 24.0
+ps at FF against the 20 ps allowed (FLW-0977, exit 1). The top's registers
+spread over 156.1 ps at SS and 121.7 ps at FF: the earliest are the request
+capture registers (u_request.capture_*, 398.8 ps at FF) on the ungated
+branch, the latest the lane 0 registers of the combine (520.5 ps).

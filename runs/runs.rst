@@ -5,14 +5,16 @@ Loudi-CTN: Table of Runs
 Each run that decided something is listed in the following table. Timing is
 setup at SS (0.63 V, 100 C) with the slow corner alone loaded, 27 ps of
 uncertainty, scan flops and clock gates in, and parasitics estimated from
-placement with ideal clocks (flow/common/report_place.tcl). Hold is not judged
-before the clock tree, overflow is that of a global route on the placed
-database, and no run has reached detailed routing, so there is no DRC count.
-Areas are standard-cell areas without macros.
+placement with ideal clocks (flow/common/report_place.tcl), unless the row
+says otherwise. Hold is not judged before the clock tree, overflow is that
+of a global route, and the DRC column counts the router's markers of the
+whole sign-off run where one ran. Areas are standard-cell areas without
+macros. runs/signoff.csv holds the figures of the last whole sign-off run of
+each level, as written by 'signoff run --record'.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 14 9 10 8 9 10 10
+   :widths: 13 15 14 9 9 8 9 9 8 8
 
    * - Run
      - Design (commit)
@@ -21,6 +23,7 @@ Areas are standard-cell areas without macros.
      - TNS (ps)
      - Hold
      - Overflow
+     - DRC
      - Cells
      - Area (um2)
    * - tile-1
@@ -30,6 +33,7 @@ Areas are standard-cell areas without macros.
      - 0
      - not run
      - 0
+     - not routed
      - 40,244
      - 6,543
    * - tile-2
@@ -39,6 +43,7 @@ Areas are standard-cell areas without macros.
      - 0
      - not run
      - 0
+     - not routed
      - 40,440
      - 6,649
    * - tile-3
@@ -48,6 +53,7 @@ Areas are standard-cell areas without macros.
      - 0
      - not run
      - 0
+     - not routed
      - 40,386
      - 6,644
    * - node-10
@@ -57,6 +63,7 @@ Areas are standard-cell areas without macros.
      - -9,313
      - not run
      - not read
+     - not routed
      - 60,712
      - 7,336
    * - node-9
@@ -66,6 +73,7 @@ Areas are standard-cell areas without macros.
      - -6,374
      - not run
      - not read
+     - not routed
      - 61,414
      - 7,405
    * - node-7
@@ -75,6 +83,7 @@ Areas are standard-cell areas without macros.
      - -14,908
      - not run
      - not read
+     - not routed
      - not read
      - not read
    * - node-6
@@ -84,6 +93,7 @@ Areas are standard-cell areas without macros.
      - -84,895
      - not run
      - not read
+     - not routed
      - 61,618
      - 7,445
    * - node-4, node-5
@@ -93,15 +103,60 @@ Areas are standard-cell areas without macros.
      - n/a
      - n/a
      - n/a
+     - not routed
      - n/a
      - n/a
+   * - tile-6 final, signoff-tile-2
+     - port_tile, tile-6's route, ECO extracting in its own session
+       (2dc29eb)
+     - GDS; whole sign-off run: SIGNOFF FAIL on stale pending rows, only
+       the slew of 10 pins (SS) open
+     - +3.6 extracted, sign-off
+     - 0
+     - +3.0 sign-off
+     - 0
+     - 0 (router and deck)
+     - 46,607 (final)
+     - 7,180.7
+   * - tile-6 final, signoff-tile-1
+     - port_tile, tile-6's route, ECO extracting in the writing session
+     - GDS; whole sign-off run: SIGNOFF FAIL
+     - +3.6
+     - 0
+     - +3.0
+     - 0
+     - 21,957 router markers (patches lost)
+     - 46,607 (final)
+     - 7,180.7
+   * - tile-7
+     - port_tile, ECO with slew repair (34 nets, 49 buffers)
+     - ECO detailed route stopped in its second pass (1,199 violations)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+   * - node-12
+     - ctn_node, ABC area script, routed tile's views (62f81ea)
+     - tree without repair; global route stopped with overflow
+     - -254.8 placed; -348.4 after the tree
+     - -66,810 placed
+     - 6,339 endpoints under 0 at FF (tree, no repair)
+     - 465 placed (10 iterations); 3,782, 995 and 1,419 after 5, 10 and
+       15 iterations of the routed tree
+     - not routed
+     - 69,797 placed
+     - 7,756
    * - tile-6
      - port_tile, gate balancing, chains by branch, early ingress
-     - detailed route, 0 violations (antenna, ECO and GDS not run)
+     - detailed route, 0 violations
      - +8.2 after global route
      - 0
      - +6.0 after the tree
      - 0
+     - 0 (router)
      - not read
      - not read
    * - tile-4, tile-5
@@ -111,6 +166,7 @@ Areas are standard-cell areas without macros.
      - 0
      - 9,002 hold buffers, stopped (tile-4); 2,050 (tile-5)
      - 172 (tile-5)
+     - not routed
      - not read
      - not read
    * - node-3
@@ -120,6 +176,7 @@ Areas are standard-cell areas without macros.
      - -23,425
      - not run
      - 10 after 10 iterations
+     - not routed
      - 61,551
      - 7,402
    * - node-2
@@ -129,6 +186,7 @@ Areas are standard-cell areas without macros.
      - -409,073
      - not run
      - 1,393 after 10 iterations
+     - not routed
      - 67,168
      - 7,792
    * - node-1
@@ -138,6 +196,7 @@ Areas are standard-cell areas without macros.
      - -367,455
      - not run
      - not read
+     - not routed
      - 66,961
      - 7,770
    * - rtl-1
@@ -147,6 +206,7 @@ Areas are standard-cell areas without macros.
      - n/a
      - n/a
      - n/a
+     - not routed
      - n/a
      - n/a
    * - rtl-2
@@ -156,6 +216,7 @@ Areas are standard-cell areas without macros.
      - n/a
      - n/a
      - n/a
+     - not routed
      - n/a
      - n/a
    * - rtl-4
@@ -165,6 +226,7 @@ Areas are standard-cell areas without macros.
      - n/a
      - n/a
      - n/a
+     - not routed
      - n/a
      - n/a
    * - rtl-3
@@ -174,6 +236,7 @@ Areas are standard-cell areas without macros.
      - n/a
      - n/a
      - n/a
+     - not routed
      - n/a
      - n/a
    * - ci-3
@@ -183,6 +246,7 @@ Areas are standard-cell areas without macros.
      - not read
      - not run
      - not read
+     - not routed
      - not read
      - not read
    * - ci-2
@@ -192,6 +256,7 @@ Areas are standard-cell areas without macros.
      - not read
      - not run
      - not read
+     - not routed
      - not read
      - not read
    * - ci-1
@@ -201,6 +266,7 @@ Areas are standard-cell areas without macros.
      - not read
      - not run
      - not read
+     - not routed
      - not read
      - not read
 

@@ -107,9 +107,7 @@ export SKIP_REPORT_METRICS = 1
 export PRE_FILLCELL_TCL = flow/common/eco.tcl
 
 # The ECO stage's detailed route re-routes the whole tile: after repairing
-# the slew of 34 nets (49 buffers) it ran 24 minutes for its first pass and
-# 1,199 violations, and was stopped in its second (run tile-7). The slew
-# misses of the routed tile (10 pins at SS, 7 at FF, worst 343 ps against
-# 320 ps) are left for a later run with the time for it, and are listed in
-# signoff/pending.
-export ECO_REPAIR_ELECTRICAL = 0
+# the slew of 34 nets (49 buffers) its first pass took 24 minutes and left
+# 1,199 violations (run tile-7, stopped for time). Run tile-8 gives it the
+# whole route, for the 10 slew misses at SS and 7 at FF of the routed tile.
+export ECO_REPAIR_ELECTRICAL = 1
