@@ -116,7 +116,7 @@ each level, as written by 'signoff run --record'.
      - +3.0 sign-off
      - 0
      - 0 (router and deck)
-     - 46,607 (final)
+     - 44,637 logic cells (final)
      - 7,180.7
    * - tile-6 final, signoff-tile-1
      - port_tile, tile-6's route, ECO extracting in the writing session
@@ -126,7 +126,7 @@ each level, as written by 'signoff run --record'.
      - +3.0
      - 0
      - 21,957 router markers (patches lost)
-     - 46,607 (final)
+     - 44,637 logic cells (final)
      - 7,180.7
    * - tile-7
      - port_tile, ECO with slew repair (34 nets, 49 buffers)

@@ -15,9 +15,12 @@ doc/interface.rst, and doc/integration.rst holds the integration notes.
 
 ![Placed node (run node-10): 16 tiles and the top logic with its SRAM pairs; flops blue, clock gates red, buffers green](runs/pictures/ctn_node_placed.png)
 
-The design is **not signed off**. Both levels are placed, and the port
-tile has its clock tree and a detailed route without violations; detailed routing, GDS, the whole
-`signoff run` of each level and the top's clock tree are open.
+The design is **not signed off**. The port tile is routed and taken to GDS,
+and its whole `signoff run` leaves only the slew of 10 pins open
+(signoff-tile-2). The top has its strip clock tree, but its global route
+did not clear its overflow (node-12), so it has no detailed route, GDS or
+whole `signoff run`, and its timing misses at SS and its hold after the tree
+are open.
 
 ## Targets and results
 
@@ -25,26 +28,33 @@ Each measured figure names the run (runs/runs.rst) and the commit that gave it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| clk_net period at SS, tile | 909 ps, WNS no worse than -45 ps placed | +33.3 ps placed, TNS 0; +14.6 ps after the tree, +8.2 ps after global route | tile-3; tile-6, 4e18260 |
-| Hold, tile | 0 ps | +6.0 ps after the tree (margin 6 ps), 1,609 hold buffers | tile-6, 4e18260 |
-| clk_net period at SS, top | 909 ps, WNS no worse than -45 ps placed | -183.7 ps, TNS -9.3 ns placed (-176.5 ps in node-9, -728.8 ps in node-1) | node-10, b382b06 |
-| Global route overflow | 0 | tile 0 after the tree; top 10 placed | tile-6; node-3, 267b433 |
-| Reductions per 1,000 cycles | 1,000 | 1,000 | rtl-4, 93d3904 |
-| Reduction latency | 33 cycles or fewer | 26 | rtl-4 |
-| Release latency | 12 cycles or fewer | 11 | rtl-4 |
-| Cells per tile | 26,000 (estimate) | 39,036 synthesized | tile-2, 49a207c |
-| Cells of the top | 18,000 (estimate) | 47,822 synthesized (own) | node-9 |
+| clk_net period at SS, tile | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | +33.3 ps placed (tile-3); +3.6 ps setup at sign-off, SS and FF, func and shift | tile-3; signoff-tile-2, 2dc29eb |
+| Hold, tile | 0 ps | +3.0 ps at sign-off | signoff-tile-2, 2dc29eb |
+| clk_net period at SS, top | 909 ps, WNS no worse than -45 ps placed | **-254.8 ps, TNS -66.8 ns placed** with the routed tile's views (-183.7 ps with the placed tile's views in node-10); -348.4 ps after the tree | node-12, 62f81ea |
+| Hold, top | 0 ps | **6,339 endpoints under 0 at FF after the tree** (worst -237.5 ps); repair stopped at 18,848 buffers | node-12, 21e334c |
+| Global route overflow | 0 | tile 0; **top 995 to 3,782, not cleared** | tile-6; node-12 |
+| Router and DRC deck markers, tile | 0 | 0 | signoff-tile-2 |
+| Slew, tile | Liberty's 320 ps | **10 pins over at SS (343.1 ps), 7 at FF** | signoff-tile-2 |
+| Tile clock insertion delay | allowed for by the top | 269.5 ps SS, 167.3 ps FF | views of tile-6 |
+| Top clock tree: tiles, neighbours, top registers | 20 ps between neighbours | tiles within 2.3 ps, neighbours 1.0 ps; **top registers 24.0 ps from the tiles at FF, spread 156.1 ps at SS** | node-12 (clock-report-ctn_node) |
+| Reductions per 1,000 cycles | 1,000 | 1,000 | rtl-4, 93d3904; signoff-tile-2 |
+| Reduction latency | 33 cycles or fewer | 26 | rtl-4; signoff-tile-2 |
+| Release latency | 12 cycles or fewer | 11 | rtl-4; signoff-tile-2 |
+| Cells per tile | 26,000 (estimate) | 39,036 synthesized, 44,637 logic cells routed (physical-only cells not counted) | tile-2, 49a207c; tile-6 final |
+| Cells of the top | 18,000 (estimate) | 49,484 synthesized (own), 69,797 placed | node-12 |
 | INGRESS_DEPTH, FOLD_DEPTH | 2 to 6 | 2 and 23 | tile-1, tile-2 |
-| Tile utilization | 52% | 50.7% placed | tile-3 (check-area) |
+| Tile utilization | 52% | 50.7% placed; **54.8% routed** | tile-3; tile-6 final (check-area) |
 | Top logic utilization | 52% | 39.4% placed | node-2 (check-area) |
 | Channels between tiles | 10 um at most | 6.264 um, 7.354 um to the top logic | node-2 (check-area) |
-| SLVT share | 28% of cells at most | tile 8.3%, top 11.8% placed | tile-3, node-2 (check-area) |
-| Flops behind clock gates | 90% at least | tile 99.4%, top 92.5% | tile-3, node-2 (check-area) |
+| SLVT share | 28% of cells at most | tile 8.55% routed, top 8.3% placed | tile-6 final (check-area), node-12 |
+| Flops behind clock gates | 90% at least | tile 99.43% routed, top 92.5% placed | tile-6 final, node-2 (check-area) |
+| Tile power at TT | (no bar) | 6.01 mW, 1.33 mW of it clock | signoff-tile-2 |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.15% (1.03 mV); top not measured | signoff-tile-2 |
 | Idle power | 15% of full load at most | 0.9% (no clock tree, top unplaced) | power-1, 55b2d2f |
 | Quarter-load power | 50% of full load at most | **55.0% (miss)** (no clock tree, top unplaced) | power-1, 55b2d2f |
-| Mutants caught | 85% of all, 70% of control | 96.7% and 100% | rtl-4 |
+| Mutants caught | 85% of all, 70% of control | 96.7% and 100% (node); tile's run passes with one survivor | rtl-4; signoff-tile-2 |
 | Coverage | 90% lines and branches | 99.3% and 98.6% | rtl-3, rtl-4 |
-| Static IR drop | 3% per rail | not measured yet | |
+| Scan shift through every chain | all chains | tile: 2 chains of 4,930 and 4,799 flops pass; top not final | tile-6 final (check-scan-port_tile) |
 
 ## What is closed and what is open
 
@@ -52,27 +62,44 @@ Closed: the specification, interface and integration notes; the design
 review table (doc/design_review.rst) with its test or run for every finding;
 the Python reference model and two Murphi models (make model); the RTL of
 both levels at full size; the self-checking bench with eleven runs, passing,
-with the mutants and coverage bars met; constraints for both modes at both
-levels; the flow of both levels through placement with its own floorplan,
-pin plan, macro placement, power grid and scan scripts; the tile's placed
-timing; the tile's clock tree (own gate balancing) and global route; the
-own checks of what sign-off does not measure (runs/own_checks.rst), each
-seen to fail on its bad input; make signoff.
+with the mutants and coverage bars met, and coverage in CI; constraints for
+both modes at both levels; the flow of both levels through placement with
+its own floorplan, pin plan, macro placement, power grid and scan scripts;
+the tile's clock tree (own gate balancing), routing, ECO stage, GDS and
+views, one corner to a session; the tile's whole `signoff run` in both modes
+at every corner, open only for slew; the top's strip trunk to the 16 tiles
+within 2.3 ps; the own checks of what sign-off does not measure
+(runs/own_checks.rst), each seen to fail on its bad input; make signoff.
 
 Open, each listed in signoff/pending with its figure:
-- The top's placed timing misses by 183.7 ps (node-10), on the 64-bit add
-  and 63-bit comparator of combine stage B, which synthesis maps partly as
-  ripples of MAJ cells while meeting 909 ps in its own model without wires.
+- The top's timing: -254.8 ps placed (node-12), on the request capture's
+  reset gating, which crosses the strip twice, and on stage B of the
+  combine lanes; both need RTL changes (a registered reset and capture
+  beside the tiles, and a further stage in stage B, within the latency
+  budget of 33 cycles).
+- The top's clock tree: its registers spread over 156 ps at SS, the
+  ungated ones earliest, and its register branch misses the tiles by 24 ps
+  at FF, which left 6,339 hold misses at FF and stopped hold repair at
+  18,848 buffers. The first pass to GDS is therefore taken without repair
+  after the tree (CTS_SKIP_REPAIR).
+- The top's global route: the overflow stays between 995 and 3,782 at the
+  mouth of the top logic region over tile 7, where about 4,000 of the top's
+  logic cells spill into the channels and the rows beside the tiles at a
+  placement density of 0.43; no detailed route, GDS, whole `signoff run`,
+  flat timing or IR drop of the top yet.
+- The tile's slew at 10 pins (343 ps against 320 ps at SS): the ECO stage
+  repairs it, at the cost of a detailed route of the whole tile.
+- The tile's utilization, 54.8% routed against 52%; the outline is resized
+  at RTL freeze, which is not declared yet.
 - Quarter-load power is 55% of full load on stand-in netlists (power-1):
   a tile whose child is silent still toggles its lane ALUs as the sweep
   vector passes. Operand isolation of the lane ALUs is the next RTL change.
-- The tile routed with 0 violations and no antenna violation (tile-6), but
-  its ECO stage, GDS and views did not run, and neither did the top's
-  clock tree (scripts written, flow/ctn_node/clock_tree.tcl, not yet run
-  on the current placement), routing and GDS. No whole `signoff run`, flat
-  timing or IR drop yet.
-- The tile and the top are above their cell estimates (39,000 and 48,000
+- The tile and the top are above their cell estimates (39,000 and 49,000
   cells against 26,000 and 18,000), within the sign-off size bars.
+- A mutant of the tile's sign-off run survives: the reset term of the
+  ingress request clock gate's enable stuck at 1 (rtl/tile_ingress.v line
+  256), which only keeps that gate open; the bench sees the node's ports
+  only and has no check of gated clock activity yet.
 
 ## Tools
 
