@@ -83,9 +83,14 @@ export MACRO_ROWS_HALO_Y = 0.27
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/ctn_node/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = flow/ctn_node/pins.tcl
 
-# At 0.20 the placement without pins held an overflow of 0.81 for 2,500
-# iterations on the netlist with two-operand lane adders (run node-8).
-export PLACE_DENSITY_LB_ADDON = 0.22
+# The top logic region must hold the top's 7,600 um2 of cells. With a
+# density computed from the whole strip's utilization (0.43 from
+# PLACE_DENSITY_LB_ADDON 0.22, node-12), about 4,000 logic cells spilled
+# into the channels and the rows beside tiles 5 to 10, and their wires over
+# tile 7, where M6 is the only horizontal layer, overflowed global routing
+# (465 placed, up to 3,782 after the tree). At 0.68 the region holds them
+# and the placed global route has no overflow (node-13).
+export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_TCL  = flow/ctn_node/gather.tcl
 export TNS_END_PERCENT        = 100
 
