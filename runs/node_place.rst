@@ -292,3 +292,30 @@ the 23 ps mismatch. The causes to remove next: the ungated register branch
 SRAM clocks (23 ps after the registers' mean at SS), and the FF mismatch
 to the tiles. Until then the layout goes to GDS without repair after the
 tree (commit of CTS_SKIP_REPAIR), with its hold misses listed.
+
+node-13
+=======
+
+node-12's synthesis and floorplan placed again at a density of 0.68 (in
+place of 0.43 computed from PLACE_DENSITY_LB_ADDON over the whole strip),
+commit of PLACE_DENSITY. In node-12 about 4,000 of the top's logic cells
+had spilled out of the top logic region (counted by x band from the placed
+database: 2,900 in the channels between tiles 5 and 10 and 1,600 in the
+rows above and below those tiles), and the nets that joined them to the
+region ran over tile 7 on M6, the only horizontal layer above a tile.
+Placed at SS with ideal clocks::
+
+    cells          67995 (scan flops 6128, clock gates 136)
+    cell area      7581 um2
+    worst slack max -347.9
+    tns max -35485.6
+
+The placed global route (10 congestion iterations) had no overflow on any
+layer (M4 the fullest at 32%, 897,823 um of wire). The TNS halved, but the
+worst path grew: u_reset.stage2_n to u_request.capture_blocked[14] (-347.9
+ps) crosses the strip twice, out to the AND3 beside tile 14 that joins the
+tile's req_blocked and req_old_valid with the reset (810.6 ps there), and
+back through five BUFx6f to the capture register in the region. The next
+placement is to pull such a single-load gate next to the register that it
+feeds, so that the path crosses once; stage A of lane 0 from tile 8 (-128.6
+ps) is the next worst, which the tree's register branch offsets.
