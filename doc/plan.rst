@@ -1100,3 +1100,40 @@ The tile's first floorplan at the estimated outline could not be placed (a
 density of 0.82 was needed), so the outline was set from the placed cell area.
 The strip is therefore 1,604.2 by 156.6 um, about 10:1, and the outline is fixed
 again from measured area at RTL freeze.
+
+Outline from Measured Area
+--------------------------
+
+RTL freeze is not declared yet: the top's placed timing (table above)
+still calls for RTL changes, and the top has not reached GDS. The outline that
+52% utilization gives from the areas measured so far is in the following
+table; the top's cell area is that of a placed database, so its figures
+are estimates until the top is routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - port_tile
+     - ctn_node (top logic region and strip)
+   * - Standard-cell area
+     - 7,238.2 um2 routed, taps included (tile-6 final, check-area)
+     - 7,581 um2 placed (node-13), before the tree and hold repair
+   * - Macro area
+     - none
+     - 2,282.3 um2: nine fakeregfile_64x64 (8.36 by 28 um) and two
+       fakeram7_64x28 (14.63 by 6 um)
+   * - Area at 52%
+     - 13,919.6 um2 of core
+     - 18,967.9 um2 of top logic region
+   * - Outline at 52%
+     - 91.73 um wide at the present core height of 151.74 um; on the
+       2.16 um step that keeps every orientation's pins on the top's M4
+       and M5 tracks, 93.528 by 152.28 um (14,242.4 um2 die, 51.0%)
+     - region 121.5 um wide at the core height of 156.06 um; strip of 16
+       tiles of 93.528 um, 16 channels of 6.264 um, the region and margins
+       of 2.16 um: 1,722.5 by 156.6 um, 269,744 um2, 11.0:1
+
+The tile's present outline (87.048 by 152.28 um) holds 54.8% after
+routing; three steps of 2.16 um bring it under 52%.
