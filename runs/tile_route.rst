@@ -122,3 +122,36 @@ of 13,256 um2, 464,040 um of wire. What it found:
   designs/port_tile.json now lists.
 - slack, corners, clocks, equiv, rtl, crossings, placement, macros, grid,
   antenna and parasitics passed and failed only on their stale pending rows.
+
+signoff-tile-2
+==============
+
+The same route taken again through the ECO stage, which now extracts in a
+session of its own, with the slew left for later (ECO_REPAIR_ELECTRICAL =
+0), fillers, GDS and views (insertion delay unchanged, 269.5, 167.3 and
+204.3 ps), then ``signoff run signoff/port_tile.toml --record`` (44
+minutes). Every check passed except on the pending list's stale rows and the
+slew: setup +3.591 ps and hold +3.041 ps, router markers 0, the DRC deck's
+judged rules clean, GDS traced to every pin (the 15 missing wire ends of
+signoff-tile-1 are gone with the patches), bench, coverage and mutants
+passing on the tile's RTL, gate-level runs passing, power 6.01 mW at TT
+(1.33 mW of it clock), static drop 0.15% (1.03 mV). The stale pending rows
+are removed, so the next run of this layout is SIGNOFF OPEN on the slew
+alone. The tile's mutant run left one survivor: '~rst_n' stuck at 1 in the
+enable of u_ingress.u_request_gate (rtl/tile_ingress.v line 256), which
+only keeps that clock gate open.
+
+tile-7 and tile-8
+=================
+
+The ECO stage with slew repair (34 nets, 49 buffers, 80 nets rerouted)
+re-routes the whole tile. tile-7 was stopped after the router's first pass
+(24 minutes, 1,199 violations) to leave the machine to the top. tile-8 gave
+it the whole route on 7 threads; it stopped after 64 minutes, in the second
+pass, at 20 GB::
+
+    [ERROR DRT-1231] Pin u_fold_queue.read_ptr\[19\]$_SDFF_PN0_/SI does not have access point
+
+That net was not among the 80 rerouted. The results of signoff-tile-2 were
+left as they were; ECO_REPAIR_ELECTRICAL is 0 again until the ECO stage also
+clears the wires of such nets and the machine has the time.

@@ -106,8 +106,12 @@ export SKIP_REPORT_METRICS = 1
 # The timing ECO runs on the detailed-routed database, ahead of the fillers.
 export PRE_FILLCELL_TCL = flow/common/eco.tcl
 
-# The ECO stage's detailed route re-routes the whole tile: after repairing
-# the slew of 34 nets (49 buffers) its first pass took 24 minutes and left
-# 1,199 violations (run tile-7, stopped for time). Run tile-8 gives it the
-# whole route, for the 10 slew misses at SS and 7 at FF of the routed tile.
-export ECO_REPAIR_ELECTRICAL = 1
+# The ECO stage's detailed route re-routes the whole tile. After repairing
+# the slew of 34 nets (49 buffers), its first pass took 24 minutes and left
+# 1,199 violations (tile-7, stopped for time); given the whole route (tile-8)
+# it stopped after 64 minutes, in its second pass, on a pin of an untouched
+# net: "DRT-1231 Pin u_fold_queue.read_ptr[19]$_SDFF_PN0_/SI does not have
+# access point". The slew misses of the routed tile (10 pins at SS, 7 at FF)
+# are left for a run that also clears such nets' wires, and stand in
+# signoff/pending.
+export ECO_REPAIR_ELECTRICAL = 0
