@@ -106,11 +106,11 @@ each level, as written by 'signoff run --record'.
      - not routed
      - n/a
      - n/a
-   * - tile-6 final, signoff-tile-2
+   * - tile-6 final, signoff-tile-2 and -3
      - port_tile, tile-6's route, ECO extracting in its own session
-       (2dc29eb)
-     - GDS; whole sign-off run: SIGNOFF FAIL on stale pending rows, only
-       the slew of 10 pins (SS) open
+       (2dc29eb; run again at b0bab3c)
+     - GDS; whole sign-off runs: SIGNOFF FAIL on stale pending rows, then
+       SIGNOFF OPEN, only the slew of 10 pins (SS) open
      - +3.6 extracted, sign-off
      - 0
      - +3.0 sign-off
@@ -239,6 +239,18 @@ each level, as written by 'signoff run --record'.
      - not routed
      - n/a
      - n/a
+   * - ci-4
+     - both levels, fresh clone of 331a183, empty HOME
+     - CI: 10 passed, 0 failed in 98 minutes at nice 15 beside the top's
+       detailed route and a tile sign-off run (mutant survivor
+       u_apb.ready_seen_q, as before)
+     - not read
+     - not read
+     - not run
+     - not read
+     - not routed
+     - not read
+     - not read
    * - ci-3
      - both levels, fresh clone of b382b06, empty HOME
      - CI: 10 passed, 0 failed in 34 minutes (coverage 99.4 %, 98.6 %; mutants 29 of 30, 20 of 20)
@@ -271,5 +283,7 @@ each level, as written by 'signoff run --record'.
      - not read
 
 The records of these runs are in this folder: tile_place.rst (tile-1,
-tile-2, ci-1 and ci-2), node_place.rst (node-1) and rtl_checks.rst (rtl-1 and rtl-2). The
+tile-2, ci-1 and ci-2), tile_route.rst (tile-4 to tile-8, signoff-tile-1 to
+-3), node_place.rst (node-1 to node-13, synth-abc), rtl_checks.rst (rtl-1 to
+rtl-4) and own_checks.rst (the own checks and clock reports). The
 layout pictures are in pictures/.

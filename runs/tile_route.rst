@@ -155,3 +155,14 @@ pass, at 20 GB::
 That net was not among the 80 rerouted. The results of signoff-tile-2 were
 left as they were; ECO_REPAIR_ELECTRICAL is 0 again until the ECO stage also
 clears the wires of such nets and the machine has the time.
+
+signoff-tile-3
+==============
+
+``signoff run signoff/port_tile.toml --record`` again on the layout of
+signoff-tile-2, with the stale pending rows removed (commit b0bab3c)::
+
+    SIGNOFF OPEN port_tile (not signed off): 25 passed; open: electrical;
+    not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The only open item is the slew of 10 pins at SS and 7 at FF, in both modes.
