@@ -16,8 +16,8 @@ doc/interface.rst, and doc/integration.rst holds the integration notes.
 ![Placed node (run node-10): 16 tiles and the top logic with its SRAM pairs; flops blue, clock gates red, buffers green](runs/pictures/ctn_node_placed.png)
 
 The design is **not signed off**. The port tile is routed and taken to GDS,
-and its whole `signoff run` leaves only the slew of 10 pins open
-(signoff-tile-2). The top has its strip clock tree, but its global route
+and its whole `signoff run` is SIGNOFF OPEN with only the slew of 10 pins
+open (signoff-tile-3). The top has its strip clock tree, but its global route
 did not clear its overflow (node-12), so it has no detailed route, GDS or
 whole `signoff run`, and its timing misses at SS and its hold after the tree
 are open.
@@ -124,9 +124,10 @@ scripts/ci_checks.sh: the lock; `signoff run --only lock,design,bench,coverage,m
 on ctn_node; the port tile's flow through global placement and its early
 sign-off; the tile's placement, views and the floorplan and scan check (and
 that check on a bad input); the top's synthesis and its early sign-off. Its last run
-(ci-3, a fresh clone of b382b06 with an empty HOME) gave 10 passed, 0 failed
-in 34 minutes, over the 20 minutes aimed at, mostly in the tile's global
-placement and the mutants.
+(ci-4, a fresh clone of 331a183 with an empty HOME, at nice 15 beside the
+top's detailed route and a tile sign-off run) gave 10 passed, 0 failed in
+98 minutes; ci-3 took 34 minutes on a quiet machine, over the 20 minutes
+aimed at, mostly in the tile's global placement and the mutants.
 
 build/ is a link to a folder under /var/cache, made by hand and not
 committed.
