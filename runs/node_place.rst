@@ -319,3 +319,33 @@ back through five BUFx6f to the capture register in the region. The next
 placement is to pull such a single-load gate next to the register that it
 feeds, so that the path crosses once; stage A of lane 0 from tile 8 (-128.6
 ps) is the next worst, which the tree's register branch offsets.
+
+node-13, clock tree and routing
+===============================
+
+The tree without repair after it (CTS_SKIP_REPAIR), as the flow's summary
+printed it::
+
+    [INFO FLW-0959] register branch: 20 pads, mean register latency +1.4 ps from the target of 746.8 ps at slow
+    [INFO FLW-0961] slow  tile clock pins     16  min  476.2  mean  477.2  max  478.5 ps
+    [INFO FLW-0961] slow  top registers     5961  min  741.4  mean  756.2  max  840.2 ps
+    [INFO FLW-0961] slow  SRAM clock pins     20  min  784.5  mean  817.8  max  828.8 ps
+    [INFO FLW-0961] fast  tile clock pins     16  min  326.1  mean  327.4  max  328.5 ps
+    [INFO FLW-0961] fast  top registers     5961  min  428.4  mean  439.8  max  512.1 ps
+    [INFO FLW-0961] fast  SRAM clock pins     20  min  463.5  mean  487.8  max  498.4 ps
+
+Gate balancing brought the gated branches within 41.4 ps (128 buffers).
+The register branch needed 20 pads at SS, and at FF those pads clock the
+top's registers 54.9 ps before the tiles' registers (327.4 + 167.3 ps),
+more than in node-12; the SRAM clocks stand 62 ps after the registers' mean
+at SS. Global routing of the tree (repair after it left out with the tree's
+repair) cleared its overflow after three extra iterations: 0 on every
+layer, M4 the fullest at 32%, 921,826 um of wire.
+
+Detailed routing (8 threads, peak 19.9 GB) took 77.5 minutes for its first
+pass and left 24,908 violations, most on M2 (6,144 end-of-line keep-out,
+2,017 shorts, 1,158 end-of-line spacing) and M3. With an end iteration of
+1 the router went on into a second pass, which was stopped at the end of
+the session; there is no routed top database, GDS or whole sign-off run of
+the top. The tile's own route went from 21,120 violations after its first
+pass to 0 in eight passes (2 h 42 min on 6 threads).

@@ -106,12 +106,10 @@ export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
-# First pass to GDS in the time left of the session of 2026-12-24: the
-# detailed router stops after its first pass, and the layout goes to GDS
-# and sign-off with the router's remaining violations, which stand in
-# signoff/pending (node-13). The stock 64 iterations come back once the
-# top's timing and tree are fixed.
-export DETAILED_ROUTE_END_ITERATION = 1
+# The detailed router keeps its stock 64 iterations. An end iteration of 1
+# (node-13) does not stop it after its first pass: that pass took 77.5
+# minutes on 8 threads and left 24,908 violations, and the router went on
+# into a second pass, which was stopped for the end of the session.
 
 # ----------------------------------------------------------------------------
 # Clock tree
