@@ -199,14 +199,15 @@ synth-abc (session of 2026-12-24, third stop)
 Two syntheses of the top in their own work folders, timed on the netlist
 without wires at SS (/var/cache scratch script, not committed):
 
-=========================================  ==========  =========  =======
-Synthesis                                  Worst slack Lane path  Cells
-=========================================  ==========  =========  =======
-stock speed script (node-10's netlist)     +110.7 ps   +167.2 ps  46,906
-ABC_AREA = 1 (area script, 'map' to -D)    +26.8 ps    +316.2 ps  49,484
-ABC_AREA = 1 with ABC_CLOCK_PERIOD 600     identical to the line above
-=========================================  ==========  =========  =======
+=========================================  ===========  =========  =======
+Synthesis                                  Worst slack  Lane path  Cells
+=========================================  ===========  =========  =======
+stock speed script (node-10's netlist)     +110.7 ps    +167.2 ps  46,906
+ABC_AREA = 1 (area script, 'map' to -D)    +26.8 ps     +316.2 ps  49,484
+ABC_AREA = 1, ABC_CLOCK_PERIOD_IN_PS 600   +26.8 ps     +316.2 ps  49,484
+=========================================  ===========  =========  =======
 
+The last two netlists are identical.
 The lane path is a_data[23] to b_data[55] of lane 7. With the area script
 the worst path became u_parent_link.send_q to u_sweep.credit_q[7], whose
 NOR2x1 drives ten loads unbuffered (295 ps), which placement buffers. A

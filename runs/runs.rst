@@ -138,6 +138,17 @@ each level, as written by 'signoff run --record'.
      - not routed
      - n/a
      - n/a
+   * - node-13
+     - ctn_node, placement density 0.68 (7114302)
+     - tree without repair; global route 0 overflow; detailed route
+       stopped in its second pass
+     - -347.9 placed
+     - -35,486 placed
+     - not read (tree without repair)
+     - 0 placed; 0 after the tree (3 extra iterations)
+     - 24,908 router violations after the first pass
+     - 67,995 placed
+     - 7,581
    * - node-12
      - ctn_node, ABC area script, routed tile's views (62f81ea)
      - tree without repair; global route stopped with overflow

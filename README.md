@@ -17,10 +17,10 @@ doc/interface.rst, and doc/integration.rst holds the integration notes.
 
 The design is **not signed off**. The port tile is routed and taken to GDS,
 and its whole `signoff run` is SIGNOFF OPEN with only the slew of 10 pins
-open (signoff-tile-3). The top has its strip clock tree, but its global route
-did not clear its overflow (node-12), so it has no detailed route, GDS or
-whole `signoff run`, and its timing misses at SS and its hold after the tree
-are open.
+open (signoff-tile-3). The top has its strip clock tree and a global route
+without overflow (node-13), but its detailed route was stopped in its
+second pass (24,908 violations after the first), so it has no GDS or whole
+`signoff run`, and its timing at SS and its hold after the tree are open.
 
 ## Targets and results
 
@@ -30,13 +30,13 @@ Each measured figure names the run (runs/runs.rst) and the commit that gave it.
 |---|---|---|---|
 | clk_net period at SS, tile | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | +33.3 ps placed (tile-3); +3.6 ps setup at sign-off, SS and FF, func and shift | tile-3; signoff-tile-2, 2dc29eb |
 | Hold, tile | 0 ps | +3.0 ps at sign-off | signoff-tile-2, 2dc29eb |
-| clk_net period at SS, top | 909 ps, WNS no worse than -45 ps placed | **-254.8 ps, TNS -66.8 ns placed** with the routed tile's views (-183.7 ps with the placed tile's views in node-10); -348.4 ps after the tree | node-12, 62f81ea |
+| clk_net period at SS, top | 909 ps, WNS no worse than -45 ps placed | **-347.9 ps, TNS -35.5 ns placed** (node-13, density 0.68); -254.8 ps, TNS -66.8 ns in node-12, both with the routed tile's views (-183.7 ps with the placed tile's views in node-10) | node-13, 7114302; node-12, 62f81ea |
 | Hold, top | 0 ps | **6,339 endpoints under 0 at FF after the tree** (worst -237.5 ps); repair stopped at 18,848 buffers | node-12, 21e334c |
-| Global route overflow | 0 | tile 0; **top 995 to 3,782, not cleared** | tile-6; node-12 |
+| Global route overflow | 0 | tile 0; top 0 after the tree (node-13; 995 to 3,782 and not cleared in node-12) | tile-6; node-13 |
 | Router and DRC deck markers, tile | 0 | 0 | signoff-tile-2 |
 | Slew, tile | Liberty's 320 ps | **10 pins over at SS (343.1 ps), 7 at FF** | signoff-tile-2 |
 | Tile clock insertion delay | allowed for by the top | 269.5 ps SS, 167.3 ps FF | views of tile-6 |
-| Top clock tree: tiles, neighbours, top registers | 20 ps between neighbours | tiles within 2.3 ps, neighbours 1.0 ps; **top registers 24.0 ps from the tiles at FF, spread 156.1 ps at SS** | node-12 (clock-report-ctn_node) |
+| Top clock tree: tiles, neighbours, top registers | 20 ps between neighbours | tiles within 2.3 ps, neighbours 1.0 ps; **top registers 24.0 ps from the tiles at FF, spread 156.1 ps at SS** (node-12, clock-report-ctn_node); **54.9 ps at FF, spread 98.8 ps** (node-13, flow summary) | node-12, node-13 |
 | Reductions per 1,000 cycles | 1,000 | 1,000 | rtl-4, 93d3904; signoff-tile-2 |
 | Reduction latency | 33 cycles or fewer | 26 | rtl-4; signoff-tile-2 |
 | Release latency | 12 cycles or fewer | 11 | rtl-4; signoff-tile-2 |
@@ -72,7 +72,7 @@ within 2.3 ps; the own checks of what sign-off does not measure
 (runs/own_checks.rst), each seen to fail on its bad input; make signoff.
 
 Open, each listed in signoff/pending with its figure:
-- The top's timing: -254.8 ps placed (node-12), on the request capture's
+- The top's timing: -347.9 ps placed (node-13), on the request capture's
   reset gating, which crosses the strip twice, and on stage B of the
   combine lanes; both need RTL changes (a registered reset and capture
   beside the tiles, and a further stage in stage B, within the latency
@@ -82,11 +82,12 @@ Open, each listed in signoff/pending with its figure:
   at FF, which left 6,339 hold misses at FF and stopped hold repair at
   18,848 buffers. The first pass to GDS is therefore taken without repair
   after the tree (CTS_SKIP_REPAIR).
-- The top's global route: the overflow stays between 995 and 3,782 at the
-  mouth of the top logic region over tile 7, where about 4,000 of the top's
-  logic cells spill into the channels and the rows beside the tiles at a
-  placement density of 0.43; no detailed route, GDS, whole `signoff run`,
-  flat timing or IR drop of the top yet.
+- The top's routing: at a placement density of 0.68 the top's logic stays
+  in its region and the global route of the tree has no overflow
+  (node-13), but the detailed router's first pass took 77.5 minutes and
+  left 24,908 violations, and its second pass was stopped at the end of the
+  session; no GDS, whole `signoff run`, flat timing or IR drop of the top
+  yet.
 - The tile's slew at 10 pins (343 ps against 320 ps at SS): the ECO stage
   repairs it, at the cost of a detailed route of the whole tile.
 - The tile's utilization, 54.8% routed against 52%; the outline is resized
