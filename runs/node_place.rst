@@ -255,16 +255,16 @@ hold repair then stopped at the buffer limit::
 
 The tree without repair (CTS_SKIP_REPAIR) measured, at the two corners:
 
-==========  ==================  =========  =========  =========
-Corner      Sinks               Min (ps)   Mean (ps)  Max (ps)
-==========  ==================  =========  =========  =========
-SS          16 tile clock pins  476.2      477.3      478.5
-SS          5,961 top registers 637.4      746.6      793.5
-SS          20 SRAM clock pins  717.2      770.1      811.8
-FF          16 tile clock pins  326.1      327.4      328.5
-FF          5,961 top registers 398.8      471.8      520.5
-FF          20 SRAM clock pins  455.7      503.9      541.5
-==========  ==================  =========  =========  =========
+==========  ===================  =========  =========  =========
+Corner      Sinks                Min (ps)   Mean (ps)  Max (ps)
+==========  ===================  =========  =========  =========
+SS          16 tile clock pins   476.2      477.3      478.5
+SS          5,961 top registers  637.4      746.6      793.5
+SS          20 SRAM clock pins   717.2      770.1      811.8
+FF          16 tile clock pins   326.1      327.4      328.5
+FF          5,961 top registers  398.8      471.8      520.5
+FF          20 SRAM clock pins   455.7      503.9      541.5
+==========  ===================  =========  =========  =========
 
 At FF the top's registers are clocked 22.9 ps before the tiles' registers
 (327.4 + 167.3 ps), and their spread is 122 ps. By clock gate, the 463
