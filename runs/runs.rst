@@ -250,6 +250,16 @@ each level, as written by 'signoff run --record'.
      - not routed
      - n/a
      - n/a
+   * - ci-5
+     - both levels, fresh clone of 15fd57d, empty HOME
+     - CI: 10 passed, 0 failed in 35 minutes
+     - not read
+     - not read
+     - not run
+     - not read
+     - not routed
+     - not read
+     - not read
    * - ci-4
      - both levels, fresh clone of 331a183, empty HOME
      - CI: 10 passed, 0 failed in 98 minutes at nice 15 beside the top's

@@ -125,10 +125,9 @@ scripts/ci_checks.sh: the lock; `signoff run --only lock,design,bench,coverage,m
 on ctn_node; the port tile's flow through global placement and its early
 sign-off; the tile's placement, views and the floorplan and scan check (and
 that check on a bad input); the top's synthesis and its early sign-off. Its last run
-(ci-4, a fresh clone of 331a183 with an empty HOME, at nice 15 beside the
-top's detailed route and a tile sign-off run) gave 10 passed, 0 failed in
-98 minutes; ci-3 took 34 minutes on a quiet machine, over the 20 minutes
-aimed at, mostly in the tile's global placement and the mutants.
+(ci-5, a fresh clone of 15fd57d with an empty HOME) gave 10 passed, 0 failed
+in 35 minutes, over the 20 minutes aimed at, mostly in the tile's global
+placement and the mutants; ci-4 (331a183) passed too.
 
 build/ is a link to a folder under /var/cache, made by hand and not
 committed.
