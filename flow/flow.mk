@@ -127,3 +127,18 @@ route-ctn_node: cts-ctn_node
 
 final-ctn_node: route-ctn_node
 	$(TOP_FLOW) finish
+
+# Further passes of the detailed router on the top's routed database, in a
+# flow variant of their own, then fillers, final report and GDS there. The
+# first route stops after one pass (see the top's configuration); the
+# variant's layout is signed off with -D variant=reroute.
+.PHONY: reroute-ctn_node
+REROUTE_PASSES ?= 2
+TOP_RESULTS     = build/ctn_node/results/asap7/ctn_node
+
+reroute-ctn_node:
+	mkdir -p $(TOP_RESULTS)/reroute
+	cp $(TOP_RESULTS)/base/5_2_route.odb $(TOP_RESULTS)/base/5_1_grt.sdc $(TOP_RESULTS)/reroute/
+	$(TOP_FLOW) FLOW_VARIANT=reroute run RUN_SCRIPT=flow/ctn_node/reroute.tcl \
+	  REROUTE_PASSES=$(REROUTE_PASSES) RUN_LOG_NAME_STEM=5_2_reroute
+	$(TOP_FLOW) FLOW_VARIANT=reroute do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds

@@ -7,10 +7,15 @@ include = "signoff/ctn_node.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The flow variant whose layout is judged: base, or reroute for the top
+# taken further by the detailed router (make reroute-ctn_node)
+[vars]
+variant = "base"
+
 [files]
 synth = "build/ctn_node/results/asap7/ctn_node/base/1_2_yosys.v"
-odb   = "build/ctn_node/results/asap7/ctn_node/base/6_final.odb"
-gds   = "build/ctn_node/results/asap7/ctn_node/base/6_final.gds"
+odb   = "build/ctn_node/results/asap7/ctn_node/$variant/6_final.odb"
+gds   = "build/ctn_node/results/asap7/ctn_node/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

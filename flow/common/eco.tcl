@@ -47,6 +47,60 @@ report_tns -digits 1
 # costs a detailed route of the whole block (see the tile's configuration).
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: before, $electrical slew or capacitance violations"
+
+# Slew by threshold voltage: the driver of a net whose slew comes near
+# Liberty's limit takes its SLVT flavour. ASAP7's three flavours of a cell
+# have the same outline, pins and obstructions in their LEFs (only the
+# implant layer differs), so the swap needs no placement and no new wire.
+# On the routed tile every driver of a slew miss was a single-stage R or L
+# cell driving one long net (u_fold_queue.g_entry[15].u_gate.en: NOR2x1 R,
+# 20.7 fF of wire from (58, 148) to the clock gate at (31, 75); whole
+# sign-off run signoff-tile-3). The margin covers the difference between
+# this stage's extraction and sign-off's (16 misses here against 17 there).
+proc slvt_twin {master_name} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master_name -> stem]} { return "" }
+  set twin [[ord::get_db] findMaster ${stem}SL]
+  if {$twin eq "NULL"} { return "" }
+  return $twin
+}
+proc pin_slew_ps {pin} {
+  set worst 0.0
+  foreach property {slew_max_rise slew_max_fall} {
+    set value [get_property $pin $property]
+    if {$value ne "" && $value > $worst} { set worst $value }
+  }
+  return $worst
+}
+set slew_limit_ps 320.0
+set slew_margin_ps [expr {[info exists ::env(ECO_SLEW_SWAP_MARGIN)] ? $::env(ECO_SLEW_SWAP_MARGIN) : 20}]
+set swapped {}
+set unswappable {}
+foreach inst [get_cells *] {
+  foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
+    if {[pin_slew_ps $pin] <= $slew_limit_ps - $slew_margin_ps} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      set dbinst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set name [$dbinst getName]
+      if {[dict exists $swapped $name]} continue
+      set twin [slvt_twin [[$dbinst getMaster] getName]]
+      if {$twin eq ""} {
+        dict set unswappable $name [[$dbinst getMaster] getName]
+        continue
+      }
+      dict set swapped $name "[[$dbinst getMaster] getName] -> [$twin getName] for [get_full_name $pin] at [format %.1f [pin_slew_ps $pin]] ps"
+      $dbinst swapMaster $twin
+    }
+  }
+}
+dict for {name text} $swapped { puts "eco: slvt $name $text" }
+dict for {name master} $unswappable { puts "eco: no slvt twin for $name ($master)" }
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+puts [format "eco: after %d swaps to SLVT, %d slew or capacitance violations, setup WNS %.1f ps, hold WNS %.1f ps" \
+  [dict size $swapped] $electrical [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
 set repair_electrical [expr {![info exists ::env(ECO_REPAIR_ELECTRICAL)] || $::env(ECO_REPAIR_ELECTRICAL) != 0}]
 if {!$repair_electrical && $electrical > 0} {
   puts "eco: $electrical slew or capacitance violations left (ECO_REPAIR_ELECTRICAL = 0)"
@@ -67,7 +121,10 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-if {$repair_electrical} { repair_design -slew_margin 10 -cap_margin 10 }
+# ECO_REPAIR_MARGIN (percent, default 10) decides how many nets near the
+# limit are buffered as well: each one costs a new route of its wires.
+set repair_margin [expr {[info exists ::env(ECO_REPAIR_MARGIN)] ? $::env(ECO_REPAIR_MARGIN) : 10}]
+if {$repair_electrical} { repair_design -slew_margin $repair_margin -cap_margin $repair_margin }
 repair_timing -setup -setup_margin 0 -skip_last_gasp
 repair_timing -hold -hold_margin 2
 detailed_placement
@@ -83,6 +140,37 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
   }
 }
+# Cells beside a new or moved cell get new pin access, and the router then
+# stopped on a pin of an untouched neighbour (tile-8: DRT-1231, no access
+# point for u_fold_queue.read_ptr[19]$_SDFF_PN0_/SI). The nets of every
+# cell within ECO_NEIGHBOUR_UM (default 2 um) of a changed cell in its row
+# are routed again too.
+set changed_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+  lappend changed_boxes [$inst getBBox]
+}
+set reach [expr {round(([info exists ::env(ECO_NEIGHBOUR_UM)] ? $::env(ECO_NEIGHBOUR_UM) : 2.0) * [$block getDbUnitsPerMicron])}]
+set neighbours 0
+if {[llength $changed_boxes] > 0} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    foreach changed $changed_boxes {
+      if {[$box yMin] >= [$changed yMax] || [$box yMax] <= [$changed yMin]} continue
+      if {[$box xMin] > [$changed xMax] + $reach || [$box xMax] < [$changed xMin] - $reach} continue
+      incr neighbours
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+        dict set touched [$net getName] $net
+      }
+      break
+    }
+  }
+}
+puts "eco: [llength $changed_boxes] new or changed cells, $neighbours cells beside or among them"
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

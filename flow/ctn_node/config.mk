@@ -23,6 +23,8 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
                          $(TILE_VIEWS)/port_tile.lef
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/port_tile_slow.lib
 export GDS_ALLOW_EMPTY = fake.*
+# The routed tile's layout is merged into the top's GDS.
+export ADDITIONAL_GDS  = $(TILE_VIEWS)/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -106,10 +108,14 @@ export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
-# The detailed router keeps its stock 64 iterations. An end iteration of 1
-# (node-13) does not stop it after its first pass: that pass took 77.5
-# minutes on 8 threads and left 24,908 violations, and the router went on
-# into a second pass, which was stopped for the end of the session.
+# The router runs passes 0 to DETAILED_ROUTE_END_ITERATION. Its first pass
+# on the top took 77.5 minutes on 8 threads and left 24,908 violations
+# (node-13); the tile's first three passes took 34, 47 and 39 minutes and
+# its whole route 2 h 42 min. So that the top reaches GDS and sign-off
+# within one working session, its first route stops after pass 0 (run
+# node-13r1); a continuation from that database (flow/ctn_node/reroute.tcl)
+# takes it further. Every violation left is a listed miss.
+export DETAILED_ROUTE_END_ITERATION = 0
 
 # ----------------------------------------------------------------------------
 # Clock tree

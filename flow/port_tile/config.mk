@@ -111,7 +111,15 @@ export PRE_FILLCELL_TCL = flow/common/eco.tcl
 # 1,199 violations (tile-7, stopped for time); given the whole route (tile-8)
 # it stopped after 64 minutes, in its second pass, on a pin of an untouched
 # net: "DRT-1231 Pin u_fold_queue.read_ptr[19]$_SDFF_PN0_/SI does not have
-# access point". The slew misses of the routed tile (10 pins at SS, 7 at FF)
-# are left for a run that also clears such nets' wires, and stand in
-# signoff/pending.
-export ECO_REPAIR_ELECTRICAL = 0
+# access point". The slew misses of the routed tile (10 pins at SS, 7 at FF,
+# signoff-tile-3) are therefore mended with as few new wires as possible.
+# The ECO stage first gives the driver of each net within ECO_SLEW_SWAP_MARGIN ps of the
+# limit its SLVT flavour, which has the same footprint and pins and needs
+# no new wire: 21 drivers, which left one pin over at FF (tile-9,
+# _61134_/B2 at 320.5 ps, on a net of 27 loads whose slew is its wire's:
+# 12 ps at the driver). repair_design then buffers only the nets still
+# over (ECO_REPAIR_MARGIN 0), and the nets of the cells beside each new
+# cell are routed again with them (tile-10).
+export ECO_SLEW_SWAP_MARGIN  = 20
+export ECO_REPAIR_ELECTRICAL = 1
+export ECO_REPAIR_MARGIN     = 0
