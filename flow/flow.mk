@@ -137,7 +137,8 @@ REROUTE_PASSES ?= 2
 TOP_RESULTS     = build/ctn_node/results/asap7/ctn_node
 
 reroute-ctn_node:
-	mkdir -p $(TOP_RESULTS)/reroute
+	mkdir -p $(TOP_RESULTS)/reroute $(subst results,logs,$(TOP_RESULTS))/reroute \
+	  $(subst results,reports,$(TOP_RESULTS))/reroute $(subst results,objects,$(TOP_RESULTS))/reroute
 	cp $(TOP_RESULTS)/base/5_2_route.odb $(TOP_RESULTS)/base/5_1_grt.sdc $(TOP_RESULTS)/reroute/
 	$(TOP_FLOW) FLOW_VARIANT=reroute run RUN_SCRIPT=flow/ctn_node/reroute.tcl \
 	  REROUTE_PASSES=$(REROUTE_PASSES) RUN_LOG_NAME_STEM=5_2_reroute
