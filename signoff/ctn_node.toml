@@ -75,8 +75,53 @@ reason = "scan flops are swapped in and stitched by the flow after synthesis"
 # Crossings
 # ----------------------------------------------------------------------------
 
+# rst_net_n and apb_presetn are synchronous to clk_net and pclk (Loudi-CTN
+# Level-1 Combining Node: Specification, Clocks, Modes and Resets, Reset
+# Tree), and the SDC times each as an input of its clock, so neither is a
+# crossing. An entry of scheme "reset" took them for asynchronous resets
+# and asked for two-stage synchronizers (whole sign-off run
+# signoff-node-1).
+
+# The command handshake between pclk and clk_net and the clk_net events
+# that STATUS shows (Specification, Context Commands; Interface
+# Specification, Register Fields): each a single level through a two-stage
+# ctn_sync.
 [[crossing]]
-scheme = "reset"
-from   = ["rst_net_n", "apb_presetn"]
-modes  = ["func"]
-reason = "synchronous resets, each registered in its own clock domain before use"
+scheme = "synchroniser"
+from   = ["u_cfg_sync.acknowledge_q", "u_cfg_sync.request_q", "u_release.unmapped_q", "u_request.dup_q", "u_reset.ready_q"]
+reason = "request and acknowledge of the command handshake, the unmapped-release and duplicate-flit events and the clk_net side's ready, each into a two-stage ctn_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_sync.engine_refused_q"]
+to     = ["u_cfg_sync.refused_q"]
+reason = "held by the clk_net side while its acknowledge is high; the pclk side loads it through a clock gate opened by the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_sync.command_q"]
+reason = "held by the pclk side from the request's rise until the acknowledge has been seen; the clk_net engine reads it only after the synchronized request"
+
+# ----------------------------------------------------------------------------
+# Constant outputs and unread inputs
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["apb_prdata[19]", "apb_prdata[21]", "apb_prdata[23]"]
+reason = "bits that every register reads as 0: not listed in CTX_DATA, CTX_CMD, STATUS or IRQ_EN, and 0 in ID (0x43544E01) (Interface Specification, Register Map and Register Fields)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["parent_flit_data[538]", "parent_flit_data[539]", "parent_flit_data[540]", "parent_flit_data[541]", "parent_flit_data[542]", "parent_flit_data[543]"]
+reason = "header bits [31:26] of the parent flit are zero (Interface Specification, Flit Formats, Parent Flit)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are decoded on apb_paddr[11:2], and apb_paddr[1:0] are ignored (Interface Specification, Register Map)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[30]"]
+reason = "bits that no register stores: unlisted in CTX_DATA, above [5:0] in CTX_CMD and above [16] in STATUS and IRQ_EN, which ignore writes there (Interface Specification, Register Fields)"

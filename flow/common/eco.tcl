@@ -112,6 +112,43 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   return
 }
 
+# ECO_REPAIR_TIMING = vt repairs setup by threshold-voltage swaps alone,
+# which change no outline, pin or wire, and leaves hold as it is: a layout
+# whose detailed route takes most of a session (the top) is then not
+# routed again. The stage fails if any cell was added, removed, moved or
+# given another outline. The default (full) repairs setup and hold with
+# every move and routes the changed nets again.
+set timing_mode [expr {[info exists ::env(ECO_REPAIR_TIMING)] ? $::env(ECO_REPAIR_TIMING) : "full"}]
+if {$timing_mode ni {full vt}} {
+  error "eco: ECO_REPAIR_TIMING must be full or vt, not '$timing_mode'"
+}
+if {$timing_mode eq "vt"} {
+  set block [ord::get_db_block]
+  set shape {}
+  foreach inst [$block getInsts] {
+    dict set shape [$inst getName] [list [$inst getLocation] [[$inst getMaster] getWidth] [[$inst getMaster] getHeight]]
+  }
+  if {$setup < 0} {
+    repair_timing -setup -sequence vt_swap -setup_margin 0 -skip_last_gasp -skip_pin_swap \
+      -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
+  }
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $shape $name] || [dict get $shape $name] ne [list [$inst getLocation] [[$inst getMaster] getWidth] [[$inst getMaster] getHeight]]} {
+      incr changed
+    }
+  }
+  if {$changed > 0 || [dict size $shape] != [llength [$block getInsts]]} {
+    error "eco: threshold-voltage repair changed the outline or place of $changed cells, or the cell count"
+  }
+  puts [format "eco: after threshold-voltage repair, setup WNS %.1f ps, hold WNS %.1f ps, %d slew or capacitance violations" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
+    [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
+  report_tns -digits 1
+  return
+}
+
 # Cells that were placed before stay where they are.
 set block [ord::get_db_block]
 set before {}

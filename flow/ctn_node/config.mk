@@ -117,6 +117,15 @@ export MAX_ROUTING_LAYER     = M7
 # takes it further. Every violation left is a listed miss.
 export DETAILED_ROUTE_END_ITERATION = 0
 
+# Ahead of the fillers: the supply pins of the clock hooks' cells are
+# joined, and the ECO stage mends slew and setup by threshold-voltage swaps
+# alone, which change no outline, pin or wire, so the top is not routed
+# again. Hold stays as it is (no buffers without a new route).
+export PRE_FILLCELL_TCL      = flow/ctn_node/pre_fill.tcl
+export ECO_SLEW_SWAP_MARGIN  = 20
+export ECO_REPAIR_ELECTRICAL = 0
+export ECO_REPAIR_TIMING     = vt
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

@@ -362,6 +362,10 @@ if {[info exists ::env(CTS_SKIP_REPAIR)] && $::env(CTS_SKIP_REPAIR) == 1} {
 }
 detailed_placement
 check_placement -verbose
+# The trunk, branch and pad buffers of the hooks are created by odb, after
+# the power grid's global connection: their supply pins join VDD and VSS
+# here (whole sign-off run signoff-node-1: 130 supply pins on no net).
+global_connect
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
