@@ -166,3 +166,41 @@ signoff-tile-2, with the stale pending rows removed (commit b0bab3c)::
     not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
 The only open item is the slew of 10 pins at SS and 7 at FF, in both modes.
+
+tile-9
+======
+
+The ECO stage on tile-6's routed database (commit 9bb9ae8) first gives the
+driver of every net whose slew comes within 20 ps of Liberty's 320 ps its
+SLVT flavour: the three flavours of an ASAP7 cell have the same outline,
+pins and obstructions in their LEFs (only the implant layer differs), so
+the swap needs no placement and no wire. Every driver of a slew miss of
+signoff-tile-3 was one cell driving one long net, for example the NOR2x1
+(R) of u_fold_queue.g_entry[15].u_gate.en, 20.7 fF of wire from (58, 148)
+to its clock gate at (31, 75) um. The stage's own extraction counted 16
+misses (sign-off: 17)::
+
+    eco: before, 16 slew or capacitance violations
+    eco: after 21 swaps to SLVT, 1 slew or capacitance violations, setup WNS 3.6 ps, hold WNS 3.0 ps
+
+Fillers, final report, GDS and the three views followed (insertion delay
+unchanged: 269.5, 167.3 and 204.3 ps). On the final layout one pin is left
+over at FF and none at SS (own sta probe on 6_final.spef): _61134_/B2 at
+320.47 ps, on a net of 27 OAI22x1 (R) loads from one BUFx6f whose own
+output slew is 12 ps. That slew is the wire's, and no flavour mends it
+(RVT already has the smallest input capacitance).
+
+tile-10
+=======
+
+The same stage with repair_design on the nets still over (margin 0): one
+buffer in one net, and the nets of the five cells beside it, 11 nets in
+all, routed again. The router's passes still cover the whole tile (about
+25 minutes each on 4 threads beside the top's runs), and in its third pass,
+1 h 38 min in, it stopped on the same untouched pin as tile-8::
+
+    [ERROR DRT-1231] Pin u_fold_queue.read_ptr\[19\]$_SDFF_PN0_/SI does not have access point
+
+Nothing was written; the tile's results stayed those of tile-9. The next
+run (tile-11, in a flow variant of its own) also routes that cell's nets
+again (ECO_REROUTE_INSTS).

@@ -6,10 +6,15 @@
 include = "signoff/port_tile.limits.toml"
 design  = "designs/port_tile.json"
 
+# The flow variant whose layout is judged: base, or eco for the ECO stage
+# taken again on the routed tile in a variant of its own
+[vars]
+variant = "base"
+
 [files]
 synth = "build/port_tile/results/asap7/port_tile/base/1_2_yosys.v"
-odb   = "build/port_tile/results/asap7/port_tile/base/6_final.odb"
-gds   = "build/port_tile/results/asap7/port_tile/base/6_final.gds"
+odb   = "build/port_tile/results/asap7/port_tile/$variant/6_final.odb"
+gds   = "build/port_tile/results/asap7/port_tile/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

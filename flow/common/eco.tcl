@@ -112,7 +112,8 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   return
 }
 
-# ECO_REPAIR_TIMING = vt repairs setup by threshold-voltage swaps alone,
+# ECO_REPAIR_TIMING = vt repairs setup by threshold-voltage swaps alone
+# (the cells of every failing path, in ECO_VT_ROUNDS rounds),
 # which change no outline, pin or wire, and leaves hold as it is: a layout
 # whose detailed route takes most of a session (the top) is then not
 # routed again. The stage fails if any cell was added, removed, moved or
@@ -128,9 +129,34 @@ if {$timing_mode eq "vt"} {
   foreach inst [$block getInsts] {
     dict set shape [$inst getName] [list [$inst getLocation] [[$inst getMaster] getWidth] [[$inst getMaster] getHeight]]
   }
-  if {$setup < 0} {
-    repair_timing -setup -sequence vt_swap -setup_margin 0 -skip_last_gasp -skip_pin_swap \
-      -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
+  # repair_timing -sequence vt_swap crashed here on its first swap
+  # (signal 11 in GlobalRouter::addDirtyNet, node-13e), so the cells of
+  # each failing path take their SLVT twins directly, in rounds.
+  set rounds [expr {[info exists ::env(ECO_VT_ROUNDS)] ? $::env(ECO_VT_ROUNDS) : 3}]
+  for {set round 1} {$round <= $rounds && [sta::worst_slack_cmd max] < 0} {incr round} {
+    set swaps 0
+    foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+      foreach pin [[$end path] pins] {
+        set sta_inst [$pin instance]
+        if {$sta_inst eq "NULL" || $sta_inst eq ""} continue
+        set dbinst [sta::sta_to_db_inst $sta_inst]
+        if {$dbinst eq "NULL" || [$dbinst isDoNotTouch]} continue
+        # the clock trunk and tree keep their cells (their latency is balanced)
+        set clock_cell 0
+        foreach iterm [$dbinst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock_cell 1 }
+        }
+        if {$clock_cell} continue
+        set twin [slvt_twin [[$dbinst getMaster] getName]]
+        if {$twin eq ""} continue
+        $dbinst swapMaster $twin
+        incr swaps
+      }
+    }
+    puts [format "eco: threshold-voltage round %d, %d cells to SLVT, setup WNS %.1f ps" \
+      $round $swaps [expr {[sta::worst_slack_cmd max] * 1e12}]]
+    if {$swaps == 0} break
   }
   set changed 0
   foreach inst [$block getInsts] {
@@ -208,6 +234,24 @@ if {[llength $changed_boxes] > 0} {
   }
 }
 puts "eco: [llength $changed_boxes] new or changed cells, $neighbours cells beside or among them"
+
+# Instances named in ECO_REROUTE_INSTS have their nets (the clock's aside)
+# routed again too. In tile-8 and again in tile-10 (one buffer, 11 nets)
+# the router stopped in its third pass on the same untouched pin: "DRT-1231
+# Pin u_fold_queue.read_ptr[19]$_SDFF_PN0_/SI does not have access point".
+if {[info exists ::env(ECO_REROUTE_INSTS)]} {
+  foreach name $::env(ECO_REROUTE_INSTS) {
+    set inst [$block findInst $name]
+    # the database keeps a bracket inside a flat name escaped
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+    if {$inst eq "NULL"} { error "eco: ECO_REROUTE_INSTS names $name, which is not in the block" }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+      dict set touched [$net getName] $net
+    }
+  }
+}
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

@@ -365,7 +365,8 @@ check_placement -verbose
 # The trunk, branch and pad buffers of the hooks are created by odb, after
 # the power grid's global connection: their supply pins join VDD and VSS
 # here (whole sign-off run signoff-node-1: 130 supply pins on no net).
-global_connect
+# global_connect skips cells marked do-not-touch, as the trunk's are.
+source flow/ctn_node/connect_supply.tcl
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

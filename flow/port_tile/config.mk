@@ -123,3 +123,6 @@ export PRE_FILLCELL_TCL = flow/common/eco.tcl
 export ECO_SLEW_SWAP_MARGIN  = 20
 export ECO_REPAIR_ELECTRICAL = 1
 export ECO_REPAIR_MARGIN     = 0
+# The pin on which the ECO route stopped twice (tile-8, tile-10): its
+# cell's nets are routed again with the changed ones (tile-11).
+export ECO_REROUTE_INSTS     = u_fold_queue.read_ptr[19]$$_SDFF_PN0_
