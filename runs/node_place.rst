@@ -350,3 +350,81 @@ pass and left 24,908 violations, most on M2 (6,144 end-of-line keep-out,
 the session; there is no routed top database, GDS or whole sign-off run of
 the top. The tile's own route went from 21,120 violations after its first
 pass to 0 in eight passes (2 h 42 min on 6 threads).
+
+node-13r1, first route to GDS
+=============================
+
+The router's first pass only (DETAILED_ROUTE_END_ITERATION = 0, commit
+9bb9ae8) on node-13's global route, 10 threads: 43.7 minutes for the pass,
+50 minutes for the stage, peak 21.6 GB, and again exactly 24,908 violations
+(the same table as node-13's first pass, so the route repeats), 797,168 um
+of wire and 756,005 vias. Fillers (131,676), final report and GDS (the
+routed tile's GDS merged in) took 10 minutes more.
+
+node-13r2, further passes (stopped)
+===================================
+
+make reroute-ctn_node (two more passes of the router from node-13r1's
+database, in the flow variant reroute, 8 threads) was killed by the kernel's
+out-of-memory handler 28 minutes in, in its first pass, with the whole
+sign-off run of the top and the tile's ECO route beside it; it had been
+given the highest out-of-memory score for that case. It was not started
+again in this session.
+
+signoff-node-1
+==============
+
+``signoff run signoff/ctn_node.toml --record`` on node-13r1 (commit
+817c605, whose pending file still described the top as unrouted).
+The run took about two hours; the DRC deck ran on 516 windows of the strip,
+about 13 at a time. What it found on the top's first layout:
+
+- setup at SS (func) -254.9 ps, 537 of 30,210 endpoints, -99.05 ns in all,
+  worst u_tile_08/vec_out_data[35] to u_combine lane 0's a_data[11];
+  TT -1.2 ps; FF and shift setup met;
+- hold (no repair after the tree): -114.3 ps at SS (778 endpoints, the
+  parent release inputs into u_release.in_data_q), -106.0 ps at FF
+  (5,472 endpoints, 229.4 ns in all; worst a u_arrival group register into
+  an SRAM read address), and as much in shift;
+- slew: 32 pins over 320 ps at SS (worst _47356_/Y, 403.8 ps), 1 at TT and
+  FF (place33743/A);
+- 130 supply pins of the clock trunk, branch and pad buffers on no net
+  (grid; ir could not count their current): global_connect skips cells
+  marked do-not-touch, as the hooks mark them;
+- 1,726 crossings between pclk and clk_net without an entry, and the
+  synchronous resets taken for asynchronous ones by an entry of scheme
+  reset; 9 constant outputs and 8 unread inputs (reserved bits) unlisted;
+- routing: 35 of 39 rule items with markers; LVS traced the GDS to the
+  pins with 1,482 shorts, which the router's violations explain;
+- the tile's LEF (from tile-9, whose Vt swaps changed its implant
+  obstructions) differs from the LEF that the top was placed with (macros);
+- passed: lock, size, design, bench (15 items), coverage, mutants (survivor
+  u_apb.ready_seen_q, as before), equiv, rtl, gatesim, placement, antenna
+  (no rules in the kit), power, corners, parasitics.
+
+node-13e, ECO stage on the routed top
+=====================================
+
+The top's configuration now runs flow/ctn_node/pre_fill.tcl ahead of the
+fillers: the supply pins of the do-not-touch trunk cells are joined (the
+mark lifted for the connection only: 39,860 supply pins on no net before,
+0 after, since the platform's final connection comes later), then
+flow/common/eco.tcl in its threshold-voltage mode (ECO_REPAIR_TIMING = vt):
+drivers of nets within 20 ps of the slew limit, then the cells of every
+failing setup path in three rounds, take their SLVT twins, and the stage
+fails if any cell's outline or place or the cell count changed. Run in the
+flow variant eco on node-13r1's routed database::
+
+    eco: before, setup WNS -254.9 ps, hold WNS -114.1 ps
+    eco: before, 32 slew or capacitance violations
+    eco: after 163 swaps to SLVT, 1 slew or capacitance violations, setup WNS -254.9 ps, hold WNS -114.1 ps
+    eco: threshold-voltage round 1, 898 cells to SLVT, setup WNS -215.6 ps
+    eco: threshold-voltage round 2, 832 cells to SLVT, setup WNS -192.8 ps
+    eco: threshold-voltage round 3, 345 cells to SLVT, setup WNS -188.9 ps
+    tns max -68033.5
+
+The stage's extraction gave the same setup WNS as sign-off's (-254.9 ps).
+repair_timing -sequence vt_swap had crashed on its first swap (signal 11 in
+GlobalRouter::addDirtyNet), so the stage swaps directly. Clock-tree cells
+and do-not-touch cells keep their masters. Hold cannot be mended without
+buffers, which would need a new route.
