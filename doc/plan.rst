@@ -1104,11 +1104,10 @@ again from measured area at RTL freeze.
 Outline from Measured Area
 --------------------------
 
-RTL freeze is not declared yet: the top's placed timing (table above)
-still calls for RTL changes, and the top has not reached GDS. The outline that
-52% utilization gives from the areas measured so far is in the following
-table; the top's cell area is that of a placed database, so its figures
-are estimates until the top is routed.
+The areas below are measured on the final layouts of both levels (the
+tile of tile-9 and the top of node-13e, own area script on 6_final.odb,
+and checks/utilization.tcl). The outline that 52% utilization gives from
+them is in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -1118,22 +1117,45 @@ are estimates until the top is routed.
      - port_tile
      - ctn_node (top logic region and strip)
    * - Standard-cell area
-     - 7,238.2 um2 routed, taps included (tile-6 final, check-area)
-     - 7,581 um2 placed (node-13), before the tree and hold repair
+     - 7,180.7 um2 in 44,637 cells, and 57.4 um2 of taps (7,238.1 um2)
+     - 7,881.1 um2 in 69,650 cells and 657.1 um2 of taps; 7,140.1 um2 of
+       it in the top logic region, the rest repeaters in the channels
    * - Macro area
      - none
      - 2,282.3 um2: nine fakeregfile_64x64 (8.36 by 28 um) and two
-       fakeram7_64x28 (14.63 by 6 um)
+       fakeram7_64x28 (14.63 by 6 um); the 16 tiles (13,255.7 um2 each)
    * - Area at 52%
      - 13,919.6 um2 of core
-     - 18,967.9 um2 of top logic region
+     - 16,013.3 um2 of top logic region (7,140.1 / 0.52 + 2,282.3)
    * - Outline at 52%
      - 91.73 um wide at the present core height of 151.74 um; on the
        2.16 um step that keeps every orientation's pins on the top's M4
        and M5 tracks, 93.528 by 152.28 um (14,242.4 um2 die, 51.0%)
-     - region 121.5 um wide at the core height of 156.06 um; strip of 16
+     - region 102.6 um wide at the core height of 156.06 um; strip of 16
        tiles of 93.528 um, 16 channels of 6.264 um, the region and margins
-       of 2.16 um: 1,722.5 by 156.6 um, 269,744 um2, 11.0:1
+       of 2.16 um: 1,703.6 by 156.6 um, 266,786 um2, 10.9:1
 
 The tile's present outline (87.048 by 152.28 um) holds 54.8% after
-routing; three steps of 2.16 um bring it under 52%.
+routing; three steps of 2.16 um bring it under 52%. The top logic region
+holds 43.65% at its present 119.45 um, under the bar, yet the router's first
+pass left 24,908 violations there (node-13r1): the strip's buses end in it.
+The 102.6 um that the bar allows is therefore an upper bound on the
+utilization, not a routable width, and the next floorplan keeps the region
+at least as wide as now.
+
+RTL Freeze
+----------
+
+RTL freeze is declared at the commit that adds this section. The RTL is
+unchanged since commit 93d3904 (the top) and 49a207c (the tile), and it is
+the RTL of both final layouts and of their whole sign-off runs
+(signoff-tile-4, signoff-node-2). From now on an RTL change needs a reason
+from a report, a review or a failing test. The changes that the reports
+already call for are:
+
+* the top's setup at SS (-188.9 ps after the ECO stage, signoff-node-2):
+  the capture of the tiles' lane outputs and of the reset-gated request
+  bits beside the tiles, and a further stage in stage B of the combine,
+  within the latency budget of 33 cycles;
+* quarter-load power at 55.0% of full load against 50% (power-1): operand
+  isolation of the tile's lane ALUs.

@@ -11,16 +11,23 @@ two levels: the port tile (`port_tile`, placed 16 times) and the top
 registers. The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, and doc/integration.rst holds the integration notes.
 
-![Placed port tile: flops blue, clock gates red, buffers green, logic grey](runs/pictures/port_tile_placed.png)
+![Routed port tile (tile-9): the flow's final routing image, scaled](runs/pictures/port_tile_routed.png)
 
-![Placed node (run node-10): 16 tiles and the top logic with its SRAM pairs; flops blue, clock gates red, buffers green](runs/pictures/ctn_node_placed.png)
+![Routed node (node-13e): 16 tiles and the top logic region between tiles 7 and 8; the white crosses are the router's violation markers](runs/pictures/ctn_node_routed.png)
 
-The design is **not signed off**. The port tile is routed and taken to GDS,
-and its whole `signoff run` is SIGNOFF OPEN with only the slew of 10 pins
-open (signoff-tile-3). The top has its strip clock tree and a global route
-without overflow (node-13), but its detailed route was stopped in its
-second pass (24,908 violations after the first), so it has no GDS or whole
-`signoff run`, and its timing at SS and its hold after the tree are open.
+![Top logic region of node-13e, with the router's markers after its one pass](runs/pictures/ctn_node_routed_region.png)
+
+The placed pictures of earlier runs stay in runs/pictures (port_tile_placed.png,
+ctn_node_placed.png).
+
+The design is **not signed off**. Both levels have a GDS and a whole
+`signoff run` in both modes (runs/signoff.csv, runs/tile_route.rst,
+runs/node_place.rst). The port tile is SIGNOFF OPEN with one open item: the
+slew of one pin at FF, 0.5 ps over (signoff-tile-4). The top is routed with
+one pass of the detailed router only (24,908 violations left) and its whole
+run is open on timing (-188.9 ps setup at SS, hold without repair), routing,
+DRC, LVS shorts, IR drop (18.6%), its clock tree and slew (signoff-node-2).
+RTL freeze is declared (doc/plan.rst, RTL Freeze).
 
 ## Targets and results
 
@@ -28,79 +35,91 @@ Each measured figure names the run (runs/runs.rst) and the commit that gave it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| clk_net period at SS, tile | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | +33.3 ps placed (tile-3); +3.6 ps setup at sign-off, SS and FF, func and shift | tile-3; signoff-tile-2, 2dc29eb |
-| Hold, tile | 0 ps | +3.0 ps at sign-off | signoff-tile-2, 2dc29eb |
-| clk_net period at SS, top | 909 ps, WNS no worse than -45 ps placed | **-347.9 ps, TNS -35.5 ns placed** (node-13, density 0.68); -254.8 ps, TNS -66.8 ns in node-12, both with the routed tile's views (-183.7 ps with the placed tile's views in node-10) | node-13, 7114302; node-12, 62f81ea |
-| Hold, top | 0 ps | **6,339 endpoints under 0 at FF after the tree** (worst -237.5 ps); repair stopped at 18,848 buffers | node-12, 21e334c |
-| Global route overflow | 0 | tile 0; top 0 after the tree (node-13; 995 to 3,782 and not cleared in node-12) | tile-6; node-13 |
-| Router and DRC deck markers, tile | 0 | 0 | signoff-tile-2 |
-| Slew, tile | Liberty's 320 ps | **10 pins over at SS (343.1 ps), 7 at FF** | signoff-tile-2 |
-| Tile clock insertion delay | allowed for by the top | 269.5 ps SS, 167.3 ps FF | views of tile-6 |
-| Top clock tree: tiles, neighbours, top registers | 20 ps between neighbours | tiles within 2.3 ps, neighbours 1.0 ps; **top registers 24.0 ps from the tiles at FF, spread 156.1 ps at SS** (node-12, clock-report-ctn_node); **54.9 ps at FF, spread 98.8 ps** (node-13, flow summary) | node-12, node-13 |
-| Reductions per 1,000 cycles | 1,000 | 1,000 | rtl-4, 93d3904; signoff-tile-2 |
-| Reduction latency | 33 cycles or fewer | 26 | rtl-4; signoff-tile-2 |
-| Release latency | 12 cycles or fewer | 11 | rtl-4; signoff-tile-2 |
-| Cells per tile | 26,000 (estimate) | 39,036 synthesized, 44,637 logic cells routed (physical-only cells not counted) | tile-2, 49a207c; tile-6 final |
-| Cells of the top | 18,000 (estimate) | 49,484 synthesized (own), 69,797 placed | node-12 |
+| clk_net period at SS, tile | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | +33.3 ps placed (tile-3); TILE_SETUP at sign-off, SS and FF, func and shift | tile-3; signoff-tile-4, d1bfff2 |
+| Hold, tile | 0 ps | TILE_HOLD at sign-off | signoff-tile-4, d1bfff2 |
+| clk_net period at SS, top | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | **-188.9 ps, TNS -68.04 ns (522 endpoints) at sign-off** after the ECO stage's Vt swaps (-254.9 ps before, signoff-node-1); -347.9 ps placed (node-13) | signoff-node-2, d1bfff2; node-13, 7114302 |
+| Hold, top | 0 ps | **-114.3 ps at SS, -106.0 ps at FF (5,477 endpoints)**, no repair after the tree | signoff-node-2, d1bfff2 |
+| Flat timing across the hierarchy | met | **func SS: setup -181.4 ps (534 endpoints), hold -127.7 ps (826)**; FLAT_REST | flat-1 (checks/flat_timing.mk), d1bfff2 |
+| Global route overflow | 0 | tile 0; top 0 | tile-6; node-13 |
+| Router markers, tile | 0 | 0 | signoff-tile-4 |
+| Router markers and DRC, top | 0 | **24,908 after one router pass; DRC markers in 14 of 17 judged rules; LVS 1,482 shorts** | node-13r1; signoff-node-1 |
+| Slew | Liberty's 320 ps | tile: **1 pin at FF, 320.5 ps** (17 before the ECO stage); top: **1 pin, 372.1 ps at SS** (32 before) | signoff-tile-4; signoff-node-2 |
+| Tile clock insertion delay | allowed for by the top | 269.5 ps SS, 167.3 ps FF, 204.3 ps TT | views of tile-9 |
+| Top clock tree: tiles, neighbours, top registers | 20 ps between neighbours | **routed: tile pins spread 50.8 ps at SS, neighbours up to 31.4 ps apart, top registers 21.1 ps (SS) and 75.8 ps (FF) from tiles 7 and 8** (2.3 ps and 1.0 ps placed) | clock-report-ctn_node on node-13e |
+| Static IR drop | 0.5% tile, 2.5% top | tile TILE_IR; **top 18.58% VDD, 13.93% VSS** | signoff-tile-4; signoff-node-2 |
+| Reductions per 1,000 cycles | 1,000 | 1,000 | rtl-4, 93d3904; signoff-node-2 |
+| Reduction latency | 33 cycles or fewer | 26 | rtl-4; signoff-node-2 |
+| Release latency | 12 cycles or fewer | 11 | rtl-4; signoff-node-2 |
+| Cells per tile | 26,000 (estimate) | 39,036 synthesized, 44,637 logic cells routed | tile-2, 49a207c; tile-9 |
+| Cells of the top | 18,000 (estimate) | 49,484 synthesized (own), 69,650 routed | node-12; node-13e |
 | INGRESS_DEPTH, FOLD_DEPTH | 2 to 6 | 2 and 23 | tile-1, tile-2 |
-| Tile utilization | 52% | 50.7% placed; **54.8% routed** | tile-3; tile-6 final (check-area) |
-| Top logic utilization | 52% | 39.4% placed | node-2 (check-area) |
-| Channels between tiles | 10 um at most | 6.264 um, 7.354 um to the top logic | node-2 (check-area) |
-| SLVT share | 28% of cells at most | tile 8.55% routed, top 8.3% placed | tile-6 final (check-area), node-12 |
-| Flops behind clock gates | 90% at least | tile 99.43% routed, top 92.5% placed | tile-6 final, node-2 (check-area) |
-| Tile power at TT | (no bar) | 6.01 mW, 1.33 mW of it clock | signoff-tile-2 |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.15% (1.03 mV); top not measured | signoff-tile-2 |
+| Tile utilization | 52% | **54.8% routed** | tile-9 (check-area) |
+| Top logic utilization | 52% | 43.65% routed | node-13e (check-area) |
+| Channels between tiles | 10 um at most | 6.264 um, 7.354 um to the top logic | node-13r1 (check-area) |
+| SLVT share | 28% of cells at most | tile 8.60%, top 11.84% | tile-9, node-13e (check-area) |
+| Flops behind clock gates | 90% at least | tile 99.43%, top 92.89% | tile-6 final, node-13r1 (check-area) |
+| Scan shift through every chain | all chains | tile: 2 chains pass; top: 17 chains (16 of about 10,100 flops through both chains of a tile, and 167 pclk flops) pass | tile-6 final; node-13e (check-scan-ctn_node) |
 | Idle power | 15% of full load at most | 0.9% (no clock tree, top unplaced) | power-1, 55b2d2f |
 | Quarter-load power | 50% of full load at most | **55.0% (miss)** (no clock tree, top unplaced) | power-1, 55b2d2f |
-| Mutants caught | 85% of all, 70% of control | 96.7% and 100% (node); tile's run passes with one survivor | rtl-4; signoff-tile-2 |
+| Mutants caught | 85% of all, 70% of control | node: passes, survivor u_apb.ready_seen_q; tile: passes, survivor in the ingress request gate | signoff-node-2; signoff-tile-4 |
 | Coverage | 90% lines and branches | 99.3% and 98.6% | rtl-3, rtl-4 |
-| Scan shift through every chain | all chains | tile: 2 chains of 4,930 and 4,799 flops pass; top not final | tile-6 final (check-scan-port_tile) |
+| Die outline at 52% | at RTL freeze | tile 93.528 x 152.28 um (14,242.4 um2); strip 1,703.6 x 156.6 um (266,786 um2, 10.9:1) | doc/plan.rst, Outline from Measured Area |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and integration notes; the design
 review table (doc/design_review.rst) with its test or run for every finding;
 the Python reference model and two Murphi models (make model); the RTL of
-both levels at full size; the self-checking bench with eleven runs, passing,
-with the mutants and coverage bars met, and coverage in CI; constraints for
-both modes at both levels; the flow of both levels through placement with
-its own floorplan, pin plan, macro placement, power grid and scan scripts;
-the tile's clock tree (own gate balancing), routing, ECO stage, GDS and
-views, one corner to a session; the tile's whole `signoff run` in both modes
-at every corner, open only for slew; the top's strip trunk to the 16 tiles
-within 2.3 ps; the own checks of what sign-off does not measure
-(runs/own_checks.rst), each seen to fail on its bad input; make signoff.
+both levels at full size, now frozen (doc/plan.rst, RTL Freeze); the
+self-checking bench with eleven runs, passing, with the mutants and
+coverage bars met, and coverage in CI; constraints for both modes at both
+levels; the flow of both levels to GDS with its own floorplan, pin plan,
+macro placement, power grid, scan, clock-tree and ECO scripts; the tile's
+whole `signoff run`, open only for one pin's slew; the top's whole `signoff
+run` in both modes, whose lock, design, bench, coverage, mutants, gate-level
+runs, equivalence, structure, crossings, placement, grid, parasitics,
+corners and power checks pass; flat timing across the hierarchy; the own
+checks of what sign-off does not measure (runs/own_checks.rst), each seen to
+fail on its bad input: the scan shift passes through all 17 top chains and
+both tile chains, the four-state run, channels, SLVT share and gated flops
+pass.
 
 Open, each listed in signoff/pending with its figure:
-- The top's timing: -347.9 ps placed (node-13), on the request capture's
-  reset gating, which crosses the strip twice, and on stage B of the
-  combine lanes; both need RTL changes (a registered reset and capture
-  beside the tiles, and a further stage in stage B, within the latency
-  budget of 33 cycles).
-- The top's clock tree: its registers spread over 156 ps at SS, the
-  ungated ones earliest, and its register branch misses the tiles by 24 ps
-  at FF, which left 6,339 hold misses at FF and stopped hold repair at
-  18,848 buffers. The first pass to GDS is therefore taken without repair
-  after the tree (CTS_SKIP_REPAIR).
-- The top's routing: at a placement density of 0.68 the top's logic stays
-  in its region and the global route of the tree has no overflow
-  (node-13), but the detailed router's first pass took 77.5 minutes and
-  left 24,908 violations, and its second pass was stopped at the end of the
-  session; no GDS, whole `signoff run`, flat timing or IR drop of the top
-  yet.
-- The tile's slew at 10 pins (343 ps against 320 ps at SS): the ECO stage
-  repairs it, at the cost of a detailed route of the whole tile.
-- The tile's utilization, 54.8% routed against 52%; the outline is resized
-  at RTL freeze, which is not declared yet.
+- The top's setup at SS: -188.9 ps (signoff-node-2) on the lane paths
+  from tiles 7 and 8 into stage A of the combine and the reset-gated
+  request capture; both need RTL changes (capture beside the tiles, a
+  further stage), which the freeze admits with these reports as reason.
+- The top's hold (-106 ps at FF, 5,477 endpoints): no repair after the
+  tree, since repair stopped at 18,848 buffers on the unbalanced tree
+  (node-12). The routed tree is less balanced than the placed one (tile
+  clock pins 50.8 ps apart at SS against 2.3 ps), and make
+  clock-report-ctn_node fails on the final layout.
+- The top's routing: one pass of the detailed router (24,908 violations,
+  DRC markers, 1,482 LVS shorts). Two further passes were stopped by the
+  out-of-memory handler; the top logic region, where the strip's buses
+  end, is the congested part.
+- The top's static IR drop: 18.58% on VDD at the SRAMs against 2.5%.
+- The tile's LEF changed after the top was placed (the ECO's implant
+  obstructions), so the top's macros check is open until the top is placed
+  again from the present views.
+- Slew: one pin of the tile at FF (320.5 ps), whose slew is its wire's: the
+  buffer that mends it needs the ECO route, which stopped twice on
+  DRT-1231 at an untouched pin (tile-8, tile-10); the next run (tile-11)
+  routes that cell's nets again too and was not finished in this session.
+  One pin of the top (372.1 ps at SS).
+- The tile's utilization, 54.8% routed against 52%, and the outline at 52%
+  (doc/plan.rst, Outline from Measured Area) not yet taken into the
+  floorplans.
 - Quarter-load power is 55% of full load on stand-in netlists (power-1):
-  a tile whose child is silent still toggles its lane ALUs as the sweep
-  vector passes. Operand isolation of the lane ALUs is the next RTL change.
+  operand isolation of the lane ALUs is the RTL change it calls for.
 - The tile and the top are above their cell estimates (39,000 and 49,000
   cells against 26,000 and 18,000), within the sign-off size bars.
-- A mutant of the tile's sign-off run survives: the reset term of the
-  ingress request clock gate's enable stuck at 1 (rtl/tile_ingress.v line
-  256), which only keeps that gate open; the bench sees the node's ports
-  only and has no check of gated clock activity yet.
+- The tile's mutant survivor ('~rst_n' stuck at 1 in the ingress request
+  clock gate's enable, rtl/tile_ingress.v line 256) changes only that
+  gate's clock activity, which the bench does not observe: it sees the
+  node's ports only, and a check of the gate's clock would have to name
+  internal nets that differ between the RTL, the mutants' netlist and the
+  gate-level netlist. Listed, not killed.
 
 ## Tools
 
@@ -117,7 +136,16 @@ $FLOW_HOME, Yosys, Verilator, Icarus Verilog, KLayout, rumur (apt, for
     make place-port_tile            # tile through detailed placement
     make place-ctn_node             # tile views, then the top through placement
     make final-port_tile            # tile clock tree, routing, ECO and GDS
+    make final-ctn_node             # top clock tree, one router pass, ECO stage, GDS
+    make reroute-ctn_node           # further router passes on the top (variant reroute)
+    make flat-timing                # flat timing of the node with its 16 tiles
     make signoff                    # both levels to GDS, signoff, own checks
+    scripts/route_pictures.sh eco   # the routed pictures above, from the flow's images
+
+The whole sign-off runs of this session judged flow variants: the top's
+ECO stage ran on the routed database in the variant eco
+(`signoff run signoff/ctn_node.toml -D variant=eco`); `make final-ctn_node`
+runs the same stage in the base flow.
     bash .ci/run                    # the CI checks (test command)
 
 The test command is `bash .ci/run`. It installs its Debian packages, then runs
