@@ -428,3 +428,77 @@ repair_timing -sequence vt_swap had crashed on its first swap (signal 11 in
 GlobalRouter::addDirtyNet), so the stage swaps directly. Clock-tree cells
 and do-not-touch cells keep their masters. Hold cannot be mended without
 buffers, which would need a new route.
+
+signoff-node-2
+==============
+
+``signoff run signoff/ctn_node.toml -D variant=eco --record`` on node-13e
+(commit d1bfff2). The first start was ended by a restart of the session's
+shell; the second was ended 71 minutes in by the out-of-memory handler
+(its own process, 10.5 GB, with flat timing and CI beside it), after these
+checks had reported:
+
+- passed: lock, size, placement, design, structure (9 constant outputs
+  and 8 unread inputs listed), grid (the trunk cells' supply pins now
+  joined), bench (15 items), equiv, crossings (5 items, the new entries),
+  rtl, coverage, parasitics, corners, gatesim (22 items), power, mutants
+  (survivor u_apb.ready_seen_q, as before);
+- open, on the pending list: macros (the tile's LEF changed after the top
+  was placed); electrical (1 pin, place33743/A, 372.1 ps at SS and 336.6
+  ps at TT); slack: setup at SS -188.92 ps, 522 of 30,210 endpoints, TNS
+  -68.04 ns (func; TT and FF met), hold -114.3 ps at SS (778 endpoints),
+  -99.7 ps at TT, -106.0 ps at FF (5,477 endpoints, 229.5 ns), and in shift
+  -94.3, -99.7 and -106.0 ps; ir: static drop 18.58% on VDD (130 mV at the
+  SRAM u_arrival.u_psum_0) and 13.93% on VSS, fed over the 32 M9 pin shapes
+  of each supply.
+
+Routing, LVS, DRC, clocks and the SDC checks had not reported; on the same
+routes (node-13r1, before the Vt swaps) signoff-node-1 found 35 of 39
+routing rule items with markers, 1,482 LVS shorts and DRC markers in 14 of
+17 judged rules. A third start runs at the time of writing.
+
+Own checks on the final top
+===========================
+
+On node-13e's 6_final.odb: utilization of the top logic region 43.65%
+(7,140.1 um2 of cells; 855.5 um2 of repeaters in the channels), channels
+6.264 um and 7.344/7.354 um to the region, SLVT share 11.84% (8,249 of 69,650
+cells), flops behind clock gates 92.89% (5,692 of 6,128; node-13r1), all
+passing. make check-scan-ctn_node shifted through all 17 top chains (16 of
+9,730 to 10,610 flops through both chains of their tile, and the pclk chain
+of 167 flops): SCAN PASS, 21,284 cycles (a first try timed out in the
+model's build under load, which the script reports as a failure).
+
+make clock-report-ctn_node CLOCK_STAGE=6_final on node-13e's extracted
+layout failed with six faults at each corner: the 16 tile clock pins spread
+over 50.8 ps at SS (427.2 to 478.1 ps; 2.3 ps in the placed estimate),
+tiles 0 to 4 alternate by 24 to 31 ps between neighbours, tiles 10 and 11
+differ by 20.5 ps, and the top's registers (717.2 to 825.9 ps at SS) stand
+21.1 ps from tile 7 at SS and 75.8 ps from tile 8 at FF. The trunk was
+balanced on placement estimates; its routed wires differ by tile.
+
+flat-1, flat timing of the final node
+=====================================
+
+make flat-timing with FLAT_TOP_RESULTS on node-13e's variant (checks/flat_timing.mk,
+checks/flat_timing.tcl in sta): the final netlists of the top (node-13e)
+and the tile (tile-9), the top's SPEF and the tile's SPEF once for each of
+the 16 instances (every driver with a load annotated; 16,024 drivers
+without a load), the top's SDC of each mode, one corner to a session, one
+session at a time (19 to 27 minutes each beside the sign-off runs, 13 GB).
+Slack in ps:
+
+    mode   corner  setup WNS  setup TNS    endpoints  hold WNS  hold TNS     endpoints
+    func   SS      -181.4     -66,830.8    534        -127.7    -49,623.9    826
+    func   FF      +129.1     0            0          -106.0    -116,766.0   6,312
+    shift  SS      +30.7      0            0          -107.7    -43,621.7    781
+    shift  FF      SHIFT_FF_ROW
+
+The worst setup path (func SS) runs from u_tile_08/u_fold.out_data[34]
+into lane 0's a_data[11] of the combine, as in the top's own run from the
+tile's view (-188.9 ps there). Hold is worst on the parent release inputs
+into u_release.in_data_q at SS (-127.7 ps flat, -114.3 ps at the top
+alone) and on the SRAM read addresses at FF (-106.0 ps), with more
+endpoints flat (6,312 against 5,477 at FF), since paths into the tiles now
+count with their real clocks. Every session ends MISS, so make flat-timing
+fails.

@@ -128,6 +128,70 @@ each level, as written by 'signoff run --record'.
      - 21,957 router markers (patches lost)
      - 44,637 logic cells (final)
      - 7,180.7
+   * - ci-6
+     - fresh clone of efee35f, empty HOME
+     - CI
+     - 10 passed, 0 failed, 36 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - flat-1
+     - tile-9 and node-13e final netlists and SPEF (efee35f)
+     - flat timing, func and shift at SS and FF
+     - -181.4 (func SS)
+     - -66,830.8
+     - -127.7 at SS, -106.0 at FF (6,312 endpoints)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - node-13e, signoff-node-2
+     - ctn_node, ECO stage (supply pins, Vt swaps) on node-13r1 (03c0e9a;
+       sign-off at d1bfff2)
+     - GDS; whole sign-off run: NODE2_VERDICT
+     - -188.9 sign-off (-181.4 flat)
+     - -68,040
+     - -106.0 at FF, 5,477 endpoints
+     - 0 (global)
+     - 24,908 router violations; NODE2_DRC
+     - 69,650 logic cells (final)
+     - 7,881.1
+   * - node-13r1, signoff-node-1
+     - ctn_node, one router pass (9bb9ae8; sign-off at 817c605)
+     - GDS; whole sign-off run ended by a restart of the session's shell
+       before its clocks, sdc, constrained and exceptions checks reported
+     - -254.9 sign-off
+     - -99,050
+     - -106.0 at FF, 5,472 endpoints
+     - 0 (global)
+     - 24,908 router violations; deck markers in 14 of 17 judged rules
+     - 69,650 logic cells (final)
+     - 7,881.1
+   * - tile-9, signoff-tile-4
+     - port_tile, ECO stage with 21 driver swaps to SLVT (9bb9ae8; sign-off
+       at d1bfff2)
+     - GDS and views; whole sign-off run: SIGNOFF OPEN, only the slew of
+       1 pin at FF open
+     - +3.6 sign-off
+     - 0
+     - +3.0 sign-off
+     - 0
+     - 0 (router and deck)
+     - 44,637 logic cells (final)
+     - 7,180.7
+   * - tile-10
+     - port_tile, ECO with one slew buffer, 11 nets rerouted
+     - ECO detailed route stopped in its third pass on DRT-1231
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - n/a
    * - tile-7
      - port_tile, ECO with slew repair (34 nets, 49 buffers)
      - ECO detailed route stopped in its second pass (1,199 violations)
@@ -304,7 +368,7 @@ each level, as written by 'signoff run --record'.
      - not read
 
 The records of these runs are in this folder: tile_place.rst (tile-1,
-tile-2, ci-1 and ci-2), tile_route.rst (tile-4 to tile-8, signoff-tile-1 to
--3), node_place.rst (node-1 to node-13, synth-abc), rtl_checks.rst (rtl-1 to
+tile-2, ci-1 and ci-2), tile_route.rst (tile-4 to tile-10, signoff-tile-1 to
+-4), node_place.rst (node-1 to node-13e, signoff-node-1 and -2, flat-1, synth-abc), rtl_checks.rst (rtl-1 to
 rtl-4) and own_checks.rst (the own checks and clock reports). The
 layout pictures are in pictures/.

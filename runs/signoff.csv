@@ -22,7 +22,7 @@ port_tile,excepted_endpoints,0
 port_tile,exceptions,2
 port_tile,hold_slack_ns,0.003041
 port_tile,period_ns,0.909
-port_tile,power_mw,6.00575
+port_tile,power_mw,6.00616
 port_tile,setup_slack_ns,0.003591
 port_tile,synth_cells,39036
 port_tile,timed_endpoints,41326

@@ -204,3 +204,29 @@ all, routed again. The router's passes still cover the whole tile (about
 Nothing was written; the tile's results stayed those of tile-9. The next
 run (tile-11, in a flow variant of its own) also routes that cell's nets
 again (ECO_REROUTE_INSTS).
+
+signoff-tile-4
+==============
+
+``signoff run signoff/port_tile.toml --record`` on tile-9's layout (commit
+d1bfff2; a first start was ended by a restart of the session's shell and
+run again)::
+
+    SIGNOFF OPEN port_tile (not signed off): 25 passed; open: electrical;
+    not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Open: one pin over Liberty's 320 ps at FF in func and shift (_61134_/B2,
+320.5 ps); the 21 swaps to SLVT changed no other figure of signoff-tile-3:
+setup +3.591 ps (func, SS), hold +3.041 ps (FF), router markers 0, the DRC
+deck's judged rules clean (36 of 144 windows sampled), LVS traced, power
+6.006 mW at TT (1.325 mW clock), static drop 0.148% (1.03 mV), cell area
+7,180.7 um2. The mutants' survivor is the same (rtl/tile_ingress.v line 256).
+
+tile-11 (not finished)
+======================
+
+The ECO stage of tile-10 with the nets of u_fold_queue.read_ptr[19]$_SDFF_PN0_
+routed again too (ECO_REROUTE_INSTS), in the flow variant eco, was started at
+low priority beside the sign-off runs and ended with them by the restart of
+the session's shell, before its route finished. It is the next run for the
+tile's last slew miss.

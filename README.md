@@ -35,18 +35,18 @@ Each measured figure names the run (runs/runs.rst) and the commit that gave it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| clk_net period at SS, tile | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | +33.3 ps placed (tile-3); TILE_SETUP at sign-off, SS and FF, func and shift | tile-3; signoff-tile-4, d1bfff2 |
-| Hold, tile | 0 ps | TILE_HOLD at sign-off | signoff-tile-4, d1bfff2 |
+| clk_net period at SS, tile | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | +33.3 ps placed (tile-3); +3.6 ps at sign-off, SS and FF, func and shift | tile-3; signoff-tile-4, d1bfff2 |
+| Hold, tile | 0 ps | +3.0 ps at sign-off | signoff-tile-4, d1bfff2 |
 | clk_net period at SS, top | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | **-188.9 ps, TNS -68.04 ns (522 endpoints) at sign-off** after the ECO stage's Vt swaps (-254.9 ps before, signoff-node-1); -347.9 ps placed (node-13) | signoff-node-2, d1bfff2; node-13, 7114302 |
 | Hold, top | 0 ps | **-114.3 ps at SS, -106.0 ps at FF (5,477 endpoints)**, no repair after the tree | signoff-node-2, d1bfff2 |
-| Flat timing across the hierarchy | met | **func SS: setup -181.4 ps (534 endpoints), hold -127.7 ps (826)**; FLAT_REST | flat-1 (checks/flat_timing.mk), d1bfff2 |
+| Flat timing across the hierarchy | met | **func SS: setup -181.4 ps (534 endpoints), hold -127.7 ps (826)**; func FF setup +129.1 ps, hold -106.0 ps (6,312); shift SS setup +30.7 ps, hold -107.7 ps (781); shift FF FLAT_SHIFT_FF | flat-1 (checks/flat_timing.mk), efee35f |
 | Global route overflow | 0 | tile 0; top 0 | tile-6; node-13 |
 | Router markers, tile | 0 | 0 | signoff-tile-4 |
 | Router markers and DRC, top | 0 | **24,908 after one router pass; DRC markers in 14 of 17 judged rules; LVS 1,482 shorts** | node-13r1; signoff-node-1 |
 | Slew | Liberty's 320 ps | tile: **1 pin at FF, 320.5 ps** (17 before the ECO stage); top: **1 pin, 372.1 ps at SS** (32 before) | signoff-tile-4; signoff-node-2 |
 | Tile clock insertion delay | allowed for by the top | 269.5 ps SS, 167.3 ps FF, 204.3 ps TT | views of tile-9 |
 | Top clock tree: tiles, neighbours, top registers | 20 ps between neighbours | **routed: tile pins spread 50.8 ps at SS, neighbours up to 31.4 ps apart, top registers 21.1 ps (SS) and 75.8 ps (FF) from tiles 7 and 8** (2.3 ps and 1.0 ps placed) | clock-report-ctn_node on node-13e |
-| Static IR drop | 0.5% tile, 2.5% top | tile TILE_IR; **top 18.58% VDD, 13.93% VSS** | signoff-tile-4; signoff-node-2 |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.15% (1.03 mV); **top 18.58% VDD, 13.93% VSS** | signoff-tile-4; signoff-node-2 |
 | Reductions per 1,000 cycles | 1,000 | 1,000 | rtl-4, 93d3904; signoff-node-2 |
 | Reduction latency | 33 cycles or fewer | 26 | rtl-4; signoff-node-2 |
 | Release latency | 12 cycles or fewer | 11 | rtl-4; signoff-node-2 |
@@ -153,9 +153,10 @@ scripts/ci_checks.sh: the lock; `signoff run --only lock,design,bench,coverage,m
 on ctn_node; the port tile's flow through global placement and its early
 sign-off; the tile's placement, views and the floorplan and scan check (and
 that check on a bad input); the top's synthesis and its early sign-off. Its last run
-(ci-5, a fresh clone of 15fd57d with an empty HOME) gave 10 passed, 0 failed
-in 35 minutes, over the 20 minutes aimed at, mostly in the tile's global
-placement and the mutants; ci-4 (331a183) passed too.
+(ci-6, a fresh clone of efee35f with an empty HOME, at low priority beside
+the sign-off runs) gave 10 passed, 0 failed in 36 minutes, over the 20
+minutes aimed at, mostly in the tile's global placement (16 minutes) and the
+mutants (18 minutes); ci-5 (15fd57d) passed too.
 
 build/ is a link to a folder under /var/cache, made by hand and not
 committed.
