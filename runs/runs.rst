@@ -151,12 +151,13 @@ each level, as written by 'signoff run --record'.
    * - node-13e, signoff-node-2
      - ctn_node, ECO stage (supply pins, Vt swaps) on node-13r1 (03c0e9a;
        sign-off at d1bfff2)
-     - GDS; whole sign-off run: NODE2_VERDICT
+     - GDS; whole sign-off run ended by the out-of-memory handler after
+       16 checks (signoff-node-2); a third start runs
      - -188.9 sign-off (-181.4 flat)
      - -68,040
      - -106.0 at FF, 5,477 endpoints
      - 0 (global)
-     - 24,908 router violations; NODE2_DRC
+     - 24,908 router violations; DRC not reported
      - 69,650 logic cells (final)
      - 7,881.1
    * - node-13r1, signoff-node-1
