@@ -492,7 +492,7 @@ Slack in ps:
     func   SS      -181.4     -66,830.8    534        -127.7    -49,623.9    826
     func   FF      +129.1     0            0          -106.0    -116,766.0   6,312
     shift  SS      +30.7      0            0          -107.7    -43,621.7    781
-    shift  FF      (running at this writing)
+    shift  FF      +473.4     0            0          -106.0    -50,149.4    2,348
 
 The worst setup path (func SS) runs from u_tile_08/u_fold.out_data[34]
 into lane 0's a_data[11] of the combine, as in the top's own run from the

@@ -39,7 +39,7 @@ Each measured figure names the run (runs/runs.rst) and the commit that gave it.
 | Hold, tile | 0 ps | +3.0 ps at sign-off | signoff-tile-4, d1bfff2 |
 | clk_net period at SS, top | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | **-188.9 ps, TNS -68.04 ns (522 endpoints) at sign-off** after the ECO stage's Vt swaps (-254.9 ps before, signoff-node-1); -347.9 ps placed (node-13) | signoff-node-2, d1bfff2; node-13, 7114302 |
 | Hold, top | 0 ps | **-114.3 ps at SS, -106.0 ps at FF (5,477 endpoints)**, no repair after the tree | signoff-node-2, d1bfff2 |
-| Flat timing across the hierarchy | met | **func SS: setup -181.4 ps (534 endpoints), hold -127.7 ps (826)**; func FF setup +129.1 ps, hold -106.0 ps (6,312); shift SS setup +30.7 ps, hold -107.7 ps (781); shift FF running at this writing | flat-1 (checks/flat_timing.mk), efee35f |
+| Flat timing across the hierarchy | met | **func SS: setup -181.4 ps (534 endpoints), hold -127.7 ps (826)**; func FF setup +129.1 ps, hold -106.0 ps (6,312); shift SS setup +30.7 ps, hold -107.7 ps (781); shift FF setup +473.4 ps, hold -106.0 ps (2,348) | flat-1 (checks/flat_timing.mk), efee35f |
 | Global route overflow | 0 | tile 0; top 0 | tile-6; node-13 |
 | Router markers, tile | 0 | 0 | signoff-tile-4 |
 | Router markers and DRC, top | 0 | **24,908 after one router pass; DRC markers in 14 of 17 judged rules; LVS 1,482 shorts** | node-13r1; signoff-node-1 |
