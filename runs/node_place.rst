@@ -452,10 +452,12 @@ checks had reported:
   SRAM u_arrival.u_psum_0) and 13.93% on VSS, fed over the 32 M9 pin shapes
   of each supply.
 
-Routing, LVS, DRC, clocks and the SDC checks had not reported; on the same
-routes (node-13r1, before the Vt swaps) signoff-node-1 found 35 of 39
-routing rule items with markers, 1,482 LVS shorts and DRC markers in 14 of
-17 judged rules. A third start runs at the time of writing.
+Routing, LVS, DRC, clocks and the SDC checks had not reported. The third
+start (same commit and layout) reported them as signoff-node-1 had on the
+same routes: routing 4 of 39 items passed, LVS 1,482 shorts, DRC 3 of 17
+judged rules clean over 516 sampled windows (for example 418 M4.S.2, 306
+M5.S.2, 306 V4.S.1-2-3 markers and 238 M4 bends), 6,009 s for the deck.
+Its clocks and SDC checks were still running at the time of writing.
 
 Own checks on the final top
 ===========================

@@ -157,7 +157,7 @@ each level, as written by 'signoff run --record'.
      - -68,040
      - -106.0 at FF, 5,477 endpoints
      - 0 (global)
-     - 24,908 router violations; DRC not reported
+     - 24,908 router violations; deck markers in 14 of 17 judged rules
      - 69,650 logic cells (final)
      - 7,881.1
    * - node-13r1, signoff-node-1
