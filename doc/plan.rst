@@ -1228,3 +1228,11 @@ Changes after the freeze are listed in the following table.
        setup at SS by up to 151.8 ps on 508 endpoints, and the worst path
        spent 150 ps from the captured has bit through the decode of the
        operation to the buffers that carry it to the lanes
+   * - One register copy of stage A's lane operation for each lane, kept
+       apart in synthesis, behind a clock gate of its own whose branch is
+       left early (u_vec_capture.gen_select, u_cg_select)
+     - signoff-node19p (node-19, routed): setup at SS -101.74 ps, 134 of its
+       138 failing endpoints on paths from the single copy
+       (u_vec_capture.select_q) into stage A; the worst path's data took
+       904.5 ps, 211 ps of it in the copy's fan-out to the eight lanes, and
+       its gated branch stood 113.5 ps after the lane gates

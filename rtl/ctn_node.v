@@ -189,7 +189,7 @@ module ctn_node (
   wire [5:0]   cap_group;
   wire [2:0]   cap_op;
   wire [5:0]   cap_pgroup;
-  wire [2:0]   cap_select;
+  wire [23:0]  cap_select;
   wire         cap_west_has;
   wire [1:0]   cap_west_fmt;
   wire [6:0]   cap_west_bp;

@@ -6,7 +6,11 @@
 // The tile's path from its vector register to the pin, the wire into the top
 // logic and stage A's 64-bit operation did not fit in one cycle, so both
 // half-vectors and the look-ahead are delayed here by one cycle together.
-// The lane operation of stage A is decoded here too, one cycle ahead.
+// The lane operation of stage A is decoded here too, one cycle ahead, into
+// one copy for each lane. A single copy fanned out to all eight lanes, and
+// its buffer tree and a late gated branch cost stage A 101.7 ps at SS
+// (sign-off run signoff-node19p: 134 of 138 setup misses, all from it).
+// The copies have a clock gate of their own, whose branch is left early.
 
 module ctn_vec_capture (
   input          clk,
@@ -39,7 +43,7 @@ module ctn_vec_capture (
   output [5:0]   cap_group,
   output [2:0]   cap_op,
   output [5:0]   cap_pgroup,
-  output [2:0]   cap_select,
+  output [23:0]  cap_select,
   output         cap_west_has,
   output [1:0]   cap_west_fmt,
   output [6:0]   cap_west_bp,
@@ -64,7 +68,6 @@ module ctn_vec_capture (
   reg  [5:0]   group_q;
   reg  [2:0]   op_q;
   reg  [5:0]   pgroup_q;
-  reg  [2:0]   select_q;
   reg          west_has_q;
   reg  [1:0]   west_fmt_q;
   reg  [6:0]   west_bp_q;
@@ -80,6 +83,7 @@ module ctn_vec_capture (
   reg  [3:0]   east_carry_q;
   reg  [511:0] east_data_q;
   wire         capture_clk;
+  wire         select_clk;
 
   // An empty side holds zero, so OR passes the other side for every op but ADD.
   wire [2:0] select_next = (west_op == OP_ADD) ? OP_ADD : ((west_has & east_has) ? west_op : OP_OR);
@@ -107,7 +111,6 @@ module ctn_vec_capture (
     group_q      <= west_group;
     op_q         <= west_op;
     pgroup_q     <= west_pgroup;
-    select_q     <= select_next;
     west_has_q   <= west_has;
     west_fmt_q   <= west_fmt;
     west_bp_q    <= west_bp;
@@ -124,12 +127,34 @@ module ctn_vec_capture (
     east_data_q  <= east_data;
   end
 
+  // One copy of the lane operation for each lane. The copies are kept
+  // apart in synthesis, which would otherwise merge equal registers.
+  ctn_clock_gate u_cg_select (
+    .clk     (clk),
+    .en      (early_q),
+    .test_en (scan_en),
+    .gclk    (select_clk)
+  );
+
+  genvar k;
+  generate
+    for (k = 0; k < 8; k = k + 1) begin : gen_select
+      reg [2:0] select_q;
+
+      (* keep *)
+      always @(posedge select_clk) begin
+        select_q <= select_next;
+      end
+
+      assign cap_select[3*k +: 3] = select_q;
+    end
+  endgenerate
+
   assign cap_early      = early_q;
   assign cap_valid      = valid_q;
   assign cap_group      = group_q;
   assign cap_op         = op_q;
   assign cap_pgroup     = pgroup_q;
-  assign cap_select     = select_q;
   assign cap_west_has   = west_has_q;
   assign cap_west_fmt   = west_fmt_q;
   assign cap_west_bp    = west_bp_q;

@@ -144,3 +144,29 @@ Run with --only lock,design,bench,coverage,mutants (build/signoff_rtl7)::
     PASS  mutants      2 of 2 items passed, 900 s
 
 The same survivor and bench figures as in rtl-5. make lint passed.
+
+rtl-8
+=====
+
+Stage A's lane operation, decoded at E+16, is held in eight register
+copies, one for each lane (u_vec_capture.gen_select[k].select_q), marked to
+be kept so that synthesis does not merge them, behind a clock gate of their
+own (u_vec_capture.u_cg_select) with the capture's enable. The flow leaves
+that gate's branch early (CLOCK_EARLY_GATES). Its reason is node-19's
+partial sign-off run (signoff-node19p): setup at SS missed by 101.74 ps on
+138 endpoints, 134 of them from the single copy u_vec_capture.select_q into
+stage A's a_data. On the worst path the data took 904.5 ps, of which 211 ps
+ran from the register through the operation's decode and the buffers that
+carry it to all eight lanes, and the capture gate's branch was clocked
+113.5 ps after the lane gate's. node-20's synthesis kept all 24 copies. Run
+with --only lock,design,bench,coverage,mutants (build/signoff_rtl8)::
+
+    PASS  design       14 of 14 items passed, 32 s
+    PASS  bench        15 of 15 items passed, 107 s
+    PASS  coverage     3 of 3 items passed, 141 s
+    PASS  mutants      2 of 2 items passed, 809 s
+
+Mutants caught: 96.7% of all and 100% of control; the survivor is
+u_apb.ready_seen_q, as before. The bench figures are those of rtl-5
+(latency 27 cycles, release 11). make lint passed.
+

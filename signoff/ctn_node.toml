@@ -11,9 +11,11 @@ patience = 4
 # taken further by the detailed router (make reroute-ctn_node)
 [vars]
 variant = "base"
+# the variant whose synthesis netlist the layout was built from
+synth_variant = "base"
 
 [files]
-synth = "build/ctn_node/results/asap7/ctn_node/base/1_2_yosys.v"
+synth = "build/ctn_node/results/asap7/ctn_node/$synth_variant/1_2_yosys.v"
 odb   = "build/ctn_node/results/asap7/ctn_node/$variant/6_final.odb"
 gds   = "build/ctn_node/results/asap7/ctn_node/$variant/6_final.gds"
 

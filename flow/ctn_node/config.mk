@@ -143,6 +143,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # (views of tile-11: 270.2 ps at SS, 167.8 at FF, 204.9 at TT).
 export TILE_CLOCK_LATENCY = slow 270.2 fast 167.8
 
+# Gates whose branch is left early by flow/common/balance_gates.tcl, for
+# useful skew. The lane-operation copies of stage A launch its longest
+# paths; on node-19's routed tree their old shared gate stood 113.5 ps
+# after the lane gates at SS (signoff-node19p). The copies' inputs come
+# from the tiles' pins through a three-bit decode.
+export CLOCK_EARLY_GATES = u_vec_capture.u_cg_select.*
+
 # Share of failing endpoints for repair after the tree and after global
 # routing (flow/ctn_node/repair_share.tcl, run node-12)
 export REPAIR_TNS_END_PERCENT = 5

@@ -474,6 +474,13 @@ foreach inst [concat $::clock_tree::trunk_insts $::clock_tree::pads] {
   if {$net ne $::clock_tree::branch} { $net setDoNotTouch 1 }
 }
 
+# The SRAMs are matched again on the finished branch. On node-19 the first
+# match left them 0.3 to 10.5 ps after the registers' mean at SS, but the
+# finished tree clocked them 39 to 70 ps after it (4_1_cts.odb, placement
+# estimate), and hold into psum_4 failed by 67.1 ps at FF (signoff-node19p).
+# Matched again on that database, nine of them took the level above.
+log_cmd ::clock_tree::match_srams $first_scene
+
 # ----------------------------------------------------------------------------
 # Constraints and repair
 # ----------------------------------------------------------------------------
