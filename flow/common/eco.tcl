@@ -40,6 +40,14 @@ lassign [extract_and_time 5_2_eco_before] setup hold
 puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps" [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
 report_tns -digits 1
 
+# A level's own clock step on the extracted layout, ahead of the timing
+# moves (the top: flow/ctn_node/trunk_trim.tcl, by threshold voltage only)
+if {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
+  source $::env(ECO_CLOCK_TCL)
+  puts [format "eco: after the clock step, setup WNS %.1f ps, hold WNS %.1f ps" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+
 # Slew and capacitance are judged on the extracted wires too: the placed
 # estimate left ten pins of the routed tile over Liberty's 320 ps at SS
 # (whole sign-off run of tile-6).

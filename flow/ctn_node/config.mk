@@ -125,6 +125,10 @@ export PRE_FILLCELL_TCL      = flow/ctn_node/pre_fill.tcl
 export ECO_SLEW_SWAP_MARGIN  = 20
 export ECO_REPAIR_ELECTRICAL = 0
 export ECO_REPAIR_TIMING     = vt
+# The trunk is trimmed on the extracted layout first, by threshold voltage
+# (flow/ctn_node/trunk_trim.tcl: node-19's routed tile pins spread 81.7 ps
+# at SS against 3.1 ps estimated at the tree stage).
+export ECO_CLOCK_TCL         = flow/ctn_node/trunk_trim.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree

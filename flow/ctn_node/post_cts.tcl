@@ -60,6 +60,16 @@ proc ::clock_tree::tile_pins {{indices {}}} {
   return $pins
 }
 
+# Wire estimate after cells were connected or moved. The first estimate
+# after new connections read the SRAMs' clock pins 29 to 49 ps earlier than
+# the next estimate of the same layout, which agreed with the tree's final
+# report (a scratch session on node-20's 4_1_cts.odb); node-19's routed
+# SRAM clocks stood later still. The estimate is therefore made twice.
+proc ::clock_tree::estimate {} {
+  estimate_parasitics -placement
+  estimate_parasitics -placement
+}
+
 # Mean latency of the pins at one corner
 proc ::clock_tree::mean_at {pins scene} {
   lassign [dict get [spread [latencies $pins]] $scene] count low mean high
@@ -233,7 +243,7 @@ proc ::clock_tree::match_srams {scene} {
       $input disconnect
       $input connect [lindex [dict get $levels [$buffer getName]] $level]
     }
-    estimate_parasitics -placement
+    ::clock_tree::estimate
     foreach buffer $sram_buffers {
       set name  [$buffer getName]
       set first [[$buffer getMaster] getName]
@@ -259,7 +269,25 @@ proc ::clock_tree::match_srams {scene} {
     utl::info FLW 965 [format "%s: %s on %s, SRAM clock pins %+.1f ps from the registers' mean of %.1f ps at %s" \
                          $name $master_name [$net getName] $error $target $scene]
   }
-  estimate_parasitics -placement
+  ::clock_tree::estimate
+
+  # The sizes are tried again on the final connections, after the last
+  # estimate: the size decides up to 48 ps (BUFx16f against BUFx24 on
+  # psum_4's clock, a scratch session on node-20's 4_1_cts.odb).
+  set target [mean_at [register_pins] $scene]
+  foreach buffer $sram_buffers {
+    set name   [$buffer getName]
+    set chosen ""
+    foreach master_name $sram_choices {
+      $buffer swapMaster [[ord::get_db] findMaster $master_name]
+      set error [expr {[mean_at [dict get $pins $name] $scene] - $target}]
+      if {$chosen eq "" || abs($error) < abs([lindex $chosen 1])} { set chosen [list $master_name $error] }
+    }
+    lassign $chosen master_name error
+    $buffer swapMaster [[ord::get_db] findMaster $master_name]
+    utl::info FLW 966 [format "%s: %s, SRAM clock pins %+.1f ps from the registers' mean of %.1f ps at %s, sized again" \
+                         $name $master_name $error $target $scene]
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -273,7 +301,7 @@ proc ::clock_tree::trim_quads {scene} {
   variable lanes
   set tried {}
   for {set round 0} {$round < 6} {incr round} {
-    estimate_parasitics -placement
+    ::clock_tree::estimate
     set done 1
     dict for {side quad} $quads {
       lassign $quad inst x base rise mirror
@@ -300,7 +328,7 @@ proc ::clock_tree::trim_quads {scene} {
     }
     if {$done} break
   }
-  estimate_parasitics -placement
+  ::clock_tree::estimate
 }
 
 # ----------------------------------------------------------------------------
@@ -328,7 +356,7 @@ set_propagated_clock [all_clocks]
 set first_scene [lindex [sta::scenes] 0]
 log_cmd ::clock_tree::trim_quads $first_scene
 log_cmd ::clock_tree::attach_srams
-estimate_parasitics -placement
+::clock_tree::estimate
 
 # ----------------------------------------------------------------------------
 # Clock gates
@@ -411,10 +439,10 @@ proc ::clock_tree::worst_error {errors} {
 # one pad, two pads, and two runs ahead of one pad
 set base [::clock_tree::branch_errors $references $offsets $targets]
 ::clock_tree::set_pads [lrepeat 2 $::clock_tree::pad_buffer]
-estimate_parasitics -placement
+::clock_tree::estimate
 set with_pad [::clock_tree::branch_errors $references $offsets $targets]
 ::clock_tree::set_pads [concat [lrepeat 2 $::clock_tree::run_buffer] [list $::clock_tree::pad_buffer]] 2
-estimate_parasitics -placement
+::clock_tree::estimate
 set with_runs [::clock_tree::branch_errors $references $offsets $targets]
 set per_pad {}
 set per_run {}
@@ -447,7 +475,7 @@ if {[dict get $base [lindex $branch_scenes 0]] > [dict get $per_pad [lindex $bra
                        [dict get $base [lindex $branch_scenes 0]] [lindex $branch_scenes 0]]
 }
 ::clock_tree::set_pads [concat [lrepeat $runs $::clock_tree::run_buffer] [lrepeat $count $::clock_tree::pad_buffer]] $runs
-estimate_parasitics -placement
+::clock_tree::estimate
 
 # fine trim on the last two pads
 set best_error [::clock_tree::worst_error [::clock_tree::branch_errors $references $offsets $targets]]
@@ -489,7 +517,7 @@ log_cmd ::clock_tree::match_srams $first_scene
 set ::clock_tree_built 1
 log_cmd source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+::clock_tree::estimate
 
 if {[info exists ::env(CTS_SKIP_REPAIR)] && $::env(CTS_SKIP_REPAIR) == 1} {
   utl::warn FLW 960 "setup and hold repair skipped (CTS_SKIP_REPAIR = 1): the tree's hold misses are left in this database"
@@ -504,7 +532,7 @@ check_placement -verbose
 # here (whole sign-off run signoff-node-1: 130 supply pins on no net).
 # global_connect skips cells marked do-not-touch, as the trunk's are.
 source flow/ctn_node/connect_supply.tcl
-estimate_parasitics -placement
+::clock_tree::estimate
 
 # ----------------------------------------------------------------------------
 # Summary
