@@ -18,6 +18,10 @@ namespace eval ::clock_tree {
   variable sram_buffers {}
   variable branch      ""
   variable sram_choices {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  # levels of the register tree an SRAM buffer may hang from: its leaf's
+  # input and up to two levels above (on node-21's tree the leaf's input
+  # and one level up left psum_4 and psum_5 47 ps after the registers)
+  variable sram_levels  3
 }
 
 # ----------------------------------------------------------------------------
@@ -60,13 +64,8 @@ proc ::clock_tree::tile_pins {{indices {}}} {
   return $pins
 }
 
-# Wire estimate after cells were connected or moved. The first estimate
-# after new connections read the SRAMs' clock pins 29 to 49 ps earlier than
-# the next estimate of the same layout, which agreed with the tree's final
-# report (a scratch session on node-20's 4_1_cts.odb); node-19's routed
-# SRAM clocks stood later still. The estimate is therefore made twice.
+# Wire estimate after cells were connected, moved or given another master
 proc ::clock_tree::estimate {} {
-  estimate_parasitics -placement
   estimate_parasitics -placement
 }
 
@@ -209,24 +208,29 @@ proc ::clock_tree::attach_srams {} {
 proc ::clock_tree::match_srams {scene} {
   variable sram_buffers
   variable sram_choices
+  variable sram_levels
   set target [mean_at [register_pins] $scene]
 
   set levels {}
   set pins   {}
   foreach buffer $sram_buffers {
     set name [$buffer getName]
-    set net  [[input_of $buffer] getNet]
-    set up   $net
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set driver [$iterm getInst]
-      # the pads are rebuilt later, with their nets
-      if {[string match clock_branch_pad_* [$driver getName]]} continue
-      if {[string match BUF* [[$driver getMaster] getName]] && ![$driver isDoNotTouch]} {
-        set up [[input_of $driver] getNet]
+    set net   [[input_of $buffer] getNet]
+    set chain [list $net]
+    for {set level 1} {$level < $sram_levels} {incr level} {
+      set up [lindex $chain end]
+      foreach iterm [[lindex $chain end] getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        # the pads are rebuilt later, with their nets
+        if {[string match clock_branch_pad_* [$driver getName]]} continue
+        if {[string match BUF* [[$driver getMaster] getName]] && ![$driver isDoNotTouch]} {
+          set up [[input_of $driver] getNet]
+        }
       }
+      lappend chain $up
     }
-    dict set levels $name [list $net $up]
+    dict set levels $name $chain
     set sinks {}
     foreach iterm [[[lindex [buffer_pins $buffer] 1] getNet] getITerms] {
       if {[$iterm isInputSignal]} {
@@ -237,24 +241,26 @@ proc ::clock_tree::match_srams {scene} {
   }
 
   set best {}
-  foreach level {0 1} {
+  for {set level 0} {$level < $sram_levels} {incr level} {
     foreach buffer $sram_buffers {
       set input [input_of $buffer]
       $input disconnect
       $input connect [lindex [dict get $levels [$buffer getName]] $level]
     }
-    ::clock_tree::estimate
-    foreach buffer $sram_buffers {
-      set name  [$buffer getName]
-      set first [[$buffer getMaster] getName]
-      foreach master_name $sram_choices {
-        $buffer swapMaster [[ord::get_db] findMaster $master_name]
+    # A swap of master drops the estimated wires of the cell's nets until
+    # the next estimate, so every buffer takes one size at a time and the
+    # wires are estimated before the pins are timed.
+    foreach master_name $sram_choices {
+      foreach buffer $sram_buffers { $buffer swapMaster [[ord::get_db] findMaster $master_name] }
+      ::clock_tree::estimate
+      set target [mean_at [register_pins] $scene]
+      foreach buffer $sram_buffers {
+        set name  [$buffer getName]
         set error [expr {[mean_at [dict get $pins $name] $scene] - $target}]
         if {![dict exists $best $name] || abs($error) < abs([lindex [dict get $best $name] 2])} {
           dict set best $name [list $level $master_name $error]
         }
       }
-      $buffer swapMaster [[ord::get_db] findMaster $first]
     }
   }
 
@@ -270,23 +276,55 @@ proc ::clock_tree::match_srams {scene} {
                          $name $master_name [$net getName] $error $target $scene]
   }
   ::clock_tree::estimate
+}
 
-  # The sizes are tried again on the final connections, after the last
-  # estimate: the size decides up to 48 ps (BUFx16f against BUFx24 on
-  # psum_4's clock, a scratch session on node-20's 4_1_cts.odb).
+
+# The SRAM clock buffers are sized again on their final connections, every
+# buffer at one size at a time. A swap of master drops the estimated wires
+# of the cell's nets until the next estimate: timed before it, the SRAM
+# clock pins of node-20's and node-21's trees read 29 to 49 ps earlier
+# than once estimated again (scratch sessions on their 4_1_cts.odb), which
+# misled the match into sizes that left them that much late. This runs
+# again after the constraints are read, ahead of repair. With three levels
+# and the wires estimated after each size, the SRAMs of node-21's tree read
+# 1.1 to 22.2 ps after the registers' mean at SS, and the same after one
+# more estimate (30 to 59 ps before; a scratch session on its 4_1_cts.odb,
+# not yet a run of the tree stage).
+proc ::clock_tree::size_srams {scene} {
+  variable sram_buffers
+  variable sram_choices
+  set pins {}
+  foreach buffer $sram_buffers {
+    set sinks {}
+    foreach iterm [[[lindex [buffer_pins $buffer] 1] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    dict set pins [$buffer getName] $sinks
+  }
+  set chosen {}
+  foreach master_name $sram_choices {
+    foreach buffer $sram_buffers { $buffer swapMaster [[ord::get_db] findMaster $master_name] }
+    ::clock_tree::estimate
+    set target [mean_at [register_pins] $scene]
+    foreach buffer $sram_buffers {
+      set name  [$buffer getName]
+      set error [expr {[mean_at [dict get $pins $name] $scene] - $target}]
+      if {![dict exists $chosen $name] || abs($error) < abs([lindex [dict get $chosen $name] 1])} {
+        dict set chosen $name [list $master_name $error]
+      }
+    }
+  }
+  foreach buffer $sram_buffers {
+    $buffer swapMaster [[ord::get_db] findMaster [lindex [dict get $chosen [$buffer getName]] 0]]
+  }
+  ::clock_tree::estimate
   set target [mean_at [register_pins] $scene]
   foreach buffer $sram_buffers {
-    set name   [$buffer getName]
-    set chosen ""
-    foreach master_name $sram_choices {
-      $buffer swapMaster [[ord::get_db] findMaster $master_name]
-      set error [expr {[mean_at [dict get $pins $name] $scene] - $target}]
-      if {$chosen eq "" || abs($error) < abs([lindex $chosen 1])} { set chosen [list $master_name $error] }
-    }
-    lassign $chosen master_name error
-    $buffer swapMaster [[ord::get_db] findMaster $master_name]
+    set name [$buffer getName]
     utl::info FLW 966 [format "%s: %s, SRAM clock pins %+.1f ps from the registers' mean of %.1f ps at %s, sized again" \
-                         $name $master_name $error $target $scene]
+                         $name [[$buffer getMaster] getName] [expr {[mean_at [dict get $pins $name] $scene] - $target}] $target $scene]
   }
 }
 
@@ -518,6 +556,7 @@ set ::clock_tree_built 1
 log_cmd source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 ::clock_tree::estimate
+log_cmd ::clock_tree::size_srams $first_scene
 
 if {[info exists ::env(CTS_SKIP_REPAIR)] && $::env(CTS_SKIP_REPAIR) == 1} {
   utl::warn FLW 960 "setup and hold repair skipped (CTS_SKIP_REPAIR = 1): the tree's hold misses are left in this database"
