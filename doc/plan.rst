@@ -1236,3 +1236,11 @@ Changes after the freeze are listed in the following table.
        (u_vec_capture.select_q) into stage A; the worst path's data took
        904.5 ps, 211 ps of it in the copy's fan-out to the eight lanes, and
        its gated branch stood 113.5 ps after the lane gates
+   * - The subtract bit of stage A's operation (MIN or MAX) decoded at
+       E+16 into four register copies for each lane, one for each 16 bits
+       of the east operand (u_vec_capture.gen_select[k].gen_compare)
+     - signoff-node20p (node-20, rtl-8, routed): setup at SS -105.18 ps,
+       105 of its 116 failing endpoints on paths from the lane copies into
+       stage A; from a copy's output, the decode of the subtract bit and its
+       fan-out to the lane's 64 bits took 298 ps to the first XOR, and the
+       data 928.7 ps

@@ -10,6 +10,7 @@ module ctn_combine_lane (
   input  [63:0] west_data,
   input  [63:0] east_data,
   input  [2:0]  a_select,
+  input  [3:0]  a_compare,
   input         a_carry_in,
   output        a_carry_out,
   input  [63:0] stored_data,
@@ -33,21 +34,22 @@ module ctn_combine_lane (
   // Lane ALU, result in [63:0] and the add carry-out in [64]. MIN and MAX
   // share the adder as a subtractor, and the bitwise results use the
   // adder operand so that the propagate and generate terms are shared.
+  // The subtract bit (MIN or MAX) comes decoded from the capture registers,
+  // one copy for each 16 bits of the east operand.
   function [64:0] combine;
     input [63:0] x;
     input [63:0] y;
     input [2:0]  select;
+    input [3:0]  compare;
     input        carry_in;
-    reg          compare;
     reg   [63:0] operand;
     reg   [65:0] wide;
     reg   [64:0] sum;
     reg          less;
     reg          take_x;
     begin
-      compare = (select == OP_MIN) || (select == OP_MAX);
-      operand = y ^ {64{compare}};
-      wide    = {1'b0, x, 1'b1} + {1'b0, operand, compare | carry_in};
+      operand = y ^ {{16{compare[3]}}, {16{compare[2]}}, {16{compare[1]}}, {16{compare[0]}}};
+      wide    = {1'b0, x, 1'b1} + {1'b0, operand, compare[0] | carry_in};
       sum     = wide[65:1];
       less    = (x[63] ^ y[63]) ? x[63] : ~sum[64];
       take_x  = (select == OP_MIN) ? less : ~less;
@@ -75,7 +77,7 @@ module ctn_combine_lane (
   reg         b_and;
   reg         b_xor;
   reg         b_or;
-  wire [64:0] a_result = combine(west_data, east_data, a_select, a_carry_in);
+  wire [64:0] a_result = combine(west_data, east_data, a_select, a_compare, a_carry_in);
 
   ctn_clock_gate u_cg_a (
     .clk     (clk),

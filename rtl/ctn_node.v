@@ -190,6 +190,7 @@ module ctn_node (
   wire [2:0]   cap_op;
   wire [5:0]   cap_pgroup;
   wire [23:0]  cap_select;
+  wire [31:0]  cap_compare;
   wire         cap_west_has;
   wire [1:0]   cap_west_fmt;
   wire [6:0]   cap_west_bp;
@@ -757,6 +758,7 @@ module ctn_node (
     .cap_op         (cap_op),
     .cap_pgroup     (cap_pgroup),
     .cap_select     (cap_select),
+    .cap_compare    (cap_compare),
     .cap_west_has   (cap_west_has),
     .cap_west_fmt   (cap_west_fmt),
     .cap_west_bp    (cap_west_bp),
@@ -783,6 +785,7 @@ module ctn_node (
     .west_op        (cap_op),
     .west_pgroup    (cap_pgroup),
     .west_select    (cap_select),
+    .west_compare   (cap_compare),
     .west_has       (cap_west_has),
     .west_fmt       (cap_west_fmt),
     .west_bp        (cap_west_bp),

@@ -7,7 +7,8 @@
 // logic and stage A's 64-bit operation did not fit in one cycle, so both
 // half-vectors and the look-ahead are delayed here by one cycle together.
 // The lane operation of stage A is decoded here too, one cycle ahead, into
-// one copy for each lane. A single copy fanned out to all eight lanes, and
+// one copy for each lane, with its subtract bit in one copy for each 16 bits
+// of a lane. A single copy fanned out to all eight lanes, and
 // its buffer tree and a late gated branch cost stage A 101.7 ps at SS
 // (sign-off run signoff-node19p: 134 of 138 setup misses, all from it).
 // The copies have a clock gate of their own, whose branch is left early.
@@ -44,6 +45,7 @@ module ctn_vec_capture (
   output [2:0]   cap_op,
   output [5:0]   cap_pgroup,
   output [23:0]  cap_select,
+  output [31:0]  cap_compare,
   output         cap_west_has,
   output [1:0]   cap_west_fmt,
   output [6:0]   cap_west_bp,
@@ -61,6 +63,8 @@ module ctn_vec_capture (
 );
 
   localparam OP_ADD = 3'd0;
+  localparam OP_MIN = 3'd1;
+  localparam OP_MAX = 3'd2;
   localparam OP_OR  = 3'd4;
 
   reg          early_q;
@@ -87,6 +91,9 @@ module ctn_vec_capture (
 
   // An empty side holds zero, so OR passes the other side for every op but ADD.
   wire [2:0] select_next = (west_op == OP_ADD) ? OP_ADD : ((west_has & east_has) ? west_op : OP_OR);
+
+  // MIN and MAX subtract: the lane inverts its east operand and adds one.
+  wire       compare_next = (select_next == OP_MIN) | (select_next == OP_MAX);
 
   // look-ahead and valid
   always @(posedge clk) begin
@@ -137,6 +144,7 @@ module ctn_vec_capture (
   );
 
   genvar k;
+  genvar j;
   generate
     for (k = 0; k < 8; k = k + 1) begin : gen_select
       reg [2:0] select_q;
@@ -147,6 +155,19 @@ module ctn_vec_capture (
       end
 
       assign cap_select[3*k +: 3] = select_q;
+
+      // The subtract bit, decoded here, in one copy for each 16 bits of the
+      // lane's east operand
+      for (j = 0; j < 4; j = j + 1) begin : gen_compare
+        reg compare_q;
+
+        (* keep *)
+        always @(posedge select_clk) begin
+          compare_q <= compare_next;
+        end
+
+        assign cap_compare[4*k + j] = compare_q;
+      end
     end
   endgenerate
 

@@ -170,3 +170,28 @@ Mutants caught: 96.7% of all and 100% of control; the survivor is
 u_apb.ready_seen_q, as before. The bench figures are those of rtl-5
 (latency 27 cycles, release 11). make lint passed.
 
+rtl-9
+=====
+
+The subtract bit of stage A's operation (MIN or MAX), which each lane
+decoded from its copy of the operation and fanned out to the XOR of all 64
+bits of its east operand, is decoded at E+16 in the capture stage and held
+in four register copies for each lane (u_vec_capture.gen_select[k].
+gen_compare[j].compare_q), each driving 16 bits; the copies are marked to
+be kept. Its reason is node-20's partial sign-off run (signoff-node20p):
+setup at SS missed by 105.18 ps, 105 of the 116 failing endpoints on paths
+from rtl-8's lane copies into stage A, where from a copy's output the
+decode (OAI21, NOR2) and the buffers to 64 loads (BUFx10 with 19 loads,
+BUFx2) took 298 ps to the first XOR, and the data 928.7 ps. Synthesis in
+the flow variant node22 kept all 32 copies. Run with --only
+lock,design,bench,coverage,mutants (build/signoff_rtl9)::
+
+    PASS  design       14 of 14 items passed, 34 s
+    PASS  bench        15 of 15 items passed, 120 s
+    PASS  coverage     3 of 3 items passed, 154 s
+    PASS  mutants      2 of 2 items passed, 838 s
+
+Mutants caught: 96.7% of all and 100% of control; the survivor is
+u_apb.ready_seen_q, as before. make lint passed. rtl-9 has not been routed
+in this session.
+
