@@ -128,6 +128,39 @@ each level, as written by 'signoff run --record'.
      - 21,957 router markers (patches lost)
      - 44,637 logic cells (final)
      - 7,180.7
+   * - rtl-8, rtl-9
+     - RTL after the freeze (505bf0e, 521cad5)
+     - lock, design, bench, coverage, mutants
+     - all pass; latency 27 cycles
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - node-20, signoff-node20p
+     - ctn_node, rtl-8 (505bf0e), ECO clock step (61b0b04), variant node20
+     - GDS after one router pass and the ECO stage; partial sign-off run
+       (macros, grid, parasitics, corners, slack, electrical, power, ir)
+     - +24.7 placed; -25.8 after the tree; -105.2 sign-off (func SS)
+     - 0 placed; -6,077 sign-off
+     - sign-off: -10.5 at SS, -35.1 at TT, -93.9 at FF (4,004 endpoints)
+     - 0
+     - 28,938 (router, one pass)
+     - not counted
+     - not counted
+   * - node-19, signoff-node19w
+     - ctn_node, rtl-7 (522642d), grid-2, variant node19
+     - whole sign-off run of node-19's GDS (signoff run -D variant=node19
+       -D synth_variant=node19): SIGNOFF FAIL, 21 passed; failed levels,
+       record; open routing, ir, drc, lvs, slack, clocks, electrical
+     - -101.7 (func SS)
+     - -3,786
+     - -67.1 at FF (2,493 endpoints)
+     - 0
+     - 22 of 25 DRC rules fail; 1,513 LVS shorts
+     - 66,403 placed
+     - 9,035.5 (sign-off)
    * - ci-10
      - fresh clone of e68a532, empty HOME
      - CI

@@ -13,30 +13,30 @@ doc/interface.rst, and doc/integration.rst holds the integration notes.
 
 ![Routed port tile (tile-11): the flow's final routing image, scaled](runs/pictures/port_tile_routed.png)
 
-![Routed node (node-17): 16 tiles and the top logic region between tiles 7 and 8; the white crosses are the router's violation markers](runs/pictures/ctn_node_routed.png)
+![Routed node (node-20): 16 tiles and the top logic region between tiles 7 and 8; the white crosses are the router's violation markers](runs/pictures/ctn_node_routed.png)
 
-![Top logic region of node-17, with the router's markers after its one pass](runs/pictures/ctn_node_routed_region.png)
+![Top logic region of node-20, with the router's markers after its one pass](runs/pictures/ctn_node_routed_region.png)
 
 The placed pictures of earlier runs stay in runs/pictures (port_tile_placed.png,
 ctn_node_placed.png).
 
 The design is **not signed off**. The port tile is signed off: its whole
 `signoff run` gives SIGNOFF PASS (signoff-tile-5 on tile-11,
-runs/tile_route.rst). The top has a GDS and whole `signoff run`s in both
-modes (signoff-node-3 on node-13e: SIGNOFF OPEN, 20 checks passed), but it
-is routed with one pass of the detailed router only and is open on timing,
-routing, DRC, LVS shorts and IR drop. Since then, three RTL changes after
-the freeze (capture registers ahead of combine stage A, so a reduction
-latency of 27 cycles; no reset on the request capture's blocked bits; stage
-A's operation decoded one cycle earlier), hold repair after the tree and a
-grid over the SRAMs have been made. node-17, routed with the first of them,
-read -82.0 ps of setup at SS and -34.7 ps of hold at FF in a partial
-sign-off run (signoff-node17p), against -188.9 ps and -106.0 ps in
-signoff-node-3. node-19, with all three and the new grid, placed with
-setup met (+35.0 ps) and read -101.7 ps (stage A, from clock skew between
-gated branches), -67.1 ps of hold at FF and an IR drop of 2.34% and 2.81%
-in its partial run (signoff-node19p). RTL freeze is declared (doc/plan.rst, RTL Freeze), and the
-changes after it are listed there with their reasons.
+runs/tile_route.rst; signoff-tile-6 on the same layout with the current
+RTL). The top has a GDS and whole `signoff run`s in both modes. The latest,
+signoff-node19w on node-19 (rtl-7), gives SIGNOFF FAIL: 21 checks pass;
+routing, ir, drc, lvs, slack, clocks and electrical are open on listed
+rows; levels failed because the tile's PASS predated the RTL changes (run
+again as signoff-tile-6) and record because runs/signoff.csv holds the
+figures of signoff-node-3. The top is routed with one pass of the detailed
+router only. Its timing misses come from three places: stage A's operation
+fan-out (rtl-8 and rtl-9 address it; rtl-9 is not yet routed), the routed
+clock trunk, whose wires leave its row so that the tiles' clocks spread by
+70 to 140 ps where the tree stage's estimate balanced them within 3 ps, and
+the SRAM clocks, which the tree stage's match timed with wires that a swap
+of master had dropped (fixed in the flow, not yet in a routed run). RTL
+freeze is declared (doc/plan.rst, RTL Freeze), and the changes after it are
+listed there with their reasons.
 
 ## Targets and results
 
@@ -44,22 +44,22 @@ Each measured figure names the run (runs/runs.rst) and the commit that gave it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS at every level | tile: **SIGNOFF PASS**; top: **SIGNOFF OPEN**, 20 passed; open: macros, routing, ir, drc, lvs, slack, clocks, electrical, levels. Partial run on node-19: macros, grid, power, parasitics, corners pass; slack, electrical, ir open | signoff-tile-5, 92983df; signoff-node-3, 30fc023; signoff-node19p (node-19, 522642d and 0014c87) |
+| Whole sign-off run | SIGNOFF PASS at every level | tile: **SIGNOFF PASS**; top (node-19): **SIGNOFF FAIL**, 21 passed; failed: levels (the tile's PASS predated the RTL), record; open: routing, ir, drc, lvs, slack, clocks, electrical. signoff-node-3 (node-13e): SIGNOFF OPEN, 20 passed. Partial run on node-20: macros, grid, power, parasitics, corners pass; slack, electrical, ir open | signoff-tile-5, 92983df; signoff-node19w (node-19, 522642d); signoff-node-3, 30fc023; signoff-node20p (node-20, 505bf0e) |
 | clk_net period at SS, tile | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | +33.3 ps placed (tile-3); +3.0 ps at sign-off, SS and FF, func and shift | tile-3; signoff-tile-5, 92983df |
 | Hold, tile | 0 ps | +3.2 ps at sign-off | signoff-tile-5, 92983df |
-| clk_net period at SS, top | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | placed: **+35.0 ps** (node-19), +18.4 ps (node-18), -166.7 ps (node-17), -347.9 ps (node-13); sign-off: **-101.7 ps, TNS -3.79 ns (138 endpoints, stage A, clock skew of 113.5 ps)** on node-19; -82.0 ps on node-17; -188.9 ps, TNS -68.04 ns on node-13e | node-19, 522642d; node-18, 8551ce5; signoff-node19p; signoff-node17p; signoff-node-3, 30fc023 |
-| Hold, top | 0 ps | node-19: **met at SS, -40.2 ps at TT, -67.1 ps at FF (2,493 endpoints: SRAM write data, child flit inputs, stage C)**; node-17: -34.7 ps at FF (3,662, input ports); node-13e without repair: -114.3 ps SS, -106.0 ps FF | signoff-node19p; signoff-node17p; signoff-node-3 |
+| clk_net period at SS, top | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | placed: +24.7 ps (node-20), **+35.0 ps** (node-19), +18.4 ps (node-18), -166.7 ps (node-17), -347.9 ps (node-13); sign-off: **-105.2 ps, TNS -6.08 ns (116 endpoints, 105 on stage A from the lane copies)** on node-20; -101.7 ps on node-19; -82.0 ps on node-17; -188.9 ps on node-13e | node-20, 505bf0e; node-19, 522642d; node-18, 8551ce5; signoff-node20p; signoff-node19w; signoff-node17p; signoff-node-3, 30fc023 |
+| Hold, top | 0 ps | node-20: **-10.5 ps at SS, -35.1 ps at TT, -93.9 ps at FF (4,004 endpoints, 3,636 of them child flit ports into late tiles); no SRAM write-data miss**; node-19: met at SS, -67.1 ps at FF (2,493: SRAM write data, child flit inputs, stage C); node-17: -34.7 ps at FF; node-13e without repair: -114.3 ps SS, -106.0 ps FF | signoff-node20p; signoff-node19w; signoff-node17p; signoff-node-3 |
 | Flat timing across the hierarchy | met | **func SS: setup -181.4 ps (534 endpoints), hold -127.7 ps (826)**; func FF setup +129.1 ps, hold -106.0 ps (6,312); shift SS setup +30.7 ps, hold -107.7 ps (781); shift FF setup +473.4 ps, hold -106.0 ps (2,348) | flat-1 (checks/flat_timing.mk), efee35f |
 | Global route overflow | 0 | tile 0; top 0 | tile-6; node-17, node-19 |
 | Router markers, tile | 0 | 0 | signoff-tile-5 |
-| Router markers and DRC, top | 0 | **28,139 after one router pass (node-19; node-17 27,487; node-13r1 24,908); DRC markers in 14 of 17 judged rules and 1,482 LVS shorts on node-13r1** | node-19; node-17; signoff-node-1 |
-| Slew | Liberty's 320 ps | tile: none (17 pins before the ECO stage); top: **3 pins on node-19, worst 383.6 ps at SS** | signoff-tile-5; signoff-node19p |
+| Router markers and DRC, top | 0 | **28,938 after one router pass (node-20; node-19 28,139; node-17 27,487; node-13r1 24,908); on node-19 DRC fails 22 of 25 judged rules and LVS traces 1,513 shorts** | node-20; signoff-node19w; node-17; signoff-node-1 |
+| Slew | Liberty's 320 ps | tile: none (17 pins before the ECO stage); top: **14 pins on node-20, worst 340.3 ps at SS**; 3 on node-19, worst 383.6 ps | signoff-tile-5; signoff-node20p; signoff-node19w |
 | Tile clock insertion delay | allowed for by the top | 270.2 ps SS, 167.8 ps FF, 204.9 ps TT (tile-9: 269.5, 167.3, 204.3) | views of tile-11 |
-| Top clock tree: tiles, neighbours, top registers | 20 ps between neighbours | **routed node-17: tile pins spread 39.3 ps at SS (node-13e 50.8), west neighbours within 7.0 ps, east even tiles 15 to 26 ps late, tile 8 32.3 ps (SS) and 48.7 ps (FF) from the top registers**; clock-pin slew 81.9 ps at TT on one pin against 60 (node-13e) | clock-report-ctn_node on node-17; signoff-node-3 |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.148% (1.03 mV); top with the grid over the SRAMs: **VDD 2.34% (pass), VSS 2.81%** (node-19); 8.19% and 6.45% with node-15's grid (node-17); 18.58% and 13.93% on node-13e | signoff-tile-5; signoff-node19p; signoff-node17p; signoff-node-3 |
-| Reductions per 1,000 cycles | 1,000 | 1,000 | rtl-7, 522642d |
-| Reduction latency | 33 cycles or fewer | 27 (26 before the capture registers) | rtl-5, 3dafee6; rtl-7, 522642d |
-| Release latency | 12 cycles or fewer | 11 | rtl-7, 522642d |
+| Top clock tree: tiles, neighbours, top registers | 20 ps between neighbours | **routed node-20, after the ECO stage's trunk trim: tile pins spread 71.0 ps at SS and 87.1 ps at FF (140.5 and 118.2 before it), 11 neighbour faults at SS**; node-19: 81.7 ps, 6 faults; node-17: 39.3 ps, 4 faults; port register skew on node-19: 65 of 845 port registers over 45.45 ps, worst 56.2 ps | clock-report-ctn_node on node-20, node-19, node-17; signoff-node19w |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.148% (1.03 mV); top with the grid over the SRAMs: **VDD passes, VSS 3.06%** (node-20), VDD 2.34% and VSS 2.81% (node-19); 8.19% and 6.45% with node-15's grid (node-17); 18.58% and 13.93% on node-13e | signoff-tile-5; signoff-node20p; signoff-node19w; signoff-node17p; signoff-node-3 |
+| Reductions per 1,000 cycles | 1,000 | 1,000 | rtl-9, 521cad5 |
+| Reduction latency | 33 cycles or fewer | 27 (26 before the capture registers) | rtl-5, 3dafee6; rtl-9, 521cad5 |
+| Release latency | 12 cycles or fewer | 11 | rtl-9, 521cad5 |
 | Cells per tile | 26,000 (estimate) | 39,036 synthesized, 44,637 logic cells routed | tile-2, 49a207c; tile-9 |
 | Cells of the top | 18,000 (estimate) | 48,984 synthesized (own, node-17), 66,403 placed (node-19) | node-17, 3dafee6; node-19, 522642d |
 | INGRESS_DEPTH, FOLD_DEPTH | 2 to 6 | 2 and 23 | tile-1, tile-2 |
@@ -71,8 +71,8 @@ Each measured figure names the run (runs/runs.rst) and the commit that gave it.
 | Scan shift through every chain | all chains | tile: 2 chains pass; top: 17 chains (16 of about 10,100 flops through both chains of a tile, and 167 pclk flops) pass | tile-6 final; node-13e (check-scan-ctn_node) |
 | Idle power | 15% of full load at most | 0.9% (no clock tree, top unplaced) | power-1, 55b2d2f |
 | Quarter-load power | 50% of full load at most | **55.0% (miss)** (no clock tree, top unplaced) | power-1, 55b2d2f |
-| Mutants caught | 85% of all, 70% of control | node: passes, survivor u_apb.ready_seen_q; tile: 100% and 95% of control, survivor in the ingress request gate | rtl-7, 522642d; signoff-tile-5 |
-| Coverage | 90% lines and branches | passes (3 of 3 items); 99.3% and 98.6% at rtl-3 | rtl-7, 522642d; rtl-3 |
+| Mutants caught | 85% of all, 70% of control | node: 96.7% and 100% of control, survivor u_apb.ready_seen_q; tile: 100% and 95% of control, survivor in the ingress request gate | rtl-9, 521cad5; signoff-tile-5 |
+| Coverage | 90% lines and branches | passes (3 of 3 items); 99.3% and 98.6% at rtl-3 | rtl-9, 521cad5; rtl-3 |
 | Die outline at 52% | at RTL freeze | tile 93.528 x 152.28 um (14,242.4 um2); strip 1,703.6 x 156.6 um (266,786 um2, 10.9:1) | doc/plan.rst, Outline from Measured Area |
 
 ## What is closed and what is open
@@ -96,32 +96,41 @@ both tile chains, the four-state run, channels, SLVT share and gated flops
 pass.
 
 Open, each listed in signoff/pending with its figure:
-- The top's setup at SS: -101.7 ps on node-19 (signoff-node19p), all on
-  stage A from the capture registers. The capture gate's 1,100 flops are
-  clocked 113.5 ps after stage A's lane gates, so the fix is in the tree
-  (balance that gate's leaves or split it by lane).
-- The top's hold at FF: -67.1 ps on node-19 (2,493 endpoints), on the SRAM
-  write data (the SRAM clocks stand 46 to 54 ps after the registers), the
-  child flit inputs into the tiles and stage C into the parent link. Hold
-  at SS is met. A hold ECO on the routed top is the next step.
-- The top's clock tree: on node-17's routed tree the tile pins spread over
-  39.3 ps at SS (50.8 ps on node-13e). The west neighbours are within 7 ps,
-  but east of the top logic the even tiles come 15 to 26 ps late, and make
-  clock-report-ctn_node fails. One clock pin's slew was 81.9 ps at TT
-  against 60 on node-13e; the clocks check was not run on node-19.
-- The top's routing: one pass of the detailed router (28,139 violations on
-  node-19) in the upper half of the top logic region, where the strip's
-  buses end. DRC and LVS follow from it.
-- The top's static IR drop: with the grid over the SRAMs (node-19), VDD
-  2.34% passes and VSS is 2.81% against 2.5%. Sign-off takes each 64x64
-  SRAM at 7.25 mW, its Liberty view's 6.05 mW plus the limits' 1.2 mW,
-  where the requirements estimate 1.2 mW in all: this is listed as a locked
-  limit that misstates the requirements (sram_power_estimate in
-  signoff/pending).
-- Slew: three pins of the top (383.6 ps at SS on node-19), whose buffers
-  need a new route of the top.
-- No whole sign-off run of node-19 has been made; the last whole run of the
-  top (signoff-node-3) is of node-13e.
+- The top's setup at SS: -105.2 ps on node-20 (signoff-node20p), 105 of
+  116 endpoints on stage A from the lane copies of its operation (rtl-8),
+  whose decode of the subtract bit and fan-out took 298 ps. rtl-9 decodes
+  it into four copies a lane; it passes the RTL checks and is placed in
+  this session's last run, not routed.
+- The top's hold: -93.9 ps at FF on node-20, nearly all on the child flit
+  ports into tiles whose clocks arrive late. The SRAM write-data misses of
+  node-19 (-67.1 ps) are gone.
+- The top's clock trunk: routed, its nets leave the trunk's row, so the
+  tiles' clock pins spread by 81.7 ps (node-19) and 140.5 ps (node-20)
+  where the tree stage's estimate balanced them within 3 ps, and the
+  global route's estimate is no better. The ECO stage now trims the trunk
+  by threshold voltage on the extracted layout (node-20: 71.0 ps left at
+  SS), but the tiles stay 25 ps early at SS and 54 ps late at FF against
+  the registers. The trunk needs routing of its own before the signal
+  nets. Port register skew fails on 65 of 845 registers (signoff-node19w).
+- The SRAM clocks: the tree stage's match timed its trials with wires that
+  a swap of master had dropped, and left the SRAMs 30 to 59 ps late. The
+  fix (commit 61962a0) read 1.1 to 22.2 ps on node-21's tree database; it
+  runs in node-22's tree stage.
+- The top's routing: one pass of the detailed router (28,938 violations on
+  node-20) in the top logic region, where the strip's buses end. DRC (22 of
+  25 rules) and LVS (1,513 shorts) on node-19 follow from it.
+- The top's static IR drop: VSS 3.06% on node-20 against 2.5%, worst at an
+  SRAM clock buffer; VDD passes. Sign-off takes each 64x64 SRAM at 7.25
+  mW, its Liberty view's 6.05 mW plus the limits' 1.2 mW, where the
+  requirements estimate 1.2 mW in all: this is listed as a locked limit
+  that misstates the requirements (sram_power_estimate in signoff/pending).
+- Slew: 14 pins of the top over 320 ps at SS (node-20), whose buffers need
+  a new route.
+- record: runs/signoff.csv holds the figures of signoff-node-3; node-19's
+  whole run was of a flow variant and not recorded.
+- Hold by threshold voltage in the ECO stage was written and tried on
+  node-19's database; OpenROAD stopped with signal 11 in its loop over the
+  hold paths, so it is not in the flow.
 - The tile's utilization, 54.8% routed against 52%, and the outline at 52%
   (doc/plan.rst, Outline from Measured Area) not yet taken into the
   floorplans.
