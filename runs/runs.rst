@@ -128,6 +128,16 @@ each level, as written by 'signoff run --record'.
      - 21,957 router markers (patches lost)
      - 44,637 logic cells (final)
      - 7,180.7
+   * - signoff-tile-6
+     - port_tile, tile-11's layout (variant eco) with the RTL of rtl-9
+     - whole sign-off run with --record: SIGNOFF PASS, 26 passed
+     - +3.0 (sign-off)
+     - 0
+     - +3.2 (sign-off)
+     - 0
+     - 0
+     - 39,036 synthesized
+     - 7,181.0 (sign-off)
    * - rtl-8, rtl-9
      - RTL after the freeze (505bf0e, 521cad5)
      - lock, design, bench, coverage, mutants

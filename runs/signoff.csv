@@ -35,14 +35,14 @@ port_tile,bench_cycles,7546
 port_tile,bench_idle_activity_end_ns,6409.36
 port_tile,bench_idle_activity_start_ns,5500.36
 port_tile,bench_idle_reductions_per_kcycle,0
-port_tile,bench_lone_barrier_latency_cycles,26
+port_tile,bench_lone_barrier_latency_cycles,27
 port_tile,bench_quarter_activity_end_ns,6594.8
 port_tile,bench_quarter_activity_start_ns,5685.8
 port_tile,bench_quarter_reductions_per_kcycle,1000
-port_tile,bench_reduce_latency_cycles,26
+port_tile,bench_reduce_latency_cycles,27
 port_tile,bench_reductions_per_kcycle,1000
 port_tile,bench_release_latency_cycles,11
-port_tile,bench_short_credit_reductions_per_kcycle,320
+port_tile,bench_short_credit_reductions_per_kcycle,304
 port_tile,bench_vector_records,190
 port_tile,cell_area_um2,7181
 port_tile,core_area_um2,13208.7
@@ -51,7 +51,7 @@ port_tile,excepted_endpoints,0
 port_tile,exceptions,2
 port_tile,hold_slack_ns,0.003199
 port_tile,period_ns,0.909
-port_tile,power_mw,6.00682
+port_tile,power_mw,6.00677
 port_tile,setup_slack_ns,0.003029
 port_tile,synth_cells,39036
 port_tile,timed_endpoints,41326

@@ -263,3 +263,17 @@ sign-off run.
 
 The top's layout of this session (node-13e) holds tile-9, whose layout
 differs from tile-11 in one buffer and 15 rerouted nets.
+
+signoff-tile-6
+==============
+
+The top's check 'levels' (signoff-node19w) failed because signoff-tile-5's
+PASS predated the RTL changes of the top (rtl-5 to rtl-9 touch only the
+top's modules, but the tile's run covers the whole RTL). The tile's layout
+(tile-11) was signed off again with the current RTL:
+``signoff run signoff/port_tile.toml -D variant=eco --out
+build/signoff_tile6 --record``. SIGNOFF PASS, 26 checks passed, setup
++3.0 ps and hold +3.2 ps, power 6.007 mW. runs/signoff.csv took its
+figures; the bench figures changed with rtl-5 (latency 27 cycles, the
+short-credit run 304 reductions per 1,000 cycles).
+
