@@ -128,6 +128,16 @@ each level, as written by 'signoff run --record'.
      - 21,957 router markers (patches lost)
      - 44,637 logic cells (final)
      - 7,180.7
+   * - ci-11
+     - fresh clone of 21f5c3c, empty HOME
+     - CI
+     - 10 passed, 0 failed, 23 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - signoff-tile-6
      - port_tile, tile-11's layout (variant eco) with the RTL of rtl-9
      - whole sign-off run with --record: SIGNOFF PASS, 26 passed
