@@ -128,6 +128,16 @@ each level, as written by 'signoff run --record'.
      - 21,957 router markers (patches lost)
      - 44,637 logic cells (final)
      - 7,180.7
+   * - node-22
+     - ctn_node, rtl-9 (521cad5), SRAM match (61962a0), variant node22
+     - global route
+     - +21.2 placed; -33.6 after the tree
+     - 0 placed; -238.8 after the tree
+     - -22.6 after the tree (estimate, SS and FF)
+     - 0
+     - not routed
+     - 65,028 placed
+     - 7,713 placed
    * - ci-11
      - fresh clone of 21f5c3c, empty HOME
      - CI
