@@ -784,6 +784,20 @@ the latest branch, they brought the tile's hold buffers from 2,050 to 1,609
 and cleared the global-route overflow at the child pins (run tile-6). The
 child data inputs still take about three hold buffers each at FF.
 
+At the top, the same balancing leaves the gate of stage A's operation
+copies early (rtl-8), since those registers launch stage A's longest
+paths. Each SRAM hangs from its own buffer on the register tree, at the
+level (the leaf's input or up to two levels above) and size that bring its
+clock pins nearest the registers' mean at SS; the wires are estimated
+again after every size tried, because a swap of master drops the cell's
+estimated wires. The routed trunk does not follow its estimate: its long
+nets leave the trunk's row for tracks over the tiles, and the tile pins
+spread by 70 to 140 ps where the tree stage balanced them within 3 ps
+(runs node-19 and node-20). The ECO stage therefore trims the trunk, the
+branch pads and the SRAM clock buffers by threshold voltage on the
+extracted layout (flow/ctn_node/trunk_trim.tcl), which changes no wire. A
+trunk routed before the signal nets is the open remedy.
+
 The scan chains are stitched by clock branch. The branches are taken in
 order of their centres and the flops of each in order of location, so
 neighbours in a chain share a clock gate and most of its tree. That keeps

@@ -47,7 +47,7 @@ Each measured figure names the run (runs/runs.rst) and the commit that gave it.
 | Whole sign-off run | SIGNOFF PASS at every level | tile: **SIGNOFF PASS**; top (node-19): **SIGNOFF FAIL**, 21 passed; failed: levels (the tile's PASS predated the RTL), record; open: routing, ir, drc, lvs, slack, clocks, electrical. signoff-node-3 (node-13e): SIGNOFF OPEN, 20 passed. Partial run on node-20: macros, grid, power, parasitics, corners pass; slack, electrical, ir open | signoff-tile-5, 92983df; signoff-node19w (node-19, 522642d); signoff-node-3, 30fc023; signoff-node20p (node-20, 505bf0e) |
 | clk_net period at SS, tile | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | +33.3 ps placed (tile-3); +3.0 ps at sign-off, SS and FF, func and shift | tile-3; signoff-tile-5, 92983df |
 | Hold, tile | 0 ps | +3.2 ps at sign-off | signoff-tile-5, 92983df |
-| clk_net period at SS, top | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | placed: +24.7 ps (node-20), **+35.0 ps** (node-19), +18.4 ps (node-18), -166.7 ps (node-17), -347.9 ps (node-13); sign-off: **-105.2 ps, TNS -6.08 ns (116 endpoints, 105 on stage A from the lane copies)** on node-20; -101.7 ps on node-19; -82.0 ps on node-17; -188.9 ps on node-13e | node-20, 505bf0e; node-19, 522642d; node-18, 8551ce5; signoff-node20p; signoff-node19w; signoff-node17p; signoff-node-3, 30fc023 |
+| clk_net period at SS, top | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | placed: +21.2 ps (node-22, rtl-9), +24.7 ps (node-20), **+35.0 ps** (node-19), +18.4 ps (node-18), -166.7 ps (node-17), -347.9 ps (node-13); sign-off: **-105.2 ps, TNS -6.08 ns (116 endpoints, 105 on stage A from the lane copies)** on node-20; -101.7 ps on node-19; -82.0 ps on node-17; -188.9 ps on node-13e | node-22, 521cad5; node-20, 505bf0e; node-19, 522642d; node-18, 8551ce5; signoff-node20p; signoff-node19w; signoff-node17p; signoff-node-3, 30fc023 |
 | Hold, top | 0 ps | node-20: **-10.5 ps at SS, -35.1 ps at TT, -93.9 ps at FF (4,004 endpoints, 3,636 of them child flit ports into late tiles); no SRAM write-data miss**; node-19: met at SS, -67.1 ps at FF (2,493: SRAM write data, child flit inputs, stage C); node-17: -34.7 ps at FF; node-13e without repair: -114.3 ps SS, -106.0 ps FF | signoff-node20p; signoff-node19w; signoff-node17p; signoff-node-3 |
 | Flat timing across the hierarchy | met | **func SS: setup -181.4 ps (534 endpoints), hold -127.7 ps (826)**; func FF setup +129.1 ps, hold -106.0 ps (6,312); shift SS setup +30.7 ps, hold -107.7 ps (781); shift FF setup +473.4 ps, hold -106.0 ps (2,348) | flat-1 (checks/flat_timing.mk), efee35f |
 | Global route overflow | 0 | tile 0; top 0 | tile-6; node-17, node-19 |
@@ -99,8 +99,9 @@ Open, each listed in signoff/pending with its figure:
 - The top's setup at SS: -105.2 ps on node-20 (signoff-node20p), 105 of
   116 endpoints on stage A from the lane copies of its operation (rtl-8),
   whose decode of the subtract bit and fan-out took 298 ps. rtl-9 decodes
-  it into four copies a lane; it passes the RTL checks and is placed in
-  this session's last run, not routed.
+  it into four copies a lane; it passes the RTL checks, and node-22 placed
+  it at +21.2 ps with stage A no longer the worst path. node-22's detailed
+  route had not ended at this landing.
 - The top's hold: -93.9 ps at FF on node-20, nearly all on the child flit
   ports into tiles whose clocks arrive late. The SRAM write-data misses of
   node-19 (-67.1 ps) are gone.
@@ -113,9 +114,10 @@ Open, each listed in signoff/pending with its figure:
   the registers. The trunk needs routing of its own before the signal
   nets. Port register skew fails on 65 of 845 registers (signoff-node19w).
 - The SRAM clocks: the tree stage's match timed its trials with wires that
-  a swap of master had dropped, and left the SRAMs 30 to 59 ps late. The
-  fix (commit 61962a0) read 1.1 to 22.2 ps on node-21's tree database; it
-  runs in node-22's tree stage.
+  a swap of master had dropped, and left the SRAMs 30 to 59 ps late. With
+  the fix (commit 61962a0) node-22's tree clocks them -1.7 to +17.7 ps from
+  the registers' mean at SS, but still 27 to 42 ps late at FF, since the
+  match is made at SS alone.
 - The top's routing: one pass of the detailed router (28,938 violations on
   node-20) in the top logic region, where the strip's buses end. DRC (22 of
   25 rules) and LVS (1,513 shorts) on node-19 follow from it.
