@@ -128,14 +128,15 @@ each level, as written by 'signoff run --record'.
      - 21,957 router markers (patches lost)
      - 44,637 logic cells (final)
      - 7,180.7
-   * - node-22
+   * - node-22, signoff-node22p
      - ctn_node, rtl-9 (521cad5), SRAM match (61962a0), variant node22
-     - global route
-     - +21.2 placed; -33.6 after the tree
-     - 0 placed; -238.8 after the tree
-     - -22.6 after the tree (estimate, SS and FF)
+     - GDS after one router pass and the ECO stage; partial sign-off run
+       (macros, grid, parasitics, corners, slack, electrical, power, ir)
+     - +21.2 placed; -33.6 after the tree; -92.2 sign-off (func SS)
+     - 0 placed; -238.8 after the tree; -9,058 sign-off
+     - sign-off: -2.7 at SS, -15.6 at TT, -36.1 at FF (1,710 endpoints)
      - 0
-     - not routed
+     - 26,629 (router, one pass)
      - 65,028 placed
      - 7,713 placed
    * - ci-11

@@ -47,16 +47,16 @@ Each measured figure names the run (runs/runs.rst) and the commit that gave it.
 | Whole sign-off run | SIGNOFF PASS at every level | tile: **SIGNOFF PASS**; top (node-19): **SIGNOFF FAIL**, 21 passed; failed: levels (the tile's PASS predated the RTL), record; open: routing, ir, drc, lvs, slack, clocks, electrical. signoff-node-3 (node-13e): SIGNOFF OPEN, 20 passed. Partial run on node-20: macros, grid, power, parasitics, corners pass; slack, electrical, ir open | signoff-tile-5, 92983df; signoff-node19w (node-19, 522642d); signoff-node-3, 30fc023; signoff-node20p (node-20, 505bf0e) |
 | clk_net period at SS, tile | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | +33.3 ps placed (tile-3); +3.0 ps at sign-off, SS and FF, func and shift | tile-3; signoff-tile-5, 92983df |
 | Hold, tile | 0 ps | +3.2 ps at sign-off | signoff-tile-5, 92983df |
-| clk_net period at SS, top | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | placed: +21.2 ps (node-22, rtl-9), +24.7 ps (node-20), **+35.0 ps** (node-19), +18.4 ps (node-18), -166.7 ps (node-17), -347.9 ps (node-13); sign-off: **-105.2 ps, TNS -6.08 ns (116 endpoints, 105 on stage A from the lane copies)** on node-20; -101.7 ps on node-19; -82.0 ps on node-17; -188.9 ps on node-13e | node-22, 521cad5; node-20, 505bf0e; node-19, 522642d; node-18, 8551ce5; signoff-node20p; signoff-node19w; signoff-node17p; signoff-node-3, 30fc023 |
-| Hold, top | 0 ps | node-20: **-10.5 ps at SS, -35.1 ps at TT, -93.9 ps at FF (4,004 endpoints, 3,636 of them child flit ports into late tiles); no SRAM write-data miss**; node-19: met at SS, -67.1 ps at FF (2,493: SRAM write data, child flit inputs, stage C); node-17: -34.7 ps at FF; node-13e without repair: -114.3 ps SS, -106.0 ps FF | signoff-node20p; signoff-node19w; signoff-node17p; signoff-node-3 |
+| clk_net period at SS, top | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | placed: +21.2 ps (node-22, rtl-9), +24.7 ps (node-20), **+35.0 ps** (node-19), +18.4 ps (node-18), -166.7 ps (node-17), -347.9 ps (node-13); sign-off: **-92.2 ps, TNS -9.06 ns (219 endpoints: captured data into stage A, reset into the request columns)** on node-22; -105.2 ps on node-20 (stage A from the lane copies); -101.7 ps on node-19; -82.0 ps on node-17; -188.9 ps on node-13e | node-22, 521cad5; node-20, 505bf0e; node-19, 522642d; node-18, 8551ce5; signoff-node22p; signoff-node20p; signoff-node19w; signoff-node17p; signoff-node-3, 30fc023 |
+| Hold, top | 0 ps | node-22: **-2.7 ps at SS, -15.6 ps at TT, -36.1 ps at FF (1,710 endpoints: reset, child flit ports, parent release inputs)**; node-20: -10.5 ps at SS, -35.1 ps at TT, -93.9 ps at FF (4,004 endpoints, 3,636 of them child flit ports into late tiles), no SRAM write-data miss; node-19: met at SS, -67.1 ps at FF (2,493: SRAM write data, child flit inputs, stage C); node-17: -34.7 ps at FF; node-13e without repair: -114.3 ps SS, -106.0 ps FF | signoff-node22p; signoff-node20p; signoff-node19w; signoff-node17p; signoff-node-3 |
 | Flat timing across the hierarchy | met | **func SS: setup -181.4 ps (534 endpoints), hold -127.7 ps (826)**; func FF setup +129.1 ps, hold -106.0 ps (6,312); shift SS setup +30.7 ps, hold -107.7 ps (781); shift FF setup +473.4 ps, hold -106.0 ps (2,348) | flat-1 (checks/flat_timing.mk), efee35f |
 | Global route overflow | 0 | tile 0; top 0 | tile-6; node-17, node-19 |
 | Router markers, tile | 0 | 0 | signoff-tile-5 |
-| Router markers and DRC, top | 0 | **28,938 after one router pass (node-20; node-19 28,139; node-17 27,487; node-13r1 24,908); on node-19 DRC fails 22 of 25 judged rules and LVS traces 1,513 shorts** | node-20; signoff-node19w; node-17; signoff-node-1 |
-| Slew | Liberty's 320 ps | tile: none (17 pins before the ECO stage); top: **14 pins on node-20, worst 340.3 ps at SS**; 3 on node-19, worst 383.6 ps | signoff-tile-5; signoff-node20p; signoff-node19w |
+| Router markers and DRC, top | 0 | **26,629 after one router pass (node-22; node-20 28,938; node-19 28,139; node-17 27,487; node-13r1 24,908); on node-19 DRC fails 22 of 25 judged rules and LVS traces 1,513 shorts** | node-22; node-20; signoff-node19w; node-17; signoff-node-1 |
+| Slew | Liberty's 320 ps | tile: none (17 pins before the ECO stage); top: **98 pins on node-22, worst 446.4 ps at SS**; 14 on node-20, 3 on node-19 | signoff-tile-5; signoff-node22p; signoff-node20p; signoff-node19w |
 | Tile clock insertion delay | allowed for by the top | 270.2 ps SS, 167.8 ps FF, 204.9 ps TT (tile-9: 269.5, 167.3, 204.3) | views of tile-11 |
-| Top clock tree: tiles, neighbours, top registers | 20 ps between neighbours | **routed node-20, after the ECO stage's trunk trim: tile pins spread 71.0 ps at SS and 87.1 ps at FF (140.5 and 118.2 before it), 11 neighbour faults at SS**; node-19: 81.7 ps, 6 faults; node-17: 39.3 ps, 4 faults; port register skew on node-19: 65 of 845 port registers over 45.45 ps, worst 56.2 ps | clock-report-ctn_node on node-20, node-19, node-17; signoff-node19w |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.148% (1.03 mV); top with the grid over the SRAMs: **VDD passes, VSS 3.06%** (node-20), VDD 2.34% and VSS 2.81% (node-19); 8.19% and 6.45% with node-15's grid (node-17); 18.58% and 13.93% on node-13e | signoff-tile-5; signoff-node20p; signoff-node19w; signoff-node17p; signoff-node-3 |
+| Top clock tree: tiles, neighbours, top registers | 20 ps between neighbours | **routed node-22, after the ECO stage's trunk trim: tile pins spread 37.7 ps at SS and 43.6 ps at FF (79.9 and 70.1 before it), 3 faults at SS and 4 at FF**; node-20: 71.0 ps after the trim, 11 faults at SS; node-19: 81.7 ps, 6 faults; node-17: 39.3 ps, 4 faults; port register skew on node-19: 65 of 845 port registers over 45.45 ps, worst 56.2 ps | clock-report-ctn_node on node-22, node-20, node-19, node-17; signoff-node19w |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.148% (1.03 mV); top with the grid over the SRAMs: **VDD passes, VSS 3.28%** (node-22), 3.06% (node-20), VDD 2.34% and VSS 2.81% (node-19); 8.19% and 6.45% with node-15's grid (node-17); 18.58% and 13.93% on node-13e | signoff-tile-5; signoff-node22p; signoff-node20p; signoff-node19w; signoff-node17p; signoff-node-3 |
 | Reductions per 1,000 cycles | 1,000 | 1,000 | rtl-9, 521cad5 |
 | Reduction latency | 33 cycles or fewer | 27 (26 before the capture registers) | rtl-5, 3dafee6; rtl-9, 521cad5 |
 | Release latency | 12 cycles or fewer | 11 | rtl-9, 521cad5 |
@@ -99,12 +99,12 @@ Open, each listed in signoff/pending with its figure:
 - The top's setup at SS: -105.2 ps on node-20 (signoff-node20p), 105 of
   116 endpoints on stage A from the lane copies of its operation (rtl-8),
   whose decode of the subtract bit and fan-out took 298 ps. rtl-9 decodes
-  it into four copies a lane; it passes the RTL checks, and node-22 placed
-  it at +21.2 ps with stage A no longer the worst path. node-22's detailed
-  route had not ended at this landing.
-- The top's hold: -93.9 ps at FF on node-20, nearly all on the child flit
-  ports into tiles whose clocks arrive late. The SRAM write-data misses of
-  node-19 (-67.1 ps) are gone.
+  it into four copies a lane. node-22 (rtl-9), routed, reads -92.2 ps
+  (signoff-node22p, 219 endpoints): the captured data into stage A and
+  the reset into the request columns; the operation copies start no miss.
+- The top's hold: -36.1 ps at FF on node-22 (1,710 endpoints: reset,
+  child flit ports, parent release inputs); node-20 read -93.9 ps. The
+  SRAM write-data misses of node-19 (-67.1 ps) are gone.
 - The top's clock trunk: routed, its nets leave the trunk's row, so the
   tiles' clock pins spread by 81.7 ps (node-19) and 140.5 ps (node-20)
   where the tree stage's estimate balanced them within 3 ps, and the
@@ -121,13 +121,14 @@ Open, each listed in signoff/pending with its figure:
 - The top's routing: one pass of the detailed router (28,938 violations on
   node-20) in the top logic region, where the strip's buses end. DRC (22 of
   25 rules) and LVS (1,513 shorts) on node-19 follow from it.
-- The top's static IR drop: VSS 3.06% on node-20 against 2.5%, worst at an
+- The top's static IR drop: VSS 3.28% on node-22 against 2.5%, worst at an
   SRAM clock buffer; VDD passes. Sign-off takes each 64x64 SRAM at 7.25
   mW, its Liberty view's 6.05 mW plus the limits' 1.2 mW, where the
   requirements estimate 1.2 mW in all: this is listed as a locked limit
   that misstates the requirements (sram_power_estimate in signoff/pending).
-- Slew: 14 pins of the top over 320 ps at SS (node-20), whose buffers need
-  a new route.
+- Slew: 98 pins of the top over 320 ps at SS on node-22 (14 on node-20),
+  left by the ECO stage, which does not repair them on the top; not yet
+  examined.
 - record: runs/signoff.csv holds the figures of signoff-node-3; node-19's
   whole run was of a flow variant and not recorded.
 - Hold by threshold voltage in the ECO stage was written and tried on
