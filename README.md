@@ -30,7 +30,7 @@ rows; levels failed because the tile's PASS predated the RTL changes (run
 again as signoff-tile-6) and record because runs/signoff.csv holds the
 figures of signoff-node-3. The top is routed with one pass of the detailed
 router only. Its timing misses come from three places: stage A's operation
-fan-out (rtl-8 and rtl-9 address it; rtl-9 is not yet routed), the routed
+fan-out (rtl-8 and rtl-9 address it; node-22 with rtl-9 reads -92.2 ps), the routed
 clock trunk, whose wires leave its row so that the tiles' clocks spread by
 70 to 140 ps where the tree stage's estimate balanced them within 3 ps, and
 the SRAM clocks, which the tree stage's match timed with wires that a swap
