@@ -151,8 +151,22 @@ export TILE_CLOCK_LATENCY = slow 270.2 fast 167.8
 # useful skew. The lane-operation copies of stage A launch its longest
 # paths; on node-19's routed tree their old shared gate stood 113.5 ps
 # after the lane gates at SS (signoff-node19p). The copies' inputs come
-# from the tiles' pins through a three-bit decode.
-export CLOCK_EARLY_GATES = u_vec_capture.u_cg_select.*
+# from the tiles' pins through a three-bit decode. The capture gate's
+# registers launch stage A too: on node-22 balancing gave that gate two
+# delay buffers at the tree stage, and routed its registers stood 25 ps
+# after the lane gates' at SS; the captured data into stage A failed by
+# 92.2 ps (west) and 46.8 ps (east), while stage B after it kept 84.4 ps
+# and the tiles' paths into the capture registers 272.3 ps at SS and
+# 3.1 ps of hold at FF, which hold repair may take from that setup margin
+# (signoff-node22p).
+export CLOCK_EARLY_GATES = u_vec_capture.u_cg_select.* u_vec_capture.u_cg_capture.*
+
+# Margins of the slew and capacitance repair, in percent of Liberty's
+# limits, at placement and again after the tree (flow/ctn_node/post_cts.tcl):
+# with none, 98 pins of node-22's routed reset tree stood over the 320 ps
+# slew limit at SS (signoff-node22p).
+export SLEW_MARGIN = 30
+export CAP_MARGIN  = 20
 
 # Share of failing endpoints for repair after the tree and after global
 # routing (flow/ctn_node/repair_share.tcl, run node-12)

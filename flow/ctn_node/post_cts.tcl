@@ -279,6 +279,58 @@ proc ::clock_tree::match_srams {scene} {
 }
 
 
+# The SRAM buffers hang from nets of the register tree, and the match may
+# put several on one net of the chain ahead of the ungated registers: on
+# node-22's tree all eleven stood on delaynet_34_clk_net. Estimated, their
+# wires left those registers 45 ps before the gated branches at SS, but
+# routed and extracted they clocked them 65 ps after (scratch sessions on
+# node-22's 4_cts.odb and 6_final.odb with its SPEF), and the reset's paths
+# from u_reset.stage2_n into the request columns failed by 67.2 ps
+# (signoff-node22p). Each net that feeds SRAM buffers and registers alike
+# therefore gets a twin of its driver, on the same input, that drives the
+# SRAM buffers alone, so that their wires load no register's clock.
+proc ::clock_tree::isolate_srams {} {
+  variable sram_buffers
+  set block [ord::get_db_block]
+  set feeds {}
+  foreach buffer $sram_buffers {
+    dict lappend feeds [[[input_of $buffer] getNet] getName] $buffer
+  }
+  set count 0
+  dict for {net_name buffers} $feeds {
+    set net    [$block findNet $net_name]
+    set driver ""
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal] && [lsearch -exact $buffers [$iterm getInst]] < 0} {
+        incr others
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      utl::error FLW 967 "SRAM clock net $net_name has no driving buffer"
+    }
+    if {!$others} continue
+    lassign [$driver getLocation] x y
+    set twin [place_buffer clock_feed_sram_$count [$driver getMaster] $x $y PLACED]
+    [input_of $twin] connect [[input_of $driver] getNet]
+    set feed [odb::dbNet_create $block "clock_feed_sram_${count}_out"]
+    $feed setSigType CLOCK
+    [lindex [buffer_pins $twin] 1] connect $feed
+    foreach buffer $buffers {
+      set input [input_of $buffer]
+      $input disconnect
+      $input connect $feed
+    }
+    utl::info FLW 968 [format "%d SRAM clock buffers moved from %s to %s, a twin of %s" \
+                         [llength $buffers] $net_name [$feed getName] [$driver getName]]
+    incr count
+  }
+  ::clock_tree::estimate
+}
+
+
 # The SRAM clock buffers are sized again on their final connections, every
 # buffer at one size at a time. A swap of master drops the estimated wires
 # of the cell's nets until the next estimate: timed before it, the SRAM
@@ -546,6 +598,7 @@ foreach inst [concat $::clock_tree::trunk_insts $::clock_tree::pads] {
 # estimate), and hold into psum_4 failed by 67.1 ps at FF (signoff-node19p).
 # Matched again on that database, nine of them took the level above.
 log_cmd ::clock_tree::match_srams $first_scene
+log_cmd ::clock_tree::isolate_srams
 
 # ----------------------------------------------------------------------------
 # Constraints and repair
@@ -557,6 +610,50 @@ log_cmd source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 ::clock_tree::estimate
 log_cmd ::clock_tree::size_srams $first_scene
+
+# Slew with the margins of the configuration (SLEW_MARGIN, CAP_MARGIN):
+# the placement's repair left the reset's buffer tree to the routed wires,
+# and 98 pins of node-22 stood over Liberty's 320 ps at SS, worst 446.4 ps
+# (signoff-node22p), all on nets of that tree.
+repair_design_helper
+
+# Scan flops that start a path within STRONG_FLOP_SLACK ps (default 30) of
+# failing take SDFHx4 of their threshold voltage, in two rounds. The flow's
+# list of cells not to use bars every SDF* cell from synthesis, and with it
+# from repair, so each scan flop keeps the size of the flop that it
+# replaced. On node-22, u_vec_capture.west_data_q[36] (SDFHx1) drove
+# 18.3 fF with a 240 ps slew and took 149 ps from clock to output, and its
+# inverter 100 ps more, on the worst path (-92.2 ps, signoff-node22p).
+# SDFHx4 is the faster at every load in Liberty's tables (51 ps against
+# 69 ps at 2.88 fF at SS), where SDFHx3 is slower below 5 fF: on node-22's
+# tree database 299 flops within 30 ps took the worst slack from -47.2 ps
+# to -31.9 ps with SDFHx4 and to -61.4 ps with SDFHx3 (scratch sessions).
+# The sizes share the clock pin's capacitance (0.46 fF), so the tree is
+# not changed; the wider cells are legalized after repair.
+set strong_slack [expr {[info exists ::env(STRONG_FLOP_SLACK)] ? $::env(STRONG_FLOP_SLACK) : 30}]
+set strong {}
+for {set round 0} {$round < 2} {incr round} {
+  # the paths are read in full before any master changes under them
+  set chosen {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 \
+                      -slack_max $strong_slack -sort_by_slack] {
+    # a port starts no flop's path
+    if {[catch {sta::sta_to_db_pin [get_property $path_end startpoint]} start] || $start in {"" NULL}} continue
+    if {[catch {$start getInst} inst]} continue
+    if {[regexp {^SDFHx[123]_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} {
+      dict set chosen [$inst getName] $vt
+    }
+  }
+  set found [dict size $chosen]
+  dict for {name vt} $chosen {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster SDFHx4_ASAP7_75t_$vt]
+    dict set strong $name $vt
+  }
+  ::clock_tree::estimate
+  utl::info FLW 969 [format "round %d: %d scan flops within %s ps of failing took SDFHx4, worst slack %.1f ps" \
+                       $round $found $strong_slack [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  if {!$found} break
+}
 
 if {[info exists ::env(CTS_SKIP_REPAIR)] && $::env(CTS_SKIP_REPAIR) == 1} {
   utl::warn FLW 960 "setup and hold repair skipped (CTS_SKIP_REPAIR = 1): the tree's hold misses are left in this database"
