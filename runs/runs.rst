@@ -331,6 +331,19 @@ each level, as written by 'signoff run --record'.
      - n/a
      - n/a
      - n/a
+   * - flat-2
+     - tile base (tile-11, signed off as signoff-tile-6) and node-22 final
+       netlists and SPEF (3168b90; make flat-timing
+       FLAT_TOP_RESULTS=.../node22)
+     - flat timing, func and shift at SS and FF
+     - -92.2 (func SS; 261 endpoints)
+     - -9,463.2
+     - func: -15.5 at SS (81), -30.5 at FF (2,764); shift: -1.1 at SS,
+       -14.7 at FF (652)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - flat-1
      - tile-9 and node-13e final netlists and SPEF (efee35f)
      - flat timing, func and shift at SS and FF
