@@ -49,7 +49,7 @@ Each measured figure names the run (runs/runs.rst) and the commit that gave it.
 | Hold, tile | 0 ps | +3.2 ps at sign-off | signoff-tile-5, 92983df |
 | clk_net period at SS, top | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | placed: +21.2 ps (node-22, rtl-9), +24.7 ps (node-20), **+35.0 ps** (node-19), +18.4 ps (node-18), -166.7 ps (node-17), -347.9 ps (node-13); sign-off: **-92.2 ps, TNS -9.06 ns (219 endpoints: captured data into stage A, reset into the request columns)** on node-22; -105.2 ps on node-20 (stage A from the lane copies); -101.7 ps on node-19; -82.0 ps on node-17; -188.9 ps on node-13e | node-22, 521cad5; node-20, 505bf0e; node-19, 522642d; node-18, 8551ce5; signoff-node22p; signoff-node20p; signoff-node19w; signoff-node17p; signoff-node-3, 30fc023 |
 | Hold, top | 0 ps | node-22: **-2.7 ps at SS, -15.6 ps at TT, -36.1 ps at FF (1,710 endpoints: reset, child flit ports, parent release inputs)**; node-20: -10.5 ps at SS, -35.1 ps at TT, -93.9 ps at FF (4,004 endpoints, 3,636 of them child flit ports into late tiles), no SRAM write-data miss; node-19: met at SS, -67.1 ps at FF (2,493: SRAM write data, child flit inputs, stage C); node-17: -34.7 ps at FF; node-13e without repair: -114.3 ps SS, -106.0 ps FF | signoff-node22p; signoff-node20p; signoff-node19w; signoff-node17p; signoff-node-3 |
-| Flat timing across the hierarchy | met | **func SS: setup -92.2 ps (261 endpoints), hold -15.5 ps (81)**; func FF setup +151.6 ps, hold -30.5 ps (2,764, child flit ports into the tiles); shift SS setup +154.2 ps, hold -1.1 ps (1); shift FF setup +502.5 ps, hold -14.7 ps (652); flat-1 (node-13e) read -181.4 ps and -127.7 ps | flat-2 (checks/flat_timing.mk on the tile and node-22), 3168b90; flat-1, efee35f |
+| Flat timing across the hierarchy | met | **func SS: setup -92.2 ps (261 endpoints), hold -15.5 ps (81)**; func FF setup +151.6 ps, hold -30.5 ps (2,764; worst a child flit port into tile 8); shift SS setup +154.2 ps, hold -1.1 ps (1); shift FF setup +502.5 ps, hold -14.7 ps (652); flat-1 (node-13e) read -181.4 ps and -127.7 ps | flat-2 (checks/flat_timing.mk on the tile and node-22), 3168b90; flat-1, efee35f |
 | Global route overflow | 0 | tile 0; top 0 | tile-6; node-17, node-19 |
 | Router markers, tile | 0 | 0 | signoff-tile-5 |
 | Router markers and DRC, top | 0 | **26,629 after one router pass (node-22; node-20 28,938; node-19 28,139; node-17 27,487; node-13r1 24,908); on node-19 DRC fails 22 of 25 judged rules and LVS traces 1,513 shorts** | node-22; node-20; signoff-node19w; node-17; signoff-node-1 |
