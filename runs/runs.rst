@@ -128,6 +128,33 @@ each level, as written by 'signoff run --record'.
      - 21,957 router markers (patches lost)
      - 44,637 logic cells (final)
      - 7,180.7
+   * - node-23, signoff-node23p
+     - ctn_node, rtl-9, node-22's placed database with the tree stage of
+       a75aea9 (SRAM feed twin, early capture gate, SDFHx4 flops, slew
+       margins), variant node23
+     - GDS after one router pass and the ECO stage; partial sign-off run
+       (macros, grid, parasitics, corners, slack, electrical, power, ir)
+     - +5.1 after the tree's setup repair, -40.9 after hold repair; -46.6
+       sign-off (func SS)
+     - -338.7 after the tree; -1,161 sign-off
+     - sign-off: -5.8 at SS, -18.7 at TT, -42.8 at FF (1,382 endpoints)
+     - 0
+     - 26,345 (router, one pass)
+     - as node-22 placed
+     - as node-22 placed
+   * - signoff-node22w
+     - node-22 (3168b90; run in a worktree of that commit, -D
+       variant=node22 -D synth_variant=node22 --record)
+     - whole sign-off run: SIGNOFF FAIL, 22 passed; failed record (its
+       pending row had nothing left to fail); open routing, ir, drc, lvs,
+       slack, clocks, electrical
+     - -92.2 (func SS)
+     - -9,058
+     - -2.7 at SS, -15.6 at TT, -36.1 at FF (1,710 endpoints)
+     - 0
+     - 23 of 26 DRC rules fail; 1,446 LVS shorts
+     - 50,772 synthesized
+     - 8,977.4 (sign-off)
    * - node-22, signoff-node22p
      - ctn_node, rtl-9 (521cad5), SRAM match (61962a0), variant node22
      - GDS after one router pass and the ECO stage; partial sign-off run

@@ -6,28 +6,28 @@ ctn_node,bench_cycles,7546
 ctn_node,bench_idle_activity_end_ns,6409.36
 ctn_node,bench_idle_activity_start_ns,5500.36
 ctn_node,bench_idle_reductions_per_kcycle,0
-ctn_node,bench_lone_barrier_latency_cycles,26
+ctn_node,bench_lone_barrier_latency_cycles,27
 ctn_node,bench_quarter_activity_end_ns,6594.8
 ctn_node,bench_quarter_activity_start_ns,5685.8
 ctn_node,bench_quarter_reductions_per_kcycle,1000
-ctn_node,bench_reduce_latency_cycles,26
+ctn_node,bench_reduce_latency_cycles,27
 ctn_node,bench_reductions_per_kcycle,1000
 ctn_node,bench_release_latency_cycles,11
-ctn_node,bench_short_credit_reductions_per_kcycle,320
+ctn_node,bench_short_credit_reductions_per_kcycle,304
 ctn_node,bench_vector_records,190
-ctn_node,cell_area_um2,7881.06
+ctn_node,cell_area_um2,8977.42
 ctn_node,core_area_um2,250356
 ctn_node,die_area_um2,251223
 ctn_node,excepted_endpoints,4908
 ctn_node,exceptions,10
-ctn_node,hold_slack_ns,-0.114329
+ctn_node,hold_slack_ns,-0.036148
 ctn_node,max_delays_ns,0.909
 ctn_node,period_ns,0.909
-ctn_node,power_mw,180.546
-ctn_node,setup_slack_ns,-0.188917
-ctn_node,synth_cells,49457
-ctn_node,timed_endpoints,70878
-ctn_node,wire_length_um,797169
+ctn_node,power_mw,182.227
+ctn_node,setup_slack_ns,-0.092232
+ctn_node,synth_cells,50772
+ctn_node,timed_endpoints,75564
+ctn_node,wire_length_um,837812
 port_tile,bench_activity_end_ns,6594.8
 port_tile,bench_activity_start_ns,5685.8
 port_tile,bench_context_command_cycles,65

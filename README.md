@@ -13,9 +13,9 @@ doc/interface.rst, and doc/integration.rst holds the integration notes.
 
 ![Routed port tile (tile-11): the flow's final routing image, scaled](runs/pictures/port_tile_routed.png)
 
-![Routed node (node-20): 16 tiles and the top logic region between tiles 7 and 8; the white crosses are the router's violation markers](runs/pictures/ctn_node_routed.png)
+![Routed node (node-23): 16 tiles and the top logic region between tiles 7 and 8; the white crosses are the router's violation markers](runs/pictures/ctn_node_routed.png)
 
-![Top logic region of node-20, with the router's markers after its one pass](runs/pictures/ctn_node_routed_region.png)
+![Top logic region of node-23, with the router's markers after its one pass](runs/pictures/ctn_node_routed_region.png)
 
 The placed pictures of earlier runs stay in runs/pictures (port_tile_placed.png,
 ctn_node_placed.png).
@@ -24,19 +24,19 @@ The design is **not signed off**. The port tile is signed off: its whole
 `signoff run` gives SIGNOFF PASS (signoff-tile-5 on tile-11,
 runs/tile_route.rst; signoff-tile-6 on the same layout with the current
 RTL). The top has a GDS and whole `signoff run`s in both modes. The latest,
-signoff-node19w on node-19 (rtl-7), gives SIGNOFF FAIL: 21 checks pass;
-routing, ir, drc, lvs, slack, clocks and electrical are open on listed
-rows; levels failed because the tile's PASS predated the RTL changes (run
-again as signoff-tile-6) and record because runs/signoff.csv holds the
-figures of signoff-node-3. The top is routed with one pass of the detailed
-router only. Its timing misses come from three places: stage A's operation
-fan-out (rtl-8 and rtl-9 address it; node-22 with rtl-9 reads -92.2 ps), the routed
-clock trunk, whose wires leave its row so that the tiles' clocks spread by
-70 to 140 ps where the tree stage's estimate balanced them within 3 ps, and
-the SRAM clocks, which the tree stage's match timed with wires that a swap
-of master had dropped (fixed in the flow, not yet in a routed run). RTL
-freeze is declared (doc/plan.rst, RTL Freeze), and the changes after it are
-listed there with their reasons.
+signoff-node22w on node-22 (rtl-9), gives SIGNOFF FAIL: 22 checks pass,
+levels among them; routing, ir, drc, lvs, slack, clocks and electrical are
+open on listed rows; record failed only because its pending row had nothing
+left to fail, and the run's figures are now in runs/signoff.csv. The top is
+routed with one pass of the detailed router only. node-23 (the same RTL and
+placement, with a new tree stage) halves the setup miss: -46.6 ps at SS on
+76 endpoints (signoff-node23p, partial run) against node-22's -92.2 ps on
+219. Its tree gives the SRAM clocks a feed of their own, which freed the
+ungated registers (the reset's misses are gone) but clocks the SRAMs 42 ps
+late at SS and 78 ps at FF, the cause of its hold miss (-42.8 ps at FF) and
+of its slew pins; node-24 gives each SRAM buffer its own feed. RTL freeze
+is declared (doc/plan.rst, RTL Freeze), and the changes after it are listed
+there with their reasons.
 
 ## Targets and results
 
@@ -44,19 +44,19 @@ Each measured figure names the run (runs/runs.rst) and the commit that gave it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS at every level | tile: **SIGNOFF PASS**; top (node-19): **SIGNOFF FAIL**, 21 passed; failed: levels (the tile's PASS predated the RTL), record; open: routing, ir, drc, lvs, slack, clocks, electrical. signoff-node-3 (node-13e): SIGNOFF OPEN, 20 passed. Partial run on node-20: macros, grid, power, parasitics, corners pass; slack, electrical, ir open | signoff-tile-5, 92983df; signoff-node19w (node-19, 522642d); signoff-node-3, 30fc023; signoff-node20p (node-20, 505bf0e) |
+| Whole sign-off run | SIGNOFF PASS at every level | tile: **SIGNOFF PASS**; top (node-22): **SIGNOFF FAIL**, 22 passed; failed: record (its pending row had nothing left to fail); open: routing, ir, drc, lvs, slack, clocks, electrical. Partial run on node-23: macros, grid, power, parasitics, corners pass; slack, electrical, ir open | signoff-tile-5, 92983df; signoff-node22w (node-22, 3168b90); signoff-node23p (node-23, a75aea9) |
 | clk_net period at SS, tile | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | +33.3 ps placed (tile-3); +3.0 ps at sign-off, SS and FF, func and shift | tile-3; signoff-tile-5, 92983df |
 | Hold, tile | 0 ps | +3.2 ps at sign-off | signoff-tile-5, 92983df |
-| clk_net period at SS, top | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | placed: +21.2 ps (node-22, rtl-9), +24.7 ps (node-20), **+35.0 ps** (node-19), +18.4 ps (node-18), -166.7 ps (node-17), -347.9 ps (node-13); sign-off: **-92.2 ps, TNS -9.06 ns (219 endpoints: captured data into stage A, reset into the request columns)** on node-22; -105.2 ps on node-20 (stage A from the lane copies); -101.7 ps on node-19; -82.0 ps on node-17; -188.9 ps on node-13e | node-22, 521cad5; node-20, 505bf0e; node-19, 522642d; node-18, 8551ce5; signoff-node22p; signoff-node20p; signoff-node19w; signoff-node17p; signoff-node-3, 30fc023 |
-| Hold, top | 0 ps | node-22: **-2.7 ps at SS, -15.6 ps at TT, -36.1 ps at FF (1,710 endpoints: reset, child flit ports, parent release inputs)**; node-20: -10.5 ps at SS, -35.1 ps at TT, -93.9 ps at FF (4,004 endpoints, 3,636 of them child flit ports into late tiles), no SRAM write-data miss; node-19: met at SS, -67.1 ps at FF (2,493: SRAM write data, child flit inputs, stage C); node-17: -34.7 ps at FF; node-13e without repair: -114.3 ps SS, -106.0 ps FF | signoff-node22p; signoff-node20p; signoff-node19w; signoff-node17p; signoff-node-3 |
+| clk_net period at SS, top | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | placed: +21.2 ps (node-22, rtl-9), +24.7 ps (node-20), **+35.0 ps** (node-19), -347.9 ps (node-13); sign-off: **-46.6 ps, TNS -1.16 ns (76 endpoints: stage A from the operation copies' compare bits, parent release inputs)** on node-23; -92.2 ps (219 endpoints) on node-22; -105.2 ps on node-20; -101.7 ps on node-19; -188.9 ps on node-13e | node-22, 521cad5; node-20, 505bf0e; node-19, 522642d; signoff-node23p (a75aea9); signoff-node22w; signoff-node20p; signoff-node19w; signoff-node-3, 30fc023 |
+| Hold, top | 0 ps | node-23: **-5.8 ps at SS, -18.7 ps at TT, -42.8 ps at FF (1,382 endpoints: SRAM inputs, whose clocks stand 78 ps late at FF, parent release inputs, child flit data)**; node-22: -2.7, -15.6 and -36.1 ps (1,710: reset, child flit ports, parent release inputs); node-20: -93.9 ps at FF; node-19: -67.1 ps at FF | signoff-node23p; signoff-node22w; signoff-node20p; signoff-node19w |
 | Flat timing across the hierarchy | met | **func SS: setup -92.2 ps (261 endpoints), hold -15.5 ps (81)**; func FF setup +151.6 ps, hold -30.5 ps (2,764; worst a child flit port into tile 8); shift SS setup +154.2 ps, hold -1.1 ps (1); shift FF setup +502.5 ps, hold -14.7 ps (652); flat-1 (node-13e) read -181.4 ps and -127.7 ps | flat-2 (checks/flat_timing.mk on the tile and node-22), 3168b90; flat-1, efee35f |
 | Global route overflow | 0 | tile 0; top 0 | tile-6; node-17, node-19 |
 | Router markers, tile | 0 | 0 | signoff-tile-5 |
-| Router markers and DRC, top | 0 | **26,629 after one router pass (node-22; node-20 28,938; node-19 28,139; node-17 27,487; node-13r1 24,908); on node-19 DRC fails 22 of 25 judged rules and LVS traces 1,513 shorts** | node-22; node-20; signoff-node19w; node-17; signoff-node-1 |
-| Slew | Liberty's 320 ps | tile: none (17 pins before the ECO stage); top: **98 pins on node-22, worst 446.4 ps at SS**; 14 on node-20, 3 on node-19 | signoff-tile-5; signoff-node22p; signoff-node20p; signoff-node19w |
+| Router markers and DRC, top | 0 | **26,345 after one router pass (node-23; node-22 26,629; node-20 28,938); on node-22 DRC fails 23 of 26 judged rules and LVS traces 1,446 shorts** | node-23; signoff-node22w |
+| Slew | Liberty's 320 ps | tile: none (17 pins before the ECO stage); top: **37 pins on node-23, worst 403.0 ps at SS, all on the SRAM clock feed**; 98 on node-22 (its reset tree), 14 on node-20, 3 on node-19 | signoff-tile-5; signoff-node23p; signoff-node22w; signoff-node20p; signoff-node19w |
 | Tile clock insertion delay | allowed for by the top | 270.2 ps SS, 167.8 ps FF, 204.9 ps TT (tile-9: 269.5, 167.3, 204.3) | views of tile-11 |
-| Top clock tree: tiles, neighbours, top registers | 20 ps between neighbours | **routed node-22, after the ECO stage's trunk trim: tile pins spread 37.7 ps at SS and 43.6 ps at FF (79.9 and 70.1 before it), 3 faults at SS and 4 at FF**; node-20: 71.0 ps after the trim, 11 faults at SS; node-19: 81.7 ps, 6 faults; node-17: 39.3 ps, 4 faults; port register skew on node-19: 65 of 845 port registers over 45.45 ps, worst 56.2 ps | clock-report-ctn_node on node-22, node-20, node-19, node-17; signoff-node19w |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.148% (1.03 mV); top with the grid over the SRAMs: **VDD passes, VSS 3.28%** (node-22), 3.06% (node-20), VDD 2.34% and VSS 2.81% (node-19); 8.19% and 6.45% with node-15's grid (node-17); 18.58% and 13.93% on node-13e | signoff-tile-5; signoff-node22p; signoff-node20p; signoff-node19w; signoff-node17p; signoff-node-3 |
+| Top clock tree: tiles, neighbours, top registers | 20 ps between neighbours | **routed node-23, after the ECO stage's trunk trim: tile pins spread 25.3 ps at SS and 24.2 ps at FF, no fault at SS and 2 at FF (21.3 and 20.7 ps); top registers spread 84.5 ps at SS (node-22: 122.5 ps)**; node-22: 37.7 ps, 3 and 4 faults; node-20: 71.0 ps, 11 faults; port register skew on node-22: 6 of 845 port registers over 45.45 ps, worst 65.3 ps (node-19: 65) | clock-report-ctn_node on node-23, node-22, node-20; signoff-node22w |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.148% (1.03 mV); top with the grid over the SRAMs: **VDD passes, VSS 3.65%** (node-23, at an SRAM clock buffer), 3.28% (node-22), 3.06% (node-20), 2.81% (node-19); 18.58% and 13.93% on node-13e | signoff-tile-5; signoff-node23p; signoff-node22w; signoff-node20p; signoff-node19w; signoff-node-3 |
 | Reductions per 1,000 cycles | 1,000 | 1,000 | rtl-9, 521cad5 |
 | Reduction latency | 33 cycles or fewer | 27 (26 before the capture registers) | rtl-5, 3dafee6; rtl-9, 521cad5 |
 | Release latency | 12 cycles or fewer | 11 | rtl-9, 521cad5 |
@@ -86,51 +86,53 @@ coverage bars met, and coverage in CI; constraints for both modes at both
 levels; the flow of both levels to GDS with its own floorplan, pin plan,
 macro placement, power grid, scan, clock-tree and ECO scripts; the tile's
 whole `signoff run`, SIGNOFF PASS (signoff-tile-5); the top's whole
-`signoff run` in both modes to its verdict (signoff-node-3, SIGNOFF OPEN),
-whose lock, design, bench, coverage, mutants, gate-level runs, equivalence,
-structure, crossings, placement, grid, parasitics, corners, power, SDC
-audit (sdc, constrained, exceptions) and goals checks pass; flat timing across the hierarchy; the own
+`signoff run` in both modes to its verdict (signoff-node22w, SIGNOFF
+FAIL, recorded in runs/signoff.csv), whose lock, size, design, bench,
+coverage, mutants, gate-level runs, equivalence, rtl, structure,
+crossings, placement, grid, macros, parasitics, corners, power, SDC audit
+(sdc, constrained, exceptions), levels and goals checks pass; flat timing across the hierarchy; the own
 checks of what sign-off does not measure (runs/own_checks.rst), each seen to
 fail on its bad input: the scan shift passes through all 17 top chains and
 both tile chains, the four-state run, channels, SLVT share and gated flops
 pass.
 
 Open, each listed in signoff/pending with its figure:
-- The top's setup at SS: -105.2 ps on node-20 (signoff-node20p), 105 of
-  116 endpoints on stage A from the lane copies of its operation (rtl-8),
-  whose decode of the subtract bit and fan-out took 298 ps. rtl-9 decodes
-  it into four copies a lane. node-22 (rtl-9), routed, reads -92.2 ps
-  (signoff-node22p, 219 endpoints): the captured data into stage A and
-  the reset into the request columns; the operation copies start no miss.
-- The top's hold: -36.1 ps at FF on node-22 (1,710 endpoints: reset,
-  child flit ports, parent release inputs); node-20 read -93.9 ps. The
-  SRAM write-data misses of node-19 (-67.1 ps) are gone.
+- The top's setup at SS: -46.6 ps on node-23 (signoff-node23p, 76
+  endpoints): a_data of stage A from the compare bits of the lane-operation
+  copies (49), the parent release inputs (23, -3.2 ps) and four child flit
+  valid ports. node-22 read -92.2 ps (signoff-node22w, 219 endpoints), on
+  the captured data into stage A, launched from the latest gated branch,
+  and on the reset from the ungated registers, which the SRAM clock
+  buffers' wires had made 65 ps late; node-23's tree takes both out.
+- The top's hold: -42.8 ps at FF on node-23 (1,382 endpoints): the SRAM
+  inputs (about 620), the parent release inputs (227, -23.9 ps) and the
+  child flit data into the tiles (525, -7.2 ps); node-22 read -36.1 ps
+  (1,710), node-20 -93.9 ps.
+- The SRAM clocks: node-23's single feed for all eleven SRAM clock
+  buffers routed with 403 ps slews at their inputs and clocks the SRAMs
+  42 ps after the registers at SS and 78 ps at FF (node-22: on time at SS,
+  20 to 37 ps late at FF). node-24 gives each buffer a feed of its own; the
+  match is still made at SS alone.
 - The top's clock trunk: routed, its nets leave the trunk's row, so the
-  tiles' clock pins spread by 81.7 ps (node-19) and 140.5 ps (node-20)
-  where the tree stage's estimate balanced them within 3 ps, and the
-  global route's estimate is no better. The ECO stage now trims the trunk
-  by threshold voltage on the extracted layout (node-20: 71.0 ps left at
-  SS), but the tiles stay 25 ps early at SS and 54 ps late at FF against
-  the registers. The trunk needs routing of its own before the signal
-  nets. Port register skew fails on 65 of 845 registers (signoff-node19w).
-- The SRAM clocks: the tree stage's match timed its trials with wires that
-  a swap of master had dropped, and left the SRAMs 30 to 59 ps late. With
-  the fix (commit 61962a0) node-22's tree clocks them -1.7 to +17.7 ps from
-  the registers' mean at SS, but still 27 to 42 ps late at FF, since the
-  match is made at SS alone.
-- The top's routing: one pass of the detailed router (28,938 violations on
-  node-20) in the top logic region, where the strip's buses end. DRC (22 of
-  25 rules) and LVS (1,513 shorts) on node-19 follow from it.
-- The top's static IR drop: VSS 3.28% on node-22 against 2.5%, worst at an
-  SRAM clock buffer; VDD passes. Sign-off takes each 64x64 SRAM at 7.25
-  mW, its Liberty view's 6.05 mW plus the limits' 1.2 mW, where the
-  requirements estimate 1.2 mW in all: this is listed as a locked limit
-  that misstates the requirements (sram_power_estimate in signoff/pending).
-- Slew: 98 pins of the top over 320 ps at SS on node-22 (14 on node-20),
-  left by the ECO stage, which does not repair them on the top; not yet
-  examined.
-- record: runs/signoff.csv holds the figures of signoff-node-3; node-19's
-  whole run was of a flow variant and not recorded.
+  tree stage's estimate that balances it is off by tens of ps, differently
+  each run. The ECO stage trims it by threshold voltage on the extracted
+  layout: node-23's tile pins spread 25.3 ps at SS and 24.2 ps at FF after
+  it (55.6 and 47.4 before), with two neighbour pairs 0.7 and 1.3 ps over
+  the 20 ps bar at FF. The trunk needs routing of its own before the signal
+  nets. Port register skew fails on 6 of 845 registers on node-22
+  (signoff-node22w; 65 on node-19).
+- The top's routing: one pass of the detailed router (26,345 violations on
+  node-23) in the top logic region, where the strip's buses end. DRC (23 of
+  26 rules) and LVS (1,446 shorts) on node-22 follow from it.
+- The top's static IR drop: VSS 3.65% on node-23 (3.28% on node-22)
+  against 2.5%, worst at an SRAM clock buffer; VDD passes. Sign-off takes
+  each 64x64 SRAM at 7.25 mW, its Liberty view's 6.05 mW plus the limits'
+  1.2 mW, where the requirements estimate 1.2 mW in all: this is listed as
+  a locked limit that misstates the requirements (sram_power_estimate in
+  signoff/pending).
+- Slew: 37 pins of the top over 320 ps at SS on node-23, all on the SRAM
+  clock feed (node-22: 98 on its reset tree, which node-23's slew margins
+  repaired); the ECO stage reports and does not repair them on the top.
 - Hold by threshold voltage in the ECO stage was written and tried on
   node-19's database; OpenROAD stopped with signal 11 in its loop over the
   hold paths, so it is not in the flow.
@@ -167,7 +169,7 @@ $FLOW_HOME, Yosys, Verilator, Icarus Verilog, KLayout, rumur (apt, for
     make reroute-ctn_node           # further router passes on the top (variant reroute)
     make flat-timing                # flat timing of the node with its 16 tiles
     make signoff                    # both levels to GDS, signoff, own checks
-    scripts/route_pictures.sh eco eco  # the routed pictures above, from the flow's images
+    scripts/route_pictures.sh node23 base  # the routed pictures above, from the flow's images
     bash .ci/run                    # the CI checks (test command)
 
 The whole sign-off runs of this session judged flow variants: each level's
