@@ -286,30 +286,30 @@ proc ::clock_tree::match_srams {scene} {
 # routed and extracted they clocked them 65 ps after (scratch sessions on
 # node-22's 4_cts.odb and 6_final.odb with its SPEF), and the reset's paths
 # from u_reset.stage2_n into the request columns failed by 67.2 ps
-# (signoff-node22p). Each net that feeds SRAM buffers and registers alike
-# therefore gets a twin of its driver, on the same input, that drives the
-# SRAM buffers alone, so that their wires load no register's clock.
+# (signoff-node22p). Each SRAM buffer on a net that also feeds registers
+# therefore gets a twin of that net's driver, beside it and on the same
+# input, which drives that SRAM buffer alone, so that the SRAMs' wires
+# load no register's clock. node-23 gave one twin to all eleven: its net
+# ran 403 ps slews at their inputs and clocked the SRAMs 42 ps after the
+# registers at SS and 78 ps at FF, where hold into psum_6's write data
+# failed by 42.8 ps (signoff-node23p).
 proc ::clock_tree::isolate_srams {} {
   variable sram_buffers
   set block [ord::get_db_block]
-  set feeds {}
-  foreach buffer $sram_buffers {
-    dict lappend feeds [[[input_of $buffer] getNet] getName] $buffer
-  }
   set count 0
-  dict for {net_name buffers} $feeds {
-    set net    [$block findNet $net_name]
+  foreach buffer $sram_buffers {
+    set net    [[input_of $buffer] getNet]
     set driver ""
     set others 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
-      } elseif {[$iterm isInputSignal] && [lsearch -exact $buffers [$iterm getInst]] < 0} {
+      } elseif {[$iterm isInputSignal] && ![string match clock_sram_* [[$iterm getInst] getName]]} {
         incr others
       }
     }
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      utl::error FLW 967 "SRAM clock net $net_name has no driving buffer"
+      utl::error FLW 967 "SRAM clock net [$net getName] has no driving buffer"
     }
     if {!$others} continue
     lassign [$driver getLocation] x y
@@ -318,13 +318,11 @@ proc ::clock_tree::isolate_srams {} {
     set feed [odb::dbNet_create $block "clock_feed_sram_${count}_out"]
     $feed setSigType CLOCK
     [lindex [buffer_pins $twin] 1] connect $feed
-    foreach buffer $buffers {
-      set input [input_of $buffer]
-      $input disconnect
-      $input connect $feed
-    }
-    utl::info FLW 968 [format "%d SRAM clock buffers moved from %s to %s, a twin of %s" \
-                         [llength $buffers] $net_name [$feed getName] [$driver getName]]
+    set input [input_of $buffer]
+    $input disconnect
+    $input connect $feed
+    utl::info FLW 968 [format "%s moved from %s to %s, a twin of %s" \
+                         [$buffer getName] [$net getName] [$feed getName] [$driver getName]]
     incr count
   }
   ::clock_tree::estimate
