@@ -784,13 +784,22 @@ the latest branch, they brought the tile's hold buffers from 2,050 to 1,609
 and cleared the global-route overflow at the child pins (run tile-6). The
 child data inputs still take about three hold buffers each at FF.
 
-At the top, the same balancing leaves the gate of stage A's operation
-copies early (rtl-8), since those registers launch stage A's longest
-paths. Each SRAM hangs from its own buffer on the register tree, at the
-level (the leaf's input or up to two levels above) and size that bring its
-clock pins nearest the registers' mean at SS; the wires are estimated
-again after every size tried, because a swap of master drops the cell's
-estimated wires. The routed trunk does not follow its estimate: its long
+At the top, the same balancing leaves two gates early on purpose: that of
+stage A's operation copies (rtl-8) and the capture gate of the west and
+east data, since both launch stage A's longest paths, while the tiles'
+paths into the capture registers have setup margin for the hold buffers
+that this costs (run node-23). Each SRAM hangs from its own buffer on the
+register tree, at the level (the leaf's input or up to two levels above)
+and size that bring its clock pins nearest the registers' mean at SS; the
+wires are estimated again after every size tried, because a swap of master
+drops the cell's estimated wires. Where that level's net also clocks
+registers, the SRAM buffer takes its clock from a twin of the net's driver
+instead, so that the SRAMs' long wires load no register's clock: on
+node-22 they had made the 466 ungated registers 65 ps late once routed.
+node-23 gave all SRAM buffers one twin, whose routed net clocked the SRAMs
+42 ps late at SS and 78 ps at FF; each buffer now has a twin of its own
+(run node-24). Scan flops that start a path within 30 ps of failing after
+the tree take the strongest scan flop, SDFHx4. The routed trunk does not follow its estimate: its long
 nets leave the trunk's row for tracks over the tiles, and the tile pins
 spread by 70 to 140 ps where the tree stage balanced them within 3 ps
 (runs node-19 and node-20). The ECO stage therefore trims the trunk, the
