@@ -166,6 +166,16 @@ each level, as written by 'signoff run --record'.
      - 26,629 (router, one pass)
      - 65,028 placed
      - 7,713 placed
+   * - ci-12
+     - fresh clone of 269032c, empty HOME
+     - CI
+     - 10 passed, 0 failed, 21 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - ci-11
      - fresh clone of 21f5c3c, empty HOME
      - CI
