@@ -172,11 +172,13 @@ $FLOW_HOME, Yosys, Verilator, Icarus Verilog, KLayout, rumur (apt, for
     scripts/route_pictures.sh node23 base  # the routed pictures above, from the flow's images
     bash .ci/run                    # the CI checks (test command)
 
-The whole sign-off runs of this session judged flow variants: each level's
-ECO stage ran again on its routed database in the variant eco
-(`signoff run signoff/port_tile.toml -D variant=eco`, and the same for
-ctn_node); `make final-port_tile` and `make final-ctn_node` run the same
-stages in the base flow.
+The sign-off runs of the top judge flow variants: signoff-node22w ran
+`signoff run signoff/ctn_node.toml -D variant=node22 -D
+synth_variant=node22 --record`, and node-23 and node-24 start from
+node-22's placed database with the tree stage of their commits (runs/).
+The tile's whole runs judged its variant eco, its ECO stage run again on
+the routed database. `make final-port_tile` and `make final-ctn_node` run
+the same stages in the base flow.
 
 The test command is `bash .ci/run`. It installs its Debian packages, then runs
 scripts/ci_checks.sh: the lock; `signoff run --only lock,design,bench,coverage,mutants`
