@@ -128,6 +128,19 @@ each level, as written by 'signoff run --record'.
      - 21,957 router markers (patches lost)
      - 44,637 logic cells (final)
      - 7,180.7
+   * - node-24, signoff-node24p
+     - ctn_node, rtl-9, node-22's placed database with the tree stage of
+       269032c (one SRAM feed twin for each SRAM clock buffer), variant
+       node24
+     - GDS after one router pass and the ECO stage; partial sign-off run
+       (macros, grid, parasitics, corners, slack, electrical, power, ir)
+     - -41.6 after the tree; +0.1 in the ECO stage; -1.0 sign-off (func SS)
+     - -242.5 after the tree; -9.0 sign-off
+     - sign-off: -1.1 at SS, -16.0 at TT, -22.2 at FF (336 endpoints)
+     - 0
+     - 25,943 (router, one pass)
+     - as node-22 placed
+     - as node-22 placed
    * - node-23, signoff-node23p
      - ctn_node, rtl-9, node-22's placed database with the tree stage of
        a75aea9 (SRAM feed twin, early capture gate, SDFHx4 flops, slew
@@ -364,6 +377,17 @@ each level, as written by 'signoff run --record'.
      - 10 passed, 0 failed, 36 minutes
      - n/a
      - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - flat-3
+     - tile base and node-23 final netlists and SPEF (86f3326)
+     - flat timing, func and shift at SS and FF
+     - -46.6 (func SS; 96 endpoints)
+     - -1,618.8
+     - func: -9.1 at SS (84), -42.8 at FF (3,219); shift: met at SS,
+       -42.8 at FF (632)
      - n/a
      - n/a
      - n/a

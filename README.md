@@ -13,9 +13,9 @@ doc/interface.rst, and doc/integration.rst holds the integration notes.
 
 ![Routed port tile (tile-11): the flow's final routing image, scaled](runs/pictures/port_tile_routed.png)
 
-![Routed node (node-23): 16 tiles and the top logic region between tiles 7 and 8; the white crosses are the router's violation markers](runs/pictures/ctn_node_routed.png)
+![Routed node (node-24): 16 tiles and the top logic region between tiles 7 and 8; the white crosses are the router's violation markers](runs/pictures/ctn_node_routed.png)
 
-![Top logic region of node-23, with the router's markers after its one pass](runs/pictures/ctn_node_routed_region.png)
+![Top logic region of node-24, with the router's markers after its one pass](runs/pictures/ctn_node_routed_region.png)
 
 The placed pictures of earlier runs stay in runs/pictures (port_tile_placed.png,
 ctn_node_placed.png).
@@ -28,13 +28,15 @@ signoff-node22w on node-22 (rtl-9), gives SIGNOFF FAIL: 22 checks pass,
 levels among them; routing, ir, drc, lvs, slack, clocks and electrical are
 open on listed rows; record failed only because its pending row had nothing
 left to fail, and the run's figures are now in runs/signoff.csv. The top is
-routed with one pass of the detailed router only. node-23 (the same RTL and
-placement, with a new tree stage) halves the setup miss: -46.6 ps at SS on
-76 endpoints (signoff-node23p, partial run) against node-22's -92.2 ps on
-219. Its tree gives the SRAM clocks a feed of their own, which freed the
-ungated registers (the reset's misses are gone) but clocks the SRAMs 42 ps
-late at SS and 78 ps at FF, the cause of its hold miss (-42.8 ps at FF) and
-of its slew pins; node-24 gives each SRAM buffer its own feed. RTL freeze
+routed with one pass of the detailed router only. Two new tree stages on
+node-22's placement brought its timing close: node-24 reads setup -1.0 ps
+at SS on 16 endpoints (port paths) and hold -22.2 ps at FF on 336
+(signoff-node24p, partial run), against node-22's -92.2 ps on 219 and
+-36.1 ps on 1,710. The SRAM clock buffers now take their clock from twins
+of the register-tree driver, one each, so that their wires no longer make
+the ungated registers late (node-22) nor the SRAMs themselves (node-23,
+with one twin for all); the capture gate is left early; scan flops on
+near-failing paths are SDFHx4; slew is repaired with margins. RTL freeze
 is declared (doc/plan.rst, RTL Freeze), and the changes after it are listed
 there with their reasons.
 
@@ -44,19 +46,19 @@ Each measured figure names the run (runs/runs.rst) and the commit that gave it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS at every level | tile: **SIGNOFF PASS**; top (node-22): **SIGNOFF FAIL**, 22 passed; failed: record (its pending row had nothing left to fail); open: routing, ir, drc, lvs, slack, clocks, electrical. Partial run on node-23: macros, grid, power, parasitics, corners pass; slack, electrical, ir open | signoff-tile-5, 92983df; signoff-node22w (node-22, 3168b90); signoff-node23p (node-23, a75aea9) |
+| Whole sign-off run | SIGNOFF PASS at every level | tile: **SIGNOFF PASS**; top (node-22): **SIGNOFF FAIL**, 22 passed; failed: record (its pending row had nothing left to fail); open: routing, ir, drc, lvs, slack, clocks, electrical. Partial runs on node-24 and node-23: macros, grid, power, parasitics, corners pass; slack, electrical, ir open | signoff-tile-5, 92983df; signoff-node22w (node-22, 3168b90); signoff-node24p (node-24, 269032c); signoff-node23p (node-23, a75aea9) |
 | clk_net period at SS, tile | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | +33.3 ps placed (tile-3); +3.0 ps at sign-off, SS and FF, func and shift | tile-3; signoff-tile-5, 92983df |
 | Hold, tile | 0 ps | +3.2 ps at sign-off | signoff-tile-5, 92983df |
-| clk_net period at SS, top | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | placed: +21.2 ps (node-22, rtl-9), +24.7 ps (node-20), **+35.0 ps** (node-19), -347.9 ps (node-13); sign-off: **-46.6 ps, TNS -1.16 ns (76 endpoints: stage A from the operation copies' compare bits, parent release inputs)** on node-23; -92.2 ps (219 endpoints) on node-22; -105.2 ps on node-20; -101.7 ps on node-19; -188.9 ps on node-13e | node-22, 521cad5; node-20, 505bf0e; node-19, 522642d; signoff-node23p (a75aea9); signoff-node22w; signoff-node20p; signoff-node19w; signoff-node-3, 30fc023 |
-| Hold, top | 0 ps | node-23: **-5.8 ps at SS, -18.7 ps at TT, -42.8 ps at FF (1,382 endpoints: SRAM inputs, whose clocks stand 78 ps late at FF, parent release inputs, child flit data)**; node-22: -2.7, -15.6 and -36.1 ps (1,710: reset, child flit ports, parent release inputs); node-20: -93.9 ps at FF; node-19: -67.1 ps at FF | signoff-node23p; signoff-node22w; signoff-node20p; signoff-node19w |
-| Flat timing across the hierarchy | met | **func SS: setup -92.2 ps (261 endpoints), hold -15.5 ps (81)**; func FF setup +151.6 ps, hold -30.5 ps (2,764; worst a child flit port into tile 8); shift SS setup +154.2 ps, hold -1.1 ps (1); shift FF setup +502.5 ps, hold -14.7 ps (652); flat-1 (node-13e) read -181.4 ps and -127.7 ps | flat-2 (checks/flat_timing.mk on the tile and node-22), 3168b90; flat-1, efee35f |
+| clk_net period at SS, top | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | placed: +21.2 ps (node-22, rtl-9), +24.7 ps (node-20), **+35.0 ps** (node-19), -347.9 ps (node-13); sign-off: **-1.0 ps, TNS -9.0 ps (16 endpoints: parent release inputs, two child flit valid ports)** on node-24; -46.6 ps (76) on node-23; -92.2 ps (219) on node-22; -105.2 ps on node-20; -101.7 ps on node-19; -188.9 ps on node-13e | node-22, 521cad5; node-20, 505bf0e; node-19, 522642d; signoff-node24p (269032c); signoff-node23p (a75aea9); signoff-node22w; signoff-node20p; signoff-node19w; signoff-node-3, 30fc023 |
+| Hold, top | 0 ps | node-24: **-1.1 ps at SS, -16.0 ps at TT, -22.2 ps at FF (336 endpoints: rst_net_n, parent release inputs, SRAM write data, child flit data)**; node-23: -5.8, -18.7 and -42.8 ps (1,382); node-22: -2.7, -15.6 and -36.1 ps (1,710); node-20: -93.9 ps at FF; node-19: -67.1 ps at FF | signoff-node24p; signoff-node23p; signoff-node22w; signoff-node20p; signoff-node19w |
+| Flat timing across the hierarchy | met | **func SS: setup -46.6 ps (96 endpoints), hold -9.1 ps (84)** on node-23; func FF setup +155.0 ps, hold -42.8 ps (3,219); shift SS met; shift FF hold -42.8 ps (632); node-22 (flat-2): -92.2 ps setup, -30.5 ps FF hold; flat-1 (node-13e): -181.4 ps and -127.7 ps; not run on node-24 | flat-3 (checks/flat_timing.mk on the tile and node-23), 86f3326; flat-2, 3168b90; flat-1, efee35f |
 | Global route overflow | 0 | tile 0; top 0 | tile-6; node-17, node-19 |
 | Router markers, tile | 0 | 0 | signoff-tile-5 |
-| Router markers and DRC, top | 0 | **26,345 after one router pass (node-23; node-22 26,629; node-20 28,938); on node-22 DRC fails 23 of 26 judged rules and LVS traces 1,446 shorts** | node-23; signoff-node22w |
-| Slew | Liberty's 320 ps | tile: none (17 pins before the ECO stage); top: **37 pins on node-23, worst 403.0 ps at SS, all on the SRAM clock feed**; 98 on node-22 (its reset tree), 14 on node-20, 3 on node-19 | signoff-tile-5; signoff-node23p; signoff-node22w; signoff-node20p; signoff-node19w |
+| Router markers and DRC, top | 0 | **25,943 after one router pass (node-24; node-23 26,345; node-22 26,629); on node-22 DRC fails 23 of 26 judged rules and LVS traces 1,446 shorts** | node-24; signoff-node22w |
+| Slew | Liberty's 320 ps | tile: none (17 pins before the ECO stage); top: **9 pins at FF on node-24, worst 327.6 ps, none at SS**; 37 at SS on node-23 (its single SRAM feed), 98 on node-22 (its reset tree) | signoff-tile-5; signoff-node24p; signoff-node23p; signoff-node22w |
 | Tile clock insertion delay | allowed for by the top | 270.2 ps SS, 167.8 ps FF, 204.9 ps TT (tile-9: 269.5, 167.3, 204.3) | views of tile-11 |
-| Top clock tree: tiles, neighbours, top registers | 20 ps between neighbours | **routed node-23, after the ECO stage's trunk trim: tile pins spread 25.3 ps at SS and 24.2 ps at FF, no fault at SS and 2 at FF (21.3 and 20.7 ps); top registers spread 84.5 ps at SS (node-22: 122.5 ps)**; node-22: 37.7 ps, 3 and 4 faults; node-20: 71.0 ps, 11 faults; port register skew on node-22: 6 of 845 port registers over 45.45 ps, worst 65.3 ps (node-19: 65) | clock-report-ctn_node on node-23, node-22, node-20; signoff-node22w |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.148% (1.03 mV); top with the grid over the SRAMs: **VDD passes, VSS 3.65%** (node-23, at an SRAM clock buffer), 3.28% (node-22), 3.06% (node-20), 2.81% (node-19); 18.58% and 13.93% on node-13e | signoff-tile-5; signoff-node23p; signoff-node22w; signoff-node20p; signoff-node19w; signoff-node-3 |
+| Top clock tree: tiles, neighbours, top registers | 20 ps between neighbours | **routed node-24, after the ECO stage's trunk trim: tile pins spread 23.1 ps at SS and 26.2 ps at FF, no fault at SS and 1 at FF (20.2 ps); SRAM clock pins 12 ps before the registers' mean at SS and 4 ps after it at FF**; node-23: 25.3 ps, 0 and 2 faults, SRAMs 78 ps late at FF; node-22: 37.7 ps, 3 and 4 faults; port register skew on node-22: 6 of 845 port registers over 45.45 ps, worst 65.3 ps (node-19: 65) | clock-report-ctn_node on node-24, node-23, node-22; signoff-node22w |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.148% (1.03 mV); top with the grid over the SRAMs: **VDD passes, VSS 2.77%** (node-24, at an SRAM clock buffer), 3.65% (node-23), 3.28% (node-22), 2.81% (node-19); 18.58% and 13.93% on node-13e | signoff-tile-5; signoff-node24p; signoff-node23p; signoff-node22w; signoff-node19w; signoff-node-3 |
 | Reductions per 1,000 cycles | 1,000 | 1,000 | rtl-9, 521cad5 |
 | Reduction latency | 33 cycles or fewer | 27 (26 before the capture registers) | rtl-5, 3dafee6; rtl-9, 521cad5 |
 | Release latency | 12 cycles or fewer | 11 | rtl-9, 521cad5 |
@@ -97,42 +99,36 @@ both tile chains, the four-state run, channels, SLVT share and gated flops
 pass.
 
 Open, each listed in signoff/pending with its figure:
-- The top's setup at SS: -46.6 ps on node-23 (signoff-node23p, 76
-  endpoints): a_data of stage A from the compare bits of the lane-operation
-  copies (49), the parent release inputs (23, -3.2 ps) and four child flit
-  valid ports. node-22 read -92.2 ps (signoff-node22w, 219 endpoints), on
-  the captured data into stage A, launched from the latest gated branch,
-  and on the reset from the ungated registers, which the SRAM clock
-  buffers' wires had made 65 ps late; node-23's tree takes both out.
-- The top's hold: -42.8 ps at FF on node-23 (1,382 endpoints): the SRAM
-  inputs (about 620), the parent release inputs (227, -23.9 ps) and the
-  child flit data into the tiles (525, -7.2 ps); node-22 read -36.1 ps
-  (1,710), node-20 -93.9 ps.
-- The SRAM clocks: node-23's single feed for all eleven SRAM clock
-  buffers routed with 403 ps slews at their inputs and clocks the SRAMs
-  42 ps after the registers at SS and 78 ps at FF (node-22: on time at SS,
-  20 to 37 ps late at FF). node-24 gives each buffer a feed of its own; the
-  match is still made at SS alone.
+- The top's setup at SS: -1.0 ps on node-24 (signoff-node24p, 16
+  endpoints): the parent release inputs (14) and two child flit valid
+  ports into the tiles. node-23 read -46.6 ps (76) and node-22 -92.2 ps
+  (signoff-node22w, 219).
+- The top's hold: -22.2 ps at FF on node-24 (336 endpoints): rst_net_n,
+  the parent release inputs (192, -21.8 ps), the SRAM write data (33,
+  -7.4 ps), the child flit data into the tiles (106, -1.9 ps). The parent
+  release inputs sit in a window that the port budgets leave narrow: hold
+  repair at FF costs their setup at SS.
+- The whole-run checks were last run on node-22 (signoff-node22w); node-24
+  has had the partial run only, and no flat timing.
 - The top's clock trunk: routed, its nets leave the trunk's row, so the
   tree stage's estimate that balances it is off by tens of ps, differently
   each run. The ECO stage trims it by threshold voltage on the extracted
-  layout: node-23's tile pins spread 25.3 ps at SS and 24.2 ps at FF after
-  it (55.6 and 47.4 before), with two neighbour pairs 0.7 and 1.3 ps over
-  the 20 ps bar at FF. The trunk needs routing of its own before the signal
-  nets. Port register skew fails on 6 of 845 registers on node-22
+  layout: node-24's tile pins spread 23.1 ps at SS and 26.2 ps at FF after
+  it (61.9 and 53.1 before), with one neighbour pair 0.2 ps over the 20 ps
+  bar at FF. The trunk needs routing of its own before the signal nets.
+  Port register skew fails on 6 of 845 registers on node-22
   (signoff-node22w; 65 on node-19).
-- The top's routing: one pass of the detailed router (26,345 violations on
-  node-23) in the top logic region, where the strip's buses end. DRC (23 of
+- The top's routing: one pass of the detailed router (25,943 violations on
+  node-24) in the top logic region, where the strip's buses end. DRC (23 of
   26 rules) and LVS (1,446 shorts) on node-22 follow from it.
-- The top's static IR drop: VSS 3.65% on node-23 (3.28% on node-22)
+- The top's static IR drop: VSS 2.77% on node-24 (3.65% on node-23)
   against 2.5%, worst at an SRAM clock buffer; VDD passes. Sign-off takes
   each 64x64 SRAM at 7.25 mW, its Liberty view's 6.05 mW plus the limits'
   1.2 mW, where the requirements estimate 1.2 mW in all: this is listed as
   a locked limit that misstates the requirements (sram_power_estimate in
   signoff/pending).
-- Slew: 37 pins of the top over 320 ps at SS on node-23, all on the SRAM
-  clock feed (node-22: 98 on its reset tree, which node-23's slew margins
-  repaired); the ECO stage reports and does not repair them on the top.
+- Slew: 9 pins of the top over 320 ps at FF on node-24 (worst 327.6 ps);
+  the ECO stage reports and does not repair them on the top.
 - Hold by threshold voltage in the ECO stage was written and tried on
   node-19's database; OpenROAD stopped with signal 11 in its loop over the
   hold paths, so it is not in the flow.
@@ -169,7 +165,7 @@ $FLOW_HOME, Yosys, Verilator, Icarus Verilog, KLayout, rumur (apt, for
     make reroute-ctn_node           # further router passes on the top (variant reroute)
     make flat-timing                # flat timing of the node with its 16 tiles
     make signoff                    # both levels to GDS, signoff, own checks
-    scripts/route_pictures.sh node23 base  # the routed pictures above, from the flow's images
+    scripts/route_pictures.sh node24 base  # the routed pictures above, from the flow's images
     bash .ci/run                    # the CI checks (test command)
 
 The sign-off runs of the top judge flow variants: signoff-node22w ran
