@@ -381,6 +381,17 @@ each level, as written by 'signoff run --record'.
      - n/a
      - n/a
      - n/a
+   * - flat-4
+     - tile base and node-24 final netlists and SPEF (5598184)
+     - flat timing, func at SS and FF (shift sessions: see
+       runs/node_place.rst)
+     - -25.1 (func SS; 47 endpoints)
+     - -474.1
+     - func: -4.9 at SS (38), -20.9 at FF (1,587)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - flat-3
      - tile base and node-23 final netlists and SPEF (86f3326)
      - flat timing, func and shift at SS and FF
