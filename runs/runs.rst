@@ -383,11 +383,11 @@ each level, as written by 'signoff run --record'.
      - n/a
    * - flat-4
      - tile base and node-24 final netlists and SPEF (5598184)
-     - flat timing, func at SS and FF (shift sessions: see
-       runs/node_place.rst)
+     - flat timing, func and shift at SS and FF
      - -25.1 (func SS; 47 endpoints)
      - -474.1
-     - func: -4.9 at SS (38), -20.9 at FF (1,587)
+     - func: -4.9 at SS (38), -20.9 at FF (1,587); shift: met at SS,
+       -14.8 at FF (52)
      - n/a
      - n/a
      - n/a
