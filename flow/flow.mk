@@ -129,17 +129,23 @@ final-ctn_node: route-ctn_node
 	$(TOP_FLOW) finish
 
 # Further passes of the detailed router on the top's routed database, in a
-# flow variant of their own, then fillers, final report and GDS there. The
-# first route stops after one pass (see the top's configuration); the
-# variant's layout is signed off with -D variant=reroute.
+# flow variant of their own (REROUTE_VARIANT), then fillers, final report and
+# GDS there. The first route stops after one pass (see the top's
+# configuration); REROUTE_FROM names the variant routed so. The result is
+# signed off with -D variant=$(REROUTE_VARIANT).
 .PHONY: reroute-ctn_node
-REROUTE_PASSES ?= 2
+REROUTE_PASSES  ?= 2
+REROUTE_FROM    ?= base
+REROUTE_VARIANT ?= reroute
 TOP_RESULTS     = build/ctn_node/results/asap7/ctn_node
+REROUTE_DIRS    = $(foreach k,results logs reports objects,$(subst results,$(k),$(TOP_RESULTS))/$(REROUTE_VARIANT))
 
 reroute-ctn_node:
-	mkdir -p $(TOP_RESULTS)/reroute $(subst results,logs,$(TOP_RESULTS))/reroute \
-	  $(subst results,reports,$(TOP_RESULTS))/reroute $(subst results,objects,$(TOP_RESULTS))/reroute
-	cp $(TOP_RESULTS)/base/5_2_route.odb $(TOP_RESULTS)/base/5_1_grt.sdc $(TOP_RESULTS)/reroute/
-	$(TOP_FLOW) FLOW_VARIANT=reroute run RUN_SCRIPT=flow/ctn_node/reroute.tcl \
+	mkdir -p $(REROUTE_DIRS)
+	cp -a $(TOP_RESULTS)/$(REROUTE_FROM)/[1-4]_* $(TOP_RESULTS)/$(REROUTE_FROM)/5_1_grt.* \
+	  $(TOP_RESULTS)/$(REROUTE_FROM)/5_2_route.odb $(TOP_RESULTS)/$(REROUTE_VARIANT)/
+	cp -a build/ctn_node/objects/asap7/ctn_node/$(REROUTE_FROM)/. \
+	  build/ctn_node/objects/asap7/ctn_node/$(REROUTE_VARIANT)/
+	$(TOP_FLOW) FLOW_VARIANT=$(REROUTE_VARIANT) run RUN_SCRIPT=flow/ctn_node/reroute.tcl \
 	  REROUTE_PASSES=$(REROUTE_PASSES) RUN_LOG_NAME_STEM=5_2_reroute
-	$(TOP_FLOW) FLOW_VARIANT=reroute do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	$(TOP_FLOW) FLOW_VARIANT=$(REROUTE_VARIANT) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds

@@ -18,6 +18,15 @@ set passes $::env(REROUTE_PASSES)
 if {![string is integer -strict $passes] || $passes < 1} {
   error "REROUTE_PASSES must be a positive integer, not '$passes'"
 }
+
+# The router writes its database after each pass (drt_iterN.odb in
+# snapshots/), so that a run stopped for time still leaves its last whole
+# pass to continue from or to finish. With wires already in the database,
+# its passes 0 to 2 route only nets without wires; the repair of markers
+# starts at pass 3.
+file mkdir $::env(RESULTS_DIR)/snapshots
+set_debug_level DRT snapshot 1
+detailed_route_debug -snapshot_dir $::env(RESULTS_DIR)/snapshots
 detailed_route \
   -output_drc $::env(REPORTS_DIR)/5_2_reroute_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/reroute_maze.log \
