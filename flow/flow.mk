@@ -136,6 +136,7 @@ final-ctn_node: route-ctn_node
 .PHONY: reroute-ctn_node
 REROUTE_PASSES  ?= 2
 REROUTE_FROM    ?= base
+REROUTE_HOLD_REPAIR ?= 0
 REROUTE_VARIANT ?= reroute
 TOP_RESULTS     = build/ctn_node/results/asap7/ctn_node
 REROUTE_DIRS    = $(foreach k,results logs reports objects,$(subst results,$(k),$(TOP_RESULTS))/$(REROUTE_VARIANT))
@@ -147,5 +148,6 @@ reroute-ctn_node:
 	cp -a build/ctn_node/objects/asap7/ctn_node/$(REROUTE_FROM)/. \
 	  build/ctn_node/objects/asap7/ctn_node/$(REROUTE_VARIANT)/
 	$(TOP_FLOW) FLOW_VARIANT=$(REROUTE_VARIANT) run RUN_SCRIPT=flow/ctn_node/reroute.tcl \
-	  REROUTE_PASSES=$(REROUTE_PASSES) RUN_LOG_NAME_STEM=5_2_reroute
+	  REROUTE_PASSES=$(REROUTE_PASSES) REROUTE_HOLD_REPAIR=$(REROUTE_HOLD_REPAIR) \
+	  RUN_LOG_NAME_STEM=5_2_reroute
 	$(TOP_FLOW) FLOW_VARIANT=$(REROUTE_VARIANT) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds

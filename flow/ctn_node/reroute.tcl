@@ -14,16 +14,22 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
+# REROUTE_HOLD_REPAIR = 1: hold repair with buffers first
+# (flow/ctn_node/hold_eco.tcl), whose nets the passes then route.
+if {[info exists ::env(REROUTE_HOLD_REPAIR)] && $::env(REROUTE_HOLD_REPAIR) == 1} {
+  source flow/ctn_node/hold_eco.tcl
+}
+
 set passes $::env(REROUTE_PASSES)
 if {![string is integer -strict $passes] || $passes < 1} {
   error "REROUTE_PASSES must be a positive integer, not '$passes'"
 }
 
-# The router writes its database after each pass (drt_iterN.odb in
-# snapshots/), so that a run stopped for time still leaves its last whole
-# pass to continue from or to finish. With wires already in the database,
-# its passes 0 to 2 route only nets without wires; the repair of markers
-# starts at pass 3.
+# The router writes its database after each pass but the last
+# (drt_iterN.odb in snapshots/), so that a run stopped for time still leaves
+# its last whole pass to finish from. While the database holds wires, a
+# pass that would rip up every net routes only the nets without wires
+# (the new buffers' and their neighbours'); the other passes repair markers.
 file mkdir $::env(RESULTS_DIR)/snapshots
 set_debug_level DRT snapshot 1
 detailed_route_debug -snapshot_dir $::env(RESULTS_DIR)/snapshots
