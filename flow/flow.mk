@@ -151,3 +151,13 @@ reroute-ctn_node:
 	  REROUTE_PASSES=$(REROUTE_PASSES) REROUTE_HOLD_REPAIR=$(REROUTE_HOLD_REPAIR) \
 	  RUN_LOG_NAME_STEM=5_2_reroute
 	$(TOP_FLOW) FLOW_VARIANT=$(REROUTE_VARIANT) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+# A reroute stopped for time: the database that the router wrote after pass
+# REROUTE_SNAPSHOT stands in for the route, and the variant goes on with
+# fillers, final report and GDS.
+.PHONY: reroute-finish-ctn_node
+reroute-finish-ctn_node:
+	test -n "$(REROUTE_SNAPSHOT)"
+	cp $(TOP_RESULTS)/$(REROUTE_VARIANT)/snapshots/drt_iter$(REROUTE_SNAPSHOT).odb \
+	  $(TOP_RESULTS)/$(REROUTE_VARIANT)/5_2_route.odb
+	$(TOP_FLOW) FLOW_VARIANT=$(REROUTE_VARIANT) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
