@@ -137,6 +137,7 @@ final-ctn_node: route-ctn_node
 REROUTE_PASSES  ?= 2
 REROUTE_FROM    ?= base
 REROUTE_HOLD_REPAIR ?= 0
+HOLD_ECO_RESUME ?= 0
 REROUTE_VARIANT ?= reroute
 TOP_RESULTS     = build/ctn_node/results/asap7/ctn_node
 REROUTE_DIRS    = $(foreach k,results logs reports objects,$(subst results,$(k),$(TOP_RESULTS))/$(REROUTE_VARIANT))
@@ -148,7 +149,7 @@ reroute-ctn_node:
 	cp -a build/ctn_node/objects/asap7/ctn_node/$(REROUTE_FROM)/. \
 	  build/ctn_node/objects/asap7/ctn_node/$(REROUTE_VARIANT)/
 	$(TOP_FLOW) FLOW_VARIANT=$(REROUTE_VARIANT) run RUN_SCRIPT=flow/ctn_node/reroute.tcl \
-	  REROUTE_PASSES=$(REROUTE_PASSES) REROUTE_HOLD_REPAIR=$(REROUTE_HOLD_REPAIR) \
+	  REROUTE_PASSES=$(REROUTE_PASSES) REROUTE_HOLD_REPAIR=$(REROUTE_HOLD_REPAIR) HOLD_ECO_RESUME=$(HOLD_ECO_RESUME) \
 	  RUN_LOG_NAME_STEM=5_2_reroute
 	$(TOP_FLOW) FLOW_VARIANT=$(REROUTE_VARIANT) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 

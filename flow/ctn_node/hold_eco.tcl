@@ -25,12 +25,38 @@
 # clock and the setup paths that it leaves: extraction, the trunk trim,
 # slew and setup by threshold voltage (flow/common/eco.tcl, mode vt; it
 # runs again ahead of the fillers on the rerouted layout).
-source flow/common/eco.tcl
+# HOLD_ECO_RESUME = 1: reroute.tcl has read the database that an earlier
+# run of this stage wrote after the threshold-voltage stage, and this stage
+# reads that run's extraction (the swaps change no wire); the result is the
+# same.
+if {[info exists ::env(HOLD_ECO_RESUME)] && $::env(HOLD_ECO_RESUME) == 1} {
+  source flow/common/eco_util.tcl
+  set ::clock_tree_built 1
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $::env(RESULTS_DIR)/5_2_eco_before.spef
+  }
+  set_propagated_clock [all_clocks]
+} else {
+  source flow/common/eco.tcl
+  write_db $::env(RESULTS_DIR)/5_2_hold_vt.odb
+}
+# The platform's list of cells not to use (delay cells among them) holds
+# for the repairs below as in every stage.
+set_dont_use $::env(DONT_USE_CELLS)
 puts [format "hold_eco: after the threshold-voltage stage, setup WNS %.1f ps, hold WNS %.1f ps" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
 set setup_room [expr {([info exists ::env(HOLD_ECO_SETUP_ROOM)] ? $::env(HOLD_ECO_SETUP_ROOM) : 60) * 1e-12}]
 set hold_margin [expr {[info exists ::env(HOLD_ECO_MARGIN)] ? $::env(HOLD_ECO_MARGIN) : 3}]
+
+proc hold_eco_step {what} {
+  puts [format "hold_eco: %s, setup WNS %.1f ps, hold WNS %.1f ps" $what \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  if {[sta::worst_slack_cmd max] < -5e-12} {
+    report_checks -path_delay max -group_path_count 3 -format end
+    report_checks -path_delay max -fields {cap slew fanout} -digits 1
+  }
+}
 
 # Buffers on failing hold paths, to SLVT where the endpoint's setup is
 # tight. A search frees the path ends of the one before it, so each
@@ -92,10 +118,12 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 global_route -start_incremental
-# The slew misses that the threshold-voltage stage leaves (node-24: 9 pins
-# at FF, on nets whose drivers are SLVT already) are repaired here too.
-repair_design -slew_margin 0 -cap_margin 0
+# No slew repair here: repair_design, run so on node-24's routed database
+# before the list of cells not to use was applied in this session, strung
+# seven HB1xp67 delay cells along the long net of a SLVT BUFx10 and took
+# setup from +0.1 to -364.7 ps.
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 3
+hold_eco_step "after repair_timing"
 
 # repair_timing left endpoints that it could not mend (RSZ-0064; in a
 # scratch session on node-24's routed database, the reset's first stage
@@ -138,8 +166,7 @@ foreach entry $left {
 puts "hold_eco: [llength $left] endpoints left within the margin, $chained given $chain_buffers chain buffers, $short of them short of setup room"
 # The new cells' nets have no parasitics yet; the others keep their
 # extracted ones.
-puts [format "hold_eco: after, setup WNS %.1f ps, hold WNS %.1f ps (new nets without wires)" \
-  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+hold_eco_step "after the chains (new nets without wires)"
 report_tns -digits 1
 detailed_placement
 

@@ -11,7 +11,11 @@
 # the fillers, the final report and the GDS.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+if {[info exists ::env(HOLD_ECO_RESUME)] && $::env(HOLD_ECO_RESUME) == 1} {
+  load_design 5_2_hold_vt.odb 5_1_grt.sdc
+} else {
+  load_design 5_2_route.odb 5_1_grt.sdc
+}
 set_propagated_clock [all_clocks]
 
 # REROUTE_HOLD_REPAIR = 1: hold repair with buffers first
