@@ -128,6 +128,19 @@ each level, as written by 'signoff run --record'.
      - 21,957 router markers (patches lost)
      - 44,637 logic cells (final)
      - 7,180.7
+   * - signoff-node24w
+     - node-24 (00f32dd; run in a worktree of that commit, -D
+       variant=node24 -D synth_variant=node24 --record)
+     - whole sign-off run: SIGNOFF OPEN (everything that fails is on the
+       pending list), 22 passed; open routing, ir, drc, lvs, slack, clocks
+       (port register skew: 2 of 845, 47.1 ps), electrical
+     - -1.03 (func SS)
+     - -9.0
+     - -1.1 at SS, -16.0 at TT, -22.15 at FF (336 endpoints)
+     - 0
+     - 19 of 22 DRC rules fail; 1,309 LVS shorts
+     - 50,772 synthesized
+     - 8,946.1 (sign-off)
    * - node-24, signoff-node24p
      - ctn_node, rtl-9, node-22's placed database with the tree stage of
        269032c (one SRAM feed twin for each SRAM clock buffer), variant
