@@ -111,7 +111,27 @@ puts [format "hold_eco: after the swaps, setup WNS %.1f ps, hold WNS %.1f ps" \
 # Repair adds SLVT buffers only.
 set_dont_use [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}]
 
+# Cells named in HOLD_ECO_KEEP_INSTS keep their nets as they are: repair
+# does not touch them and they keep their wires. The router found no
+# access point on the D pins of three flops once their nets were to be
+# routed again (DRT-1231, node-24r, in three tries: with the new cells
+# against them, with a site kept free beside the new cells, and with all
+# their nets unrouted).
 set block [ord::get_db_block]
+set kept_nets {}
+if {[info exists ::env(HOLD_ECO_KEEP_INSTS)]} {
+  foreach name $::env(HOLD_ECO_KEEP_INSTS) {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+    if {$inst eq "NULL"} { error "hold_eco: HOLD_ECO_KEEP_INSTS names $name, which is not in the block" }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+      dict set kept_nets [$net getName] 1
+      $net setDoNotTouch 1
+    }
+  }
+}
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
@@ -167,6 +187,18 @@ puts "hold_eco: [llength $left] endpoints left within the margin, $chained given
 # The new cells' nets have no parasitics yet; the others keep their
 # extracted ones.
 hold_eco_step "after the chains (new nets without wires)"
+
+# The new cells keep a site free on each side. Placed against their
+# neighbours, they left pins there without an access point for the router,
+# which stopped on them (DRT-1231 on u_request.gen_context[19].expected_q[8]
+# and two more flops' D pins, 15 minutes into its first pass).
+set new_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} { lappend new_insts [$inst getName] }
+}
+if {[llength $new_insts]} {
+  set_placement_padding -instances [get_cells $new_insts] -left 1 -right 1
+}
 report_tns -digits 1
 detailed_placement
 
@@ -199,6 +231,31 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
     dict set touched [$net getName] $net
   }
+}
+# Every cell on a new cell's nets loses the wires of all its signal nets
+# too. With only its new net unrouted, a flop's D pin had no access point
+# left between the vias of its other nets, and the router stopped on it
+# (DRT-1231 on u_request.gen_context[19].expected_q[8] and two more,
+# node-24r, with and without a site kept free beside the new cells).
+set joined 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    foreach other [$net getITerms] {
+      incr joined
+      foreach other_iterm [[$other getInst] getITerms] {
+        set other_net [$other_iterm getNet]
+        if {$other_net eq "NULL" || [$other_net isSpecial] || [$other_net getSigType] eq "CLOCK"} continue
+        dict set touched [$other_net getName] $other_net
+      }
+    }
+  }
+}
+foreach name [dict keys $kept_nets] {
+  [$block findNet $name] setDoNotTouch 0
+  dict unset touched $name
 }
 foreach net [dict values $touched] {
   set wire [$net getWire]

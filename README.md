@@ -24,21 +24,20 @@ The design is **not signed off**. The port tile is signed off: its whole
 `signoff run` gives SIGNOFF PASS (signoff-tile-5 on tile-11,
 runs/tile_route.rst; signoff-tile-6 on the same layout with the current
 RTL). The top has a GDS and whole `signoff run`s in both modes. The latest,
-signoff-node22w on node-22 (rtl-9), gives SIGNOFF FAIL: 22 checks pass,
-levels among them; routing, ir, drc, lvs, slack, clocks and electrical are
-open on listed rows; record failed only because its pending row had nothing
-left to fail, and the run's figures are now in runs/signoff.csv. The top is
-routed with one pass of the detailed router only. Two new tree stages on
-node-22's placement brought its timing close: node-24 reads setup -1.0 ps
-at SS on 16 endpoints (port paths) and hold -22.2 ps at FF on 336
-(signoff-node24p, partial run), against node-22's -92.2 ps on 219 and
--36.1 ps on 1,710. The SRAM clock buffers now take their clock from twins
-of the register-tree driver, one each, so that their wires no longer make
-the ungated registers late (node-22) nor the SRAMs themselves (node-23,
-with one twin for all); the capture gate is left early; scan flops on
-near-failing paths are SDFHx4; slew is repaired with margins. RTL freeze
-is declared (doc/plan.rst, RTL Freeze), and the changes after it are listed
-there with their reasons.
+signoff-node24w on node-24 (rtl-9), gives SIGNOFF OPEN: everything that
+fails is on the pending list; 22 checks pass, and routing, ir, drc, lvs,
+slack, clocks and electrical are open; its figures are in
+runs/signoff.csv. The top is routed with one pass of the detailed router
+only, which leaves the DRC and LVS misses. node-24 reads setup -1.0 ps at
+SS on 16 endpoints (port paths) and hold -22.2 ps at FF on 336, against
+node-22's -92.2 ps on 219 and -36.1 ps on 1,710. The SRAM clock buffers
+take their clock from twins of the register-tree driver, one each; the
+capture gate is left early; scan flops on near-failing paths are SDFHx4;
+slew is repaired with margins. A hold ECO on the routed database
+(flow/ctn_node/hold_eco.tcl, ahead of further passes of the router) is
+the newest stage; its state is in "What is closed and what is open". RTL
+freeze is declared (doc/plan.rst, RTL Freeze), and the changes after it
+are listed there with their reasons.
 
 ## Targets and results
 
@@ -46,7 +45,7 @@ Each measured figure names the run (runs/runs.rst) and the commit that gave it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS at every level | tile: **SIGNOFF PASS**; top (node-22): **SIGNOFF FAIL**, 22 passed; failed: record (its pending row had nothing left to fail); open: routing, ir, drc, lvs, slack, clocks, electrical. Partial runs on node-24 and node-23: macros, grid, power, parasitics, corners pass; slack, electrical, ir open | signoff-tile-5, 92983df; signoff-node22w (node-22, 3168b90); signoff-node24p (node-24, 269032c); signoff-node23p (node-23, a75aea9) |
+| Whole sign-off run | SIGNOFF PASS at every level | tile: **SIGNOFF PASS**; top (node-24): **SIGNOFF OPEN**, 22 passed; open: routing, ir, drc, lvs, slack, clocks, electrical, each on the pending list; node-22: SIGNOFF FAIL (record failed on a stale pending row) | signoff-tile-5, 92983df; signoff-node24w (node-24, 00f32dd); signoff-node22w (node-22, 3168b90) |
 | clk_net period at SS, tile | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | +33.3 ps placed (tile-3); +3.0 ps at sign-off, SS and FF, func and shift | tile-3; signoff-tile-5, 92983df |
 | Hold, tile | 0 ps | +3.2 ps at sign-off | signoff-tile-5, 92983df |
 | clk_net period at SS, top | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | placed: +21.2 ps (node-22, rtl-9), +24.7 ps (node-20), **+35.0 ps** (node-19), -347.9 ps (node-13); sign-off: **-1.0 ps, TNS -9.0 ps (16 endpoints: parent release inputs, two child flit valid ports)** on node-24; -46.6 ps (76) on node-23; -92.2 ps (219) on node-22; -105.2 ps on node-20; -101.7 ps on node-19; -188.9 ps on node-13e | node-22, 521cad5; node-20, 505bf0e; node-19, 522642d; signoff-node24p (269032c); signoff-node23p (a75aea9); signoff-node22w; signoff-node20p; signoff-node19w; signoff-node-3, 30fc023 |
@@ -54,10 +53,10 @@ Each measured figure names the run (runs/runs.rst) and the commit that gave it.
 | Flat timing across the hierarchy | met | **node-24, func SS: setup -25.1 ps (47 endpoints; the worst a child flit valid port into a tile's ingress gate enable), hold -4.9 ps (38)**; func FF setup +150.0 ps, hold -20.9 ps (1,587); shift SS met; shift FF hold -14.8 ps (52); node-23 (flat-3): -46.6 ps setup, -42.8 ps FF hold; node-22 (flat-2): -92.2 ps and -30.5 ps; flat-1 (node-13e): -181.4 ps and -127.7 ps | flat-4 (checks/flat_timing.mk on the tile and node-24), 5598184; flat-3, 86f3326; flat-2, 3168b90; flat-1, efee35f |
 | Global route overflow | 0 | tile 0; top 0 | tile-6; node-17, node-19 |
 | Router markers, tile | 0 | 0 | signoff-tile-5 |
-| Router markers and DRC, top | 0 | **25,943 after one router pass (node-24; node-23 26,345; node-22 26,629); on node-22 DRC fails 23 of 26 judged rules and LVS traces 1,446 shorts** | node-24; signoff-node22w |
+| Router markers and DRC, top | 0 | **25,943 after one router pass (node-24; node-23 26,345; node-22 26,629); on node-24 DRC fails 19 of 22 judged rules and LVS traces 1,309 shorts** (node-22: 23 of 26, 1,446) | node-24; signoff-node24w; signoff-node22w |
 | Slew | Liberty's 320 ps | tile: none (17 pins before the ECO stage); top: **9 pins at FF on node-24, worst 327.6 ps, none at SS**; 37 at SS on node-23 (its single SRAM feed), 98 on node-22 (its reset tree) | signoff-tile-5; signoff-node24p; signoff-node23p; signoff-node22w |
 | Tile clock insertion delay | allowed for by the top | 270.2 ps SS, 167.8 ps FF, 204.9 ps TT (tile-9: 269.5, 167.3, 204.3) | views of tile-11 |
-| Top clock tree: tiles, neighbours, top registers | 20 ps between neighbours | **routed node-24, after the ECO stage's trunk trim: tile pins spread 23.1 ps at SS and 26.2 ps at FF, no fault at SS and 1 at FF (20.2 ps); SRAM clock pins 12 ps before the registers' mean at SS and 4 ps after it at FF**; node-23: 25.3 ps, 0 and 2 faults, SRAMs 78 ps late at FF; node-22: 37.7 ps, 3 and 4 faults; port register skew on node-22: 6 of 845 port registers over 45.45 ps, worst 65.3 ps (node-19: 65) | clock-report-ctn_node on node-24, node-23, node-22; signoff-node22w |
+| Top clock tree: tiles, neighbours, top registers | 20 ps between neighbours | **routed node-24, after the ECO stage's trunk trim: tile pins spread 23.1 ps at SS and 26.2 ps at FF, no fault at SS and 1 at FF (20.2 ps); SRAM clock pins 12 ps before the registers' mean at SS and 4 ps after it at FF**; node-23: 25.3 ps, 0 and 2 faults, SRAMs 78 ps late at FF; node-22: 37.7 ps, 3 and 4 faults; port register skew on node-24: **2 of 845 port registers over 45.45 ps, worst 47.1 ps** (node-22: 6, 65.3 ps) | clock-report-ctn_node on node-24, node-23, node-22; signoff-node24w; signoff-node22w |
 | Static IR drop | 0.5% tile, 2.5% top | tile 0.148% (1.03 mV); top with the grid over the SRAMs: **VDD passes, VSS 2.77%** (node-24, at an SRAM clock buffer), 3.65% (node-23), 3.28% (node-22), 2.81% (node-19); 18.58% and 13.93% on node-13e | signoff-tile-5; signoff-node24p; signoff-node23p; signoff-node22w; signoff-node19w; signoff-node-3 |
 | Reductions per 1,000 cycles | 1,000 | 1,000 | rtl-9, 521cad5 |
 | Reduction latency | 33 cycles or fewer | 27 (26 before the capture registers) | rtl-5, 3dafee6; rtl-9, 521cad5 |
@@ -88,8 +87,8 @@ coverage bars met, and coverage in CI; constraints for both modes at both
 levels; the flow of both levels to GDS with its own floorplan, pin plan,
 macro placement, power grid, scan, clock-tree and ECO scripts; the tile's
 whole `signoff run`, SIGNOFF PASS (signoff-tile-5); the top's whole
-`signoff run` in both modes to its verdict (signoff-node22w, SIGNOFF
-FAIL, recorded in runs/signoff.csv), whose lock, size, design, bench,
+`signoff run` in both modes to its verdict (signoff-node24w, SIGNOFF
+OPEN, recorded in runs/signoff.csv), whose lock, size, design, bench,
 coverage, mutants, gate-level runs, equivalence, rtl, structure,
 crossings, placement, grid, macros, parasitics, corners, power, SDC audit
 (sdc, constrained, exceptions), levels and goals checks pass; flat timing across the hierarchy; the own
@@ -108,20 +107,21 @@ Open, each listed in signoff/pending with its figure:
   -7.4 ps), the child flit data into the tiles (106, -1.9 ps). The parent
   release inputs sit in a window that the port budgets leave narrow: hold
   repair at FF costs their setup at SS.
-- The whole-run checks were last run on node-22 (signoff-node22w); node-24
-  has had the partial run and flat timing (flat-4: func SS setup -25.1 ps
-  at the tiles' ingress gate enables, FF hold -20.9 ps).
+- Flat timing on node-24 (flat-4) reads more than the top's run with the
+  tile's views: func SS setup -25.1 ps at a tile's ingress gate enable,
+  where signoff-node24w reads -1.0 ps at the tile pin; FF hold -20.9 ps.
 - The top's clock trunk: routed, its nets leave the trunk's row, so the
   tree stage's estimate that balances it is off by tens of ps, differently
   each run. The ECO stage trims it by threshold voltage on the extracted
   layout: node-24's tile pins spread 23.1 ps at SS and 26.2 ps at FF after
   it (61.9 and 53.1 before), with one neighbour pair 0.2 ps over the 20 ps
   bar at FF. The trunk needs routing of its own before the signal nets.
-  Port register skew fails on 6 of 845 registers on node-22
-  (signoff-node22w; 65 on node-19).
+  Port register skew fails on 2 of 845 registers on node-24, worst
+  47.1 ps against 45.45 (signoff-node24w; 6 on node-22, 65 on node-19).
 - The top's routing: one pass of the detailed router (25,943 violations on
-  node-24) in the top logic region, where the strip's buses end. DRC (23 of
-  26 rules) and LVS (1,446 shorts) on node-22 follow from it.
+  node-24) in the top logic region, where the strip's buses end. DRC (19 of
+  22 rules) and LVS (1,309 shorts) on node-24 follow from it
+  (signoff-node24w).
 - The top's static IR drop: VSS 2.77% on node-24 (3.65% on node-23)
   against 2.5%, worst at an SRAM clock buffer; VDD passes. Sign-off takes
   each 64x64 SRAM at 7.25 mW, its Liberty view's 6.05 mW plus the limits'
@@ -169,10 +169,11 @@ $FLOW_HOME, Yosys, Verilator, Icarus Verilog, KLayout, rumur (apt, for
     scripts/route_pictures.sh node24 base  # the routed pictures above, from the flow's images
     bash .ci/run                    # the CI checks (test command)
 
-The sign-off runs of the top judge flow variants: signoff-node22w ran
-`signoff run signoff/ctn_node.toml -D variant=node22 -D
-synth_variant=node22 --record`, and node-23 and node-24 start from
-node-22's placed database with the tree stage of their commits (runs/).
+The sign-off runs of the top judge flow variants: signoff-node24w ran
+`signoff run signoff/ctn_node.toml -D variant=node24 -D
+synth_variant=node24 --record`; node-23 and node-24 start from node-22's
+placed database with the tree stage of their commits, and node-24r from
+node-24's routed database through `make reroute-ctn_node` (runs/).
 The tile's whole runs judged its variant eco, its ECO stage run again on
 the routed database. `make final-port_tile` and `make final-ctn_node` run
 the same stages in the base flow.
