@@ -187,8 +187,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 5
 
-# flow/ctn_node/hold_eco.tcl: cells whose nets the hold ECO leaves as they
-# are (the router found no access point on their D pins, node-24r)
-export HOLD_ECO_KEEP_INSTS = u_request.gen_column[3].column_q[6]$$_SDFF_PN0_ \
+# flow/ctn_node/hold_eco.tcl: cells whose signal nets the hold ECO routes
+# again (the router found no access point on their D pins, node-24r)
+export HOLD_ECO_REROUTE_INSTS = u_request.gen_column[3].column_q[6]$$_SDFF_PN0_ \
   u_request.gen_context[19].expected_q[8]$$_DFF_P_ \
   u_request.gen_context[45].expected_q[13]$$_DFF_P_

@@ -111,27 +111,7 @@ puts [format "hold_eco: after the swaps, setup WNS %.1f ps, hold WNS %.1f ps" \
 # Repair adds SLVT buffers only.
 set_dont_use [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}]
 
-# Cells named in HOLD_ECO_KEEP_INSTS keep their nets as they are: repair
-# does not touch them and they keep their wires. The router found no
-# access point on the D pins of three flops once their nets were to be
-# routed again (DRT-1231, node-24r, in three tries: with the new cells
-# against them, with a site kept free beside the new cells, and with all
-# their nets unrouted).
 set block [ord::get_db_block]
-set kept_nets {}
-if {[info exists ::env(HOLD_ECO_KEEP_INSTS)]} {
-  foreach name $::env(HOLD_ECO_KEEP_INSTS) {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
-    if {$inst eq "NULL"} { error "hold_eco: HOLD_ECO_KEEP_INSTS names $name, which is not in the block" }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-      dict set kept_nets [$net getName] 1
-      $net setDoNotTouch 1
-    }
-  }
-}
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
@@ -253,9 +233,22 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach name [dict keys $kept_nets] {
-  [$block findNet $name] setDoNotTouch 0
-  dict unset touched $name
+# Cells named in HOLD_ECO_REROUTE_INSTS have their signal nets routed
+# again too. The router stopped in its first pass on the D pins of three
+# flops (DRT-1231, node-24r) in three tries: with the new cells against
+# their neighbours, with a site kept free beside the new cells, and with
+# every net of every cell on a new cell's nets unrouted.
+if {[info exists ::env(HOLD_ECO_REROUTE_INSTS)]} {
+  foreach name $::env(HOLD_ECO_REROUTE_INSTS) {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+    if {$inst eq "NULL"} { error "hold_eco: HOLD_ECO_REROUTE_INSTS names $name, which is not in the block" }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+      dict set touched [$net getName] $net
+    }
+  }
 }
 foreach net [dict values $touched] {
   set wire [$net getWire]
