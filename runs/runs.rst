@@ -192,6 +192,16 @@ each level, as written by 'signoff run --record'.
      - 26,629 (router, one pass)
      - 65,028 placed
      - 7,713 placed
+   * - ci-14
+     - fresh clone of 1e34956, empty HOME
+     - CI
+     - 10 passed, 0 failed, 26 minutes (7 cores, beside the router)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - ci-13
      - fresh clone of 97a9496, empty HOME
      - CI
