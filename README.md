@@ -106,7 +106,8 @@ Open, each listed in signoff/pending with its figure:
   the parent release inputs (192, -21.8 ps), the SRAM write data (33,
   -7.4 ps), the child flit data into the tiles (106, -1.9 ps). The parent
   release inputs sit in a window that the port budgets leave narrow: hold
-  repair at FF costs their setup at SS.
+  repair at FF with RVT buffers costs 2.5 ps of their setup at SS for
+  each ps, and with SLVT buffers 1.8 ps, which the hold ECO uses.
 - Flat timing on node-24 (flat-4) reads more than the top's run with the
   tile's views: func SS setup -25.1 ps at a tile's ingress gate enable,
   where signoff-node24w reads -1.0 ps at the tile pin; FF hold -20.9 ps.
@@ -129,10 +130,20 @@ Open, each listed in signoff/pending with its figure:
   a locked limit that misstates the requirements (sram_power_estimate in
   signoff/pending).
 - Slew: 9 pins of the top over 320 ps at FF on node-24 (worst 327.6 ps);
-  the ECO stage reports and does not repair them on the top.
+  the ECO stage reports them, and its swap finds the drivers near the
+  limit already SLVT. repair_design, tried in the hold ECO, strung delay
+  cells on the net and was taken out.
 - Hold by threshold voltage in the ECO stage was written and tried on
   node-19's database; OpenROAD stopped with signal 11 in its loop over the
   hold paths, so it is not in the flow.
+- The hold ECO on the routed top (flow/ctn_node/hold_eco.tcl, `make
+  reroute-ctn_node REROUTE_HOLD_REPAIR=1`): on node-24's routed database
+  it swapped 535 buffers on tight hold paths to SLVT and added 883 SLVT
+  hold buffers, for hold 0.0 ps and setup +0.1 ps in its own timing
+  (node-24r). The router's pass over the new nets stopped three times on
+  three flops' D pins without an access point (DRT-1231); the fourth try,
+  with those flops' nets routed again in full, was still in its pass at
+  the end of the session, so no layout or sign-off run of node-24r exists.
 - The tile's utilization, 54.8% routed against 52%, and the outline at 52%
   (doc/plan.rst, Outline from Measured Area) not yet taken into the
   floorplans.
