@@ -140,10 +140,11 @@ Open, each listed in signoff/pending with its figure:
   reroute-ctn_node REROUTE_HOLD_REPAIR=1`): on node-24's routed database
   it swapped 535 buffers on tight hold paths to SLVT and added 883 SLVT
   hold buffers, for hold 0.0 ps and setup +0.1 ps in its own timing
-  (node-24r). The router's pass over the new nets stopped three times on
-  three flops' D pins without an access point (DRT-1231); the fourth try,
-  with those flops' nets routed again in full, was still in its pass at
-  the end of the session, so no layout or sign-off run of node-24r exists.
+  (node-24r). The router's pass over the new nets stopped on flops' D
+  pins without an access point (DRT-1231): three times on the same three
+  flops, and, with those flops' nets routed again in full, 30% into the
+  pass on a fourth. The cause was not found, so no layout or sign-off run
+  of node-24r exists.
 - The tile's utilization, 54.8% routed against 52%, and the outline at 52%
   (doc/plan.rst, Outline from Measured Area) not yet taken into the
   floorplans.
