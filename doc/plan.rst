@@ -926,6 +926,15 @@ minimum input and output delay is -20 ps, and each maximum delay is the budget
 plus 20 ps. The insertion delay that the neighbours must match comes from the
 routed tree at each corner.
 
+Inputs whose paths are short and whose capture registers stand away from the
+mean lie in a narrow window: the parent release inputs need delay for hold at
+FF (minimum -20 ps) and have little to spare for setup at SS (maximum 520 ps).
+Each RVT BUFx2 added for hold gives 11.2 ps at FF for 28.3 ps at SS (2.5 to
+1); an SLVT BUFx2 gives 8.5 ps for 15.2 ps (1.8 to 1), read on node-24
+(signoff-node24p). The hold repair on the routed top therefore uses SLVT
+buffers and turns the buffers already on such paths to SLVT first
+(flow/ctn_node/hold_eco.tcl). Its result on node-24 is in runs/ (node-24r).
+
 Port Tile Budgets
 -----------------
 
