@@ -36,7 +36,7 @@ capture gate is left early; scan flops on near-failing paths are SDFHx4;
 slew is repaired with margins. A hold ECO on the routed database
 (flow/ctn_node/hold_eco.tcl, ahead of further passes of the router) is
 the newest stage; its state is in "What is closed and what is open". RTL
-freeze is declared (doc/plan.rst, RTL Freeze), and the changes after it
+freeze is declared (Specification, section RTL Freeze), and the changes after it
 are listed there with their reasons.
 
 ## Targets and results
@@ -74,14 +74,14 @@ Each measured figure names the run (runs/runs.rst) and the commit that gave it.
 | Quarter-load power | 50% of full load at most | **55.0% (miss)** (no clock tree, top unplaced) | power-1, 55b2d2f |
 | Mutants caught | 85% of all, 70% of control | node: 96.7% and 100% of control, survivor u_apb.ready_seen_q; tile: 100% and 95% of control, survivor in the ingress request gate | rtl-9, 521cad5; signoff-tile-5 |
 | Coverage | 90% lines and branches | passes (3 of 3 items); 99.3% and 98.6% at rtl-3 | rtl-9, 521cad5; rtl-3 |
-| Die outline at 52% | at RTL freeze | tile 93.528 x 152.28 um (14,242.4 um2); strip 1,703.6 x 156.6 um (266,786 um2, 10.9:1) | doc/plan.rst, Outline from Measured Area |
+| Die outline at 52% | at RTL freeze | tile 93.528 x 152.28 um (14,242.4 um2); strip 1,703.6 x 156.6 um (266,786 um2, 10.9:1) | Specification, section Outline from Measured Area |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and integration notes; the design
-review table (doc/design_review.rst) with its test or run for every finding;
+review table (Design Review) with its test or run for every finding;
 the Python reference model and two Murphi models (make model); the RTL of
-both levels at full size, now frozen (doc/plan.rst, RTL Freeze); the
+both levels at full size, now frozen (Specification, section RTL Freeze); the
 self-checking bench with eleven runs, passing, with the mutants and
 coverage bars met, and coverage in CI; constraints for both modes at both
 levels; the flow of both levels to GDS with its own floorplan, pin plan,
@@ -98,8 +98,8 @@ both tile chains, the four-state run, channels, SLVT share and gated flops
 pass.
 
 Open, each listed in signoff/pending with its figure:
-- The top's setup at SS: -1.0 ps on node-24 (signoff-node24p, 16
-  endpoints): the parent release inputs (14) and two child flit valid
+- The top's setup at SS: -1.0 ps on node-24 (signoff-node24w and
+  signoff-node24p, 16 endpoints): the parent release inputs (14) and two child flit valid
   ports into the tiles. node-23 read -46.6 ps (76) and node-22 -92.2 ps
   (signoff-node22w, 219).
 - The top's hold: -22.2 ps at FF on node-24 (336 endpoints): rst_net_n,
@@ -108,7 +108,7 @@ Open, each listed in signoff/pending with its figure:
   release inputs sit in a window that the port budgets leave narrow: hold
   repair at FF with RVT buffers costs 2.5 ps of their setup at SS for
   each ps, and with SLVT buffers 1.8 ps, which the hold ECO uses.
-- Flat timing on node-24 (flat-4) reads more than the top's run with the
+- Flat timing on node-24 (flat-4) reads worse than the top's run with the
   tile's views: func SS setup -25.1 ps at a tile's ingress gate enable,
   where signoff-node24w reads -1.0 ps at the tile pin; FF hold -20.9 ps.
 - The top's clock trunk: routed, its nets leave the trunk's row, so the
@@ -146,7 +146,7 @@ Open, each listed in signoff/pending with its figure:
   pass on two more. The cause was not found, so no layout or sign-off run
   of node-24r exists.
 - The tile's utilization, 54.8% routed against 52%, and the outline at 52%
-  (doc/plan.rst, Outline from Measured Area) not yet taken into the
+  (Specification, section Outline from Measured Area) not yet taken into the
   floorplans.
 - Quarter-load power is 55% of full load on stand-in netlists (power-1):
   operand isolation of the lane ALUs is the RTL change it calls for.
