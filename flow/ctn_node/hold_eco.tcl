@@ -20,6 +20,11 @@
 # (1.8 to 1), read from the same run's reports. On each failing hold path
 # whose endpoint has less than HOLD_ECO_SETUP_ROOM ps of setup slack, the
 # buffers take their SLVT twins, and repair adds SLVT buffers only.
+#
+# State: on node-24r (runs/node_place.rst) the stage reached hold 0.0 ps
+# and setup +0.1 ps in its own timing, but the router's pass over its nets
+# stopped on D pins of u_request flops without an access point (DRT-1231),
+# so no layout has come out of it yet.
 
 # The ECO stage's own moves come first, so that hold is judged on the
 # clock and the setup paths that it leaves: extraction, the trunk trim,
@@ -134,6 +139,8 @@ hold_eco_step "after repair_timing"
 set buffer_ff 8.5e-12
 set buffer_ss 16.0e-12
 set left {}
+# -slack_max reads the session's time unit (ps), so the value below,
+# 3e-12 ps, takes the endpoints under 0 only, as in the node-24r runs.
 foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max [expr {$hold_margin * 1e-12}]] {
   lappend left [list [$end pin] [$end slack]]
 }
