@@ -192,6 +192,16 @@ each level, as written by 'signoff run --record'.
      - 26,629 (router, one pass)
      - 65,028 placed
      - 7,713 placed
+   * - ci-15
+     - fresh clone of ddb7008, empty HOME
+     - CI
+     - 10 passed, 0 failed, 24 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - ci-14
      - fresh clone of 1e34956, empty HOME
      - CI

@@ -195,11 +195,11 @@ scripts/ci_checks.sh: the lock; `signoff run --only lock,design,bench,coverage,m
 on ctn_node; the port tile's flow through global placement and its early
 sign-off; the tile's placement, views and the floorplan and scan check (and
 that check on a bad input); the top's synthesis and its early sign-off. Its last run
-(ci-14, a fresh clone of 1e34956 with an empty HOME, kept to 7 cores
-beside the router) gave 10 passed, 0 failed in 26 minutes, mostly in the
-tile's global placement and placement, with the mutants running beside
-them; ci-13 (97a9496) passed in 26 minutes too, and ci-12 (269032c), on
-all cores, in 21, about the 20 aimed at.
+(ci-15, a fresh clone of ddb7008 with an empty HOME) gave 10 passed, 0
+failed in 24 minutes, mostly in the tile's global placement and
+placement, with the mutants running beside them; ci-14 (1e34956) and
+ci-13 (97a9496), kept to 7 cores beside the router, passed in 26 minutes,
+and ci-12 (269032c) in 21, about the 20 aimed at.
 
 build/ is a link to a folder under /var/cache, made by hand and not
 committed.
