@@ -143,7 +143,8 @@ Open, each listed in signoff/pending with its figure:
   (node-24r). The router's pass over the new nets stopped on flops' D
   pins without an access point (DRT-1231): three times on the same three
   flops, and, with those flops' nets routed again in full, 30% into the
-  pass on two more. The cause was not found, so no layout or sign-off run
+  pass on two more, two of whose nets the ECO had not unrouted and no new
+  cell stands near. The cause was not found, so no layout or sign-off run
   of node-24r exists.
 - The tile's utilization, 54.8% routed against 52%, and the outline at 52%
   (Specification, section Outline from Measured Area) not yet taken into the
