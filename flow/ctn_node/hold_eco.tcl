@@ -175,10 +175,10 @@ puts "hold_eco: [llength $left] endpoints left within the margin, $chained given
 # extracted ones.
 hold_eco_step "after the chains (new nets without wires)"
 
-# The new cells keep a site free on each side. Placed against their
-# neighbours, they left pins there without an access point for the router,
-# which stopped on them (DRT-1231 on u_request.gen_context[19].expected_q[8]
-# and two more flops' D pins, 15 minutes into its first pass).
+# The new cells keep a site free on each side. This was tried against the
+# router's stop on flops' D pins without an access point (DRT-1231,
+# node-24r) and did not change it; a later scratch session found no new
+# cell within 2 um of those flops.
 set new_insts {}
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} { lappend new_insts [$inst getName] }
@@ -220,10 +220,9 @@ foreach inst [$block getInsts] {
   }
 }
 # Every cell on a new cell's nets loses the wires of all its signal nets
-# too. With only its new net unrouted, a flop's D pin had no access point
-# left between the vias of its other nets, and the router stopped on it
-# (DRT-1231 on u_request.gen_context[19].expected_q[8] and two more,
-# node-24r, with and without a site kept free beside the new cells).
+# too: the remedy for DRT-1231 after an ECO in the sign-off tool's notes on
+# closing. On node-24r it did not change the router's stop on three flops'
+# D pins, which were not on the new cells' nets.
 set joined 0
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]]} continue
