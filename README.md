@@ -144,8 +144,10 @@ Open, each listed in signoff/pending with its figure:
   pins without an access point (DRT-1231): three times on the same three
   flops, and, with those flops' nets routed again in full, 30% into the
   pass on two more, two of whose nets the ECO had not unrouted and no new
-  cell stands near. The cause was not found, so no layout or sign-off run
-  of node-24r exists.
+  cell stands near. A plain further pass on node-24's routed database,
+  without the ECO (node24x), stops on the same three pins: further router
+  passes on that database cannot run. The cause was not found, so no
+  layout or sign-off run of node-24r exists.
 - The tile's utilization, 54.8% routed against 52%, and the outline at 52%
   (Specification, section Outline from Measured Area) not yet taken into the
   floorplans.
