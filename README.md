@@ -122,7 +122,8 @@ Open, each listed in signoff/pending with its figure:
 - The top's routing: one pass of the detailed router (25,943 violations on
   node-24) in the top logic region, where the strip's buses end. DRC (19 of
   22 rules) and LVS (1,309 shorts) on node-24 follow from it
-  (signoff-node24w).
+  (signoff-node24w). A further pass on that database stops on three D
+  pins without an access point (DRT-1231, node24x).
 - The top's static IR drop: VSS 2.77% on node-24 (3.65% on node-23)
   against 2.5%, worst at an SRAM clock buffer; VDD passes. Sign-off takes
   each 64x64 SRAM at 7.25 mW, its Liberty view's 6.05 mW plus the limits'
