@@ -162,3 +162,30 @@ reroute-finish-ctn_node:
 	cp $(TOP_RESULTS)/$(REROUTE_VARIANT)/snapshots/drt_iter$(REROUTE_SNAPSHOT).odb \
 	  $(TOP_RESULTS)/$(REROUTE_VARIANT)/5_2_route.odb
 	$(TOP_FLOW) FLOW_VARIANT=$(REROUTE_VARIANT) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+# A fresh route of a routed top: hold and slew repair on its routed
+# database, every wire taken up (flow/ctn_node/refresh.tcl), then the
+# flow's global route and a detailed route of REFRESH_PASSES passes in one
+# run, with the router's database written after each pass
+# (flow/ctn_node/drt_snapshots.tcl), then fillers, final report and GDS.
+# HOLD_ECO_FROM names a variant whose hold ECO wrote its threshold-voltage
+# database and extraction (HOLD_ECO_RESUME = 1), which the stage then reads.
+.PHONY: refresh-ctn_node
+REFRESH_PASSES ?= 8
+HOLD_ECO_FROM  ?=
+refresh-ctn_node:
+	mkdir -p $(REROUTE_DIRS)
+	cp -a $(TOP_RESULTS)/$(REROUTE_FROM)/[1-4]_* $(TOP_RESULTS)/$(REROUTE_FROM)/5_1_grt.* \
+	  $(TOP_RESULTS)/$(REROUTE_FROM)/5_2_route.odb $(TOP_RESULTS)/$(REROUTE_VARIANT)/
+	cp -a build/ctn_node/objects/asap7/ctn_node/$(REROUTE_FROM)/. \
+	  build/ctn_node/objects/asap7/ctn_node/$(REROUTE_VARIANT)/
+	if [ -n "$(HOLD_ECO_FROM)" ]; then \
+	  cp -a $(TOP_RESULTS)/$(HOLD_ECO_FROM)/5_2_hold_vt.odb $(TOP_RESULTS)/$(HOLD_ECO_FROM)/5_2_eco_before.spef \
+	    $(TOP_RESULTS)/$(REROUTE_VARIANT)/; fi
+	$(TOP_FLOW) FLOW_VARIANT=$(REROUTE_VARIANT) run RUN_SCRIPT=flow/ctn_node/refresh.tcl \
+	  HOLD_ECO_RESUME=$(if $(HOLD_ECO_FROM),1,0) RUN_LOG_NAME_STEM=4_3_refresh
+	rm -f $(TOP_RESULTS)/$(REROUTE_VARIANT)/5_1_grt.* $(TOP_RESULTS)/$(REROUTE_VARIANT)/5_2_route.odb
+	$(TOP_FLOW) FLOW_VARIANT=$(REROUTE_VARIANT) do-5_1_grt
+	$(TOP_FLOW) FLOW_VARIANT=$(REROUTE_VARIANT) do-5_2_route \
+	  DETAILED_ROUTE_END_ITERATION=$$(($(REFRESH_PASSES) - 1)) PRE_DETAIL_ROUTE_TCL=flow/ctn_node/drt_snapshots.tcl
+	$(TOP_FLOW) FLOW_VARIANT=$(REROUTE_VARIANT) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds

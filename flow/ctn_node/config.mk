@@ -187,6 +187,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 5
 
+# flow/ctn_node/hold_eco.tcl: hold margin in ps. node-24r repaired to 3 ps
+# on node-24's extracted wires; the fresh route after it
+# (flow/ctn_node/refresh.tcl, node-25) draws every wire again, so the margin
+# is 6 ps against the change of the wires.
+export HOLD_ECO_MARGIN = 6
+
 # flow/ctn_node/hold_eco.tcl: cells whose signal nets the hold ECO routes
 # again (the router found no access point on their D pins, node-24r)
 export HOLD_ECO_REROUTE_INSTS = u_request.gen_column[3].column_q[6]$$_SDFF_PN0_ \

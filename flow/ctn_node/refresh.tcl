@@ -1,0 +1,131 @@
+# ============================================================================
+# refresh.tcl
+# Hold and slew repair on the top's routed database, whose wires are then
+# all taken up for a fresh global and detailed route
+# ============================================================================
+
+# Why: node-24's routed top reads -22.15 ps of hold at FF (signoff-node24w),
+# which the tree stage's repair on estimated wires did not see, and its
+# router stopped after one pass. The hold ECO on the routed database
+# (flow/ctn_node/hold_eco.tcl) reached 0.0 ps in its own timing (node-24r),
+# but every further router run on a routed top database stopped on flops'
+# D pins without an access point (DRT-1231: node-24r after the ECO, node24x
+# without it). Here the ECO's cells stay and every wire is taken up, so that
+# the global router and a detailed route of several passes in one run
+# (drt_snapshots.tcl) start from an unrouted, placed database, as node-24's
+# own first route did. The stage writes 4_cts.odb of its variant, from which
+# the flow's global route goes on.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+if {[info exists ::env(HOLD_ECO_RESUME)] && $::env(HOLD_ECO_RESUME) == 1} {
+  load_design 5_2_hold_vt.odb 5_1_grt.sdc
+} else {
+  load_design 5_2_route.odb 5_1_grt.sdc
+}
+set_propagated_clock [all_clocks]
+
+source flow/ctn_node/hold_eco.tcl
+
+# Slew: a net whose load pins stand within REFRESH_SLEW_MARGIN ps of
+# Liberty's 320 ps at any corner, on the extracted wires, and whose driver
+# is SLVT already (the ECO stage's swaps leave such nets over: node-24's
+# nine pins at FF, 327.6 ps worst, are the loads of one SLVT BUFx10 with 34
+# loads, and a BUFx16f there still leaves five over, read in a scratch
+# session), is split: the half of its loads farther from the driver gets a
+# buffer of the driver's own cell at their centre.
+set slew_limit_ps 320.0
+set slew_margin_ps [expr {[info exists ::env(REFRESH_SLEW_MARGIN)] ? $::env(REFRESH_SLEW_MARGIN) : 15}]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set split_nets {}
+foreach inst [get_cells *] {
+  foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
+    if {[pin_slew_ps $pin] <= $slew_limit_ps - $slew_margin_ps} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set name [get_full_name $net]
+    if {![dict exists $split_nets $name]} {
+      dict set split_nets $name [pin_slew_ps $pin]
+    } elseif {[pin_slew_ps $pin] > [dict get $split_nets $name]} {
+      dict set split_nets $name [pin_slew_ps $pin]
+    }
+  }
+}
+set before_split {}
+foreach inst [[ord::get_db_block] getInsts] { dict set before_split [$inst getName] 1 }
+set split_count 0
+dict for {name worst} $split_nets {
+  set dbnet [[ord::get_db_block] findNet $name]
+  if {$dbnet eq "NULL"} { error "refresh: net $name of the slew list is not in the block" }
+  set driver ""
+  set loads {}
+  foreach iterm [$dbnet getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] < 4} {
+    puts [format "refresh: net %s (%.1f ps) has no driver or under 4 loads; not split" $name $worst]
+    continue
+  }
+  set master [[$driver getInst] getMaster]
+  if {![regexp {_SL$} [$master getName]]} {
+    puts [format "refresh: net %s (%.1f ps): driver %s is not SLVT; the ECO stage swaps it" $name $worst [$master getName]]
+    continue
+  }
+  set cell [$master getName]
+  if {![regexp {^BUF} $cell]} { set cell BUFx10_ASAP7_75t_SL }
+  lassign [$driver getAvgXY] ok dx dy
+  set ranked {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] ok x y
+    lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
+  }
+  set ranked [lsort -real -index 0 $ranked]
+  set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+  set pins {}
+  set sx 0.0
+  set sy 0.0
+  foreach entry $far {
+    lassign $entry dist iterm x y
+    lappend pins [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set cx [expr {$sx / [llength $far] / $dbu}]
+  set cy [expr {$sy / [llength $far] / $dbu}]
+  incr split_count
+  insert_buffer -buffer_cell $cell -load_pins $pins -location [list $cx $cy] \
+    -buffer_name slew_split_$split_count -net_name slew_split_net_$split_count
+  puts [format "refresh: net %s (%.1f ps, %d loads): %d far loads behind %s at (%.1f, %.1f) um" \
+    $name $worst [llength $loads] [llength $far] $cell $cx $cy]
+}
+puts "refresh: $split_count nets split for slew"
+if {$split_count} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $before_split [$inst getName]]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    }
+  }
+  detailed_placement
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+}
+check_placement -verbose
+
+# Every wire of every net that is not a supply net is taken up, and the
+# global router's guides with it; the flow's global route follows.
+set taken 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr taken
+  }
+  $net clearGuides
+}
+puts "refresh: wires of $taken nets taken up"
+orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
