@@ -21,6 +21,18 @@ TILE_LOGS = build/port_tile/logs/asap7/port_tile/base
 
 .PHONY: synth-port_tile place-port_tile globalplace-port_tile abstract-port_tile
 .PHONY: synth-ctn_node place-ctn_node
+
+# One setup arc of the tile's routed timing view read again in the view's
+# session, with and without derates (flow/port_tile/view_probe.tcl)
+.PHONY: view-probe-port_tile
+VIEW_PROBE_VARIANT ?= eco
+VIEW_PROBE_FROM    ?= child_flit_valid
+VIEW_PROBE_TO      ?= u_ingress.g_entry[1].u_gate.u_icg/ENA
+VIEW_PROBE_SLEW    ?= 86.6
+view-probe-port_tile:
+	$(TILE_FLOW) FLOW_VARIANT=$(VIEW_PROBE_VARIANT) run RUN_SCRIPT=flow/port_tile/view_probe.tcl \
+	  CORNERS=slow VIEW_CORNER=slow RUN_LOG_NAME_STEM=view_probe \
+	  VIEW_PROBE_FROM='$(VIEW_PROBE_FROM)' VIEW_PROBE_TO='$(VIEW_PROBE_TO)' VIEW_PROBE_SLEW=$(VIEW_PROBE_SLEW)
 .PHONY: report-place-port_tile report-place-ctn_node
 .PHONY: check-floorplan-port_tile check-floorplan-ctn_node check-floorplan-bad
 
