@@ -43,18 +43,17 @@ foreach inst [get_cells *] {
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} continue
     set name [get_full_name $net]
-    if {![dict exists $split_nets $name]} {
-      dict set split_nets $name [pin_slew_ps $pin]
-    } elseif {[pin_slew_ps $pin] > [dict get $split_nets $name]} {
-      dict set split_nets $name [pin_slew_ps $pin]
+    if {![dict exists $split_nets $name] || [pin_slew_ps $pin] > [lindex [dict get $split_nets $name] 0]} {
+      dict set split_nets $name [list [pin_slew_ps $pin] $net]
     }
   }
 }
 set before_split {}
 foreach inst [[ord::get_db_block] getInsts] { dict set before_split [$inst getName] 1 }
 set split_count 0
-dict for {name worst} $split_nets {
-  set dbnet [[ord::get_db_block] findNet $name]
+dict for {name entry} $split_nets {
+  lassign $entry worst net
+  set dbnet [sta::sta_to_db_net $net]
   if {$dbnet eq "NULL"} { error "refresh: net $name of the slew list is not in the block" }
   set driver ""
   set loads {}
