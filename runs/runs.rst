@@ -192,6 +192,26 @@ each level, as written by 'signoff run --record'.
      - 26,629 (router, one pass)
      - 65,028 placed
      - 7,713 placed
+   * - ci-16
+     - fresh clone of 9055610, empty HOME, 7 cores beside the router
+     - CI
+     - 10 passed, 0 failed, 23.5 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - view-probe-1
+     - tile-11's routed layout (variant eco), its SS view (16fc53c)
+     - the view's setup arc at child_flit_valid read again
+     - arc 86.7 in the view, 101.8 derated, 106.7 in flat-4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - ci-15
      - fresh clone of ddb7008, empty HOME
      - CI
