@@ -175,6 +175,23 @@ reroute-finish-ctn_node:
 	  $(TOP_RESULTS)/$(REROUTE_VARIANT)/5_2_route.odb
 	$(TOP_FLOW) FLOW_VARIANT=$(REROUTE_VARIANT) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
+# More passes of the detailed router on a top whose global route is done:
+# the global-routed database of REROUTE_FROM is routed again from the start
+# with REFRESH_PASSES passes in one run (the router's database written after
+# each pass, flow/ctn_node/drt_snapshots.tcl), then fillers, final report
+# and GDS. A run stopped for time goes on from its last whole pass with
+# reroute-finish-ctn_node.
+.PHONY: multipass-ctn_node
+multipass-ctn_node:
+	mkdir -p $(REROUTE_DIRS)
+	cp -a $(TOP_RESULTS)/$(REROUTE_FROM)/[1-4]_* $(TOP_RESULTS)/$(REROUTE_FROM)/5_1_grt.* \
+	  $(TOP_RESULTS)/$(REROUTE_VARIANT)/
+	cp -a build/ctn_node/objects/asap7/ctn_node/$(REROUTE_FROM)/. \
+	  build/ctn_node/objects/asap7/ctn_node/$(REROUTE_VARIANT)/
+	$(TOP_FLOW) FLOW_VARIANT=$(REROUTE_VARIANT) do-5_2_route \
+	  DETAILED_ROUTE_END_ITERATION=$$(($(REFRESH_PASSES) - 1)) PRE_DETAIL_ROUTE_TCL=flow/ctn_node/drt_snapshots.tcl
+	$(TOP_FLOW) FLOW_VARIANT=$(REROUTE_VARIANT) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
 # A fresh route of a routed top: hold and slew repair on its routed
 # database, every wire taken up (flow/ctn_node/refresh.tcl), then the
 # flow's global route and a detailed route of REFRESH_PASSES passes in one
