@@ -192,6 +192,27 @@ each level, as written by 'signoff run --record'.
      - 26,629 (router, one pass)
      - 65,028 placed
      - 7,713 placed
+   * - node-25
+     - node-24 with the hold and slew ECO, every wire taken up, global and
+       detailed route again (9055610)
+     - detailed route, stopped 30% into pass 2
+     - n/a
+     - n/a
+     - 0.0 in the ECO's own timing (1,130 SLVT hold buffers)
+     - 0 after 30 extra iterations (node-24: 6); wire length +8.6%
+     - 28,162 after pass 1
+     - +1,134
+     - n/a
+   * - node-25s0
+     - node-25's database after the router's first pass (8e7db5c)
+     - fillers, ECO stage, final, GDS
+     - -654.2 (ECO stage's timing; -810.6 before it)
+     - n/a
+     - -79.3 (ECO stage's timing)
+     - n/a
+     - 28,162
+     - n/a
+     - n/a
    * - ci-16
      - fresh clone of 9055610, empty HOME, 7 cores beside the router
      - CI
