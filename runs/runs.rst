@@ -204,7 +204,7 @@ each level, as written by 'signoff run --record'.
      - +1,134
      - n/a
    * - node-25s0
-     - node-25's database after the router's first pass (8e7db5c)
+     - node-25's database after the router's first pass (9055610)
      - fillers, ECO stage, final, GDS
      - -654.2 (ECO stage's timing; -810.6 before it)
      - n/a
