@@ -111,6 +111,12 @@ Open, each listed in signoff/pending with its figure:
 - Flat timing on node-24 (flat-4) reads worse than the top's run with the
   tile's views: func SS setup -25.1 ps at a tile's ingress gate enable,
   where signoff-node24w reads -1.0 ps at the tile pin; FF hold -20.9 ps.
+  The reason, read in view-probe-1: write_timing_model writes the tile's
+  setup arcs without the constraints' 5% derates and at zero input slew
+  (child_flit_valid: 86.7 ps in the view, 101.8 ps derated, 106.7 ps in
+  flat-4), so the top's timing with the views reads slack at the tile
+  input pins up to about 20 ps better than it is. The views are not yet
+  corrected for it; flat timing is the judge of paths into the tiles.
 - The top's clock trunk: routed, its nets leave the trunk's row, so the
   tree stage's estimate that balances it is off by tens of ps, differently
   each run. The ECO stage trims it by threshold voltage on the extracted
@@ -148,7 +154,14 @@ Open, each listed in signoff/pending with its figure:
   cell stands near. A plain further pass on node-24's routed database,
   without the ECO (node24x), stops on the same three pins: further router
   passes on that database cannot run. The cause was not found, so no
-  layout or sign-off run of node-24r exists.
+  layout or sign-off run of node-24r exists. node-25 kept the ECO's cells
+  and routed the top afresh (flow/ctn_node/refresh.tcl): its 1,130 SLVT
+  hold buffers, 981 of them along the parent pins at the top edge of the
+  top logic region, took global routing to 30 extra congestion iterations
+  and 8.6% more wire, and after the router's first pass the strip's
+  request buses ran 2.3 times longer, for setup -654 ps after the ECO
+  stage (node-25s0). It was stopped; hold repair at the top needs fewer
+  cells with more delay each, where the region has room.
 - The tile's utilization, 54.8% routed against 52%, and the outline at 52%
   (Specification, section Outline from Measured Area) not yet taken into the
   floorplans.
