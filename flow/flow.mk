@@ -175,6 +175,18 @@ reroute-finish-ctn_node:
 	  $(TOP_RESULTS)/$(REROUTE_VARIANT)/5_2_route.odb
 	$(TOP_FLOW) FLOW_VARIANT=$(REROUTE_VARIANT) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
+# The stages after the detailed route (fillers with the ECO stage ahead of
+# them, final report, GDS) again on the routed database of REROUTE_FROM, in
+# variant REROUTE_VARIANT: for a change in those stages alone.
+.PHONY: refinish-ctn_node
+refinish-ctn_node:
+	mkdir -p $(REROUTE_DIRS)
+	cp -a $(TOP_RESULTS)/$(REROUTE_FROM)/[1-4]_* $(TOP_RESULTS)/$(REROUTE_FROM)/5_1_grt.* \
+	  $(TOP_RESULTS)/$(REROUTE_FROM)/5_2_route.odb $(TOP_RESULTS)/$(REROUTE_VARIANT)/
+	cp -a build/ctn_node/objects/asap7/ctn_node/$(REROUTE_FROM)/. \
+	  build/ctn_node/objects/asap7/ctn_node/$(REROUTE_VARIANT)/
+	$(TOP_FLOW) FLOW_VARIANT=$(REROUTE_VARIANT) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
 # More passes of the detailed router on a top whose global route is done:
 # the global-routed database of REROUTE_FROM is routed again from the start
 # with REFRESH_PASSES passes in one run (the router's database written after

@@ -78,14 +78,64 @@ if {$timing_mode eq "vt"} {
   # (signal 11 in GlobalRouter::addDirtyNet, node-13e), so the cells of
   # each failing path take their SLVT twins directly, in rounds.
   set rounds [expr {[info exists ::env(ECO_VT_ROUNDS)] ? $::env(ECO_VT_ROUNDS) : 3}]
+  # ECO_VT_HOLD_ROOM (ps): a cell whose output has less hold slack than
+  # this at the round's start is tight, and each failing path may turn
+  # only one tight cell per round, and none with less than
+  # ECO_VT_HOLD_MIN ps (default 5). On node-24 the first round turned every
+  # cell of each failing path to SLVT (1,162), the tree stage's RVT hold
+  # buffers on the parent release inputs among them: eight BUFx2 went from
+  # 11.5 to 8.7 ps each at FF, and u_release.in_data_q[128] went from
+  # +9.3 ps of hold at the tree stage to -21.0 ps routed, while its setup
+  # ended 93 ps in hand (a scratch session on node-24's tree and final
+  # databases). One such swap gives about 13 ps of setup at SS for 2.8 ps
+  # of hold at FF. Without the variable every cell of a failing path is
+  # swapped, as before.
+  set hold_room [expr {[info exists ::env(ECO_VT_HOLD_ROOM)] ? $::env(ECO_VT_HOLD_ROOM) : ""}]
+  set hold_min  [expr {[info exists ::env(ECO_VT_HOLD_MIN)] ? $::env(ECO_VT_HOLD_MIN) : 5}]
   for {set round 1} {$round <= $rounds && [sta::worst_slack_cmd max] < 0} {incr round} {
     set swaps 0
+    set kept {}
+    # Path ends are read into instances first: the hold queries below
+    # update the timing, which frees them.
+    set paths {}
+    set candidates {}
     foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+      set insts {}
       foreach pin [[$end path] pins] {
         set sta_inst [$pin instance]
         if {$sta_inst eq "NULL" || $sta_inst eq ""} continue
-        set dbinst [sta::sta_to_db_inst $sta_inst]
-        if {$dbinst eq "NULL" || [$dbinst isDoNotTouch]} continue
+        if {[sta::sta_to_db_inst $sta_inst] eq "NULL"} continue
+        set name [get_full_name $sta_inst]
+        if {[lsearch -exact $insts $name] >= 0} continue
+        lappend insts $name
+        dict set candidates $name $sta_inst
+      }
+      lappend paths $insts
+    }
+    set room {}
+    if {$hold_room ne ""} {
+      dict for {name sta_inst} $candidates {
+        set worst ""
+        foreach out [get_pins -quiet -of_objects $sta_inst -filter "direction==output"] {
+          set slack [get_property $out slack_min]
+          if {$slack ne "" && ($worst eq "" || $slack < $worst)} { set worst $slack }
+        }
+        dict set room $name $worst
+      }
+    }
+    set done {}
+    foreach insts $paths {
+      set tight_used 0
+      foreach name $insts {
+        if {[dict exists $done $name]} continue
+        set tight [expr {$hold_room ne "" && [dict get $room $name] ne "" && [dict get $room $name] < $hold_room}]
+        if {$tight && ($tight_used || [dict get $room $name] < $hold_min)} {
+          dict set kept $name 1
+          continue
+        }
+        dict set done $name 1
+        set dbinst [sta::sta_to_db_inst [dict get $candidates $name]]
+        if {[$dbinst isDoNotTouch]} continue
         # the clock trunk and tree keep their cells (their latency is balanced)
         set clock_cell 0
         foreach iterm [$dbinst getITerms] {
@@ -97,10 +147,12 @@ if {$timing_mode eq "vt"} {
         if {$twin eq ""} continue
         $dbinst swapMaster $twin
         incr swaps
+        if {$tight} { set tight_used 1 }
       }
     }
-    puts [format "eco: threshold-voltage round %d, %d cells to SLVT, setup WNS %.1f ps" \
-      $round $swaps [expr {[sta::worst_slack_cmd max] * 1e12}]]
+    set kept [dict size $kept]
+    puts [format "eco: threshold-voltage round %d, %d cells to SLVT, %d kept for hold, setup WNS %.1f ps, hold WNS %.1f ps" \
+      $round $swaps $kept [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
     if {$swaps == 0} break
   }
   # The rounds' SLVT cells can push a driver's slew past the limit: the

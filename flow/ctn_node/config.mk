@@ -125,6 +125,11 @@ export PRE_FILLCELL_TCL      = flow/ctn_node/pre_fill.tcl
 export ECO_SLEW_SWAP_MARGIN  = 20
 export ECO_REPAIR_ELECTRICAL = 0
 export ECO_REPAIR_TIMING     = vt
+# Setup swaps spare hold (flow/common/eco.tcl): a cell with less than 30 ps
+# of hold slack is swapped one per failing path and round, in up to six
+# rounds (node-24e).
+export ECO_VT_HOLD_ROOM      = 30
+export ECO_VT_ROUNDS         = 6
 # The trunk is trimmed on the extracted layout first, by threshold voltage
 # (flow/ctn_node/trunk_trim.tcl: node-19's routed tile pins spread 81.7 ps
 # at SS against 3.1 ps estimated at the tree stage).
