@@ -48,8 +48,8 @@ Each measured figure names the run (runs/runs.rst) and the commit that gave it.
 | Whole sign-off run | SIGNOFF PASS at every level | tile: **SIGNOFF PASS**; top (node-24): **SIGNOFF OPEN**, 22 passed; open: routing, ir, drc, lvs, slack, clocks, electrical, each on the pending list; node-22: SIGNOFF FAIL (record failed on a stale pending row) | signoff-tile-5, 92983df; signoff-node24w (node-24, 00f32dd); signoff-node22w (node-22, 3168b90) |
 | clk_net period at SS, tile | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | +33.3 ps placed (tile-3); +3.0 ps at sign-off, SS and FF, func and shift | tile-3; signoff-tile-5, 92983df |
 | Hold, tile | 0 ps | +3.2 ps at sign-off | signoff-tile-5, 92983df |
-| clk_net period at SS, top | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | placed: +21.2 ps (node-22, rtl-9), +24.7 ps (node-20), **+35.0 ps** (node-19), -347.9 ps (node-13); sign-off: **-1.0 ps, TNS -9.0 ps (16 endpoints: parent release inputs, two child flit valid ports)** on node-24; -46.6 ps (76) on node-23; -92.2 ps (219) on node-22; -105.2 ps on node-20; -101.7 ps on node-19; -188.9 ps on node-13e | node-22, 521cad5; node-20, 505bf0e; node-19, 522642d; signoff-node24p (269032c); signoff-node23p (a75aea9); signoff-node22w; signoff-node20p; signoff-node19w; signoff-node-3, 30fc023 |
-| Hold, top | 0 ps | node-24: **-1.1 ps at SS, -16.0 ps at TT, -22.2 ps at FF (336 endpoints: rst_net_n, parent release inputs, SRAM write data, child flit data)**; node-23: -5.8, -18.7 and -42.8 ps (1,382); node-22: -2.7, -15.6 and -36.1 ps (1,710); node-20: -93.9 ps at FF; node-19: -67.1 ps at FF | signoff-node24p; signoff-node23p; signoff-node22w; signoff-node20p; signoff-node19w |
+| clk_net period at SS, top | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | placed: +21.2 ps (node-22, rtl-9), +24.7 ps (node-20), **+35.0 ps** (node-19), -347.9 ps (node-13); sign-off: **-3.4 ps, TNS -22.0 ps (28 endpoints, parent release inputs) on node-24e**; -1.0 ps, TNS -9.0 ps (16) on node-24; -46.6 ps (76) on node-23; -92.2 ps (219) on node-22; -105.2 ps on node-20; -101.7 ps on node-19; -188.9 ps on node-13e | node-22, 521cad5; node-20, 505bf0e; node-19, 522642d; signoff-node24e (partial, e8e4c61); signoff-node24p (269032c); signoff-node23p (a75aea9); signoff-node22w; signoff-node20p; signoff-node19w; signoff-node-3, 30fc023 |
+| Hold, top | 0 ps | node-24e: **met at SS and TT; -22.2 ps at FF (222 endpoints, TNS -525.6 ps: rst_net_n, parent_rel_valid, 78 parent release inputs, SRAM write data, child flit data)**; node-24: -1.1 ps at SS, -16.0 ps at TT, -22.2 ps at FF (336, TNS -2,424 ps); node-23: -5.8, -18.7 and -42.8 ps (1,382); node-22: -2.7, -15.6 and -36.1 ps (1,710); node-20: -93.9 ps at FF; node-19: -67.1 ps at FF | signoff-node24e (partial, e8e4c61); signoff-node24p; signoff-node23p; signoff-node22w; signoff-node20p; signoff-node19w |
 | Flat timing across the hierarchy | met | **node-24, func SS: setup -25.1 ps (47 endpoints; the worst a child flit valid port into a tile's ingress gate enable), hold -4.9 ps (38)**; func FF setup +150.0 ps, hold -20.9 ps (1,587); shift SS met; shift FF hold -14.8 ps (52); node-23 (flat-3): -46.6 ps setup, -42.8 ps FF hold; node-22 (flat-2): -92.2 ps and -30.5 ps; flat-1 (node-13e): -181.4 ps and -127.7 ps | flat-4 (checks/flat_timing.mk on the tile and node-24), 5598184; flat-3, 86f3326; flat-2, 3168b90; flat-1, efee35f |
 | Global route overflow | 0 | tile 0; top 0 | tile-6; node-17, node-19 |
 | Router markers, tile | 0 | 0 | signoff-tile-5 |
@@ -98,16 +98,21 @@ both tile chains, the four-state run, channels, SLVT share and gated flops
 pass.
 
 Open, each listed in signoff/pending with its figure:
-- The top's setup at SS: -1.0 ps on node-24 (signoff-node24w and
-  signoff-node24p, 16 endpoints): the parent release inputs (14) and two child flit valid
-  ports into the tiles. node-23 read -46.6 ps (76) and node-22 -92.2 ps
-  (signoff-node22w, 219).
-- The top's hold: -22.2 ps at FF on node-24 (336 endpoints): rst_net_n,
-  the parent release inputs (192, -21.8 ps), the SRAM write data (33,
-  -7.4 ps), the child flit data into the tiles (106, -1.9 ps). The parent
-  release inputs sit in a window that the port budgets leave narrow: hold
-  repair at FF with RVT buffers costs 2.5 ps of their setup at SS for
-  each ps, and with SLVT buffers 1.8 ps, which the hold ECO uses.
+- The top's setup at SS: -3.4 ps on node-24e (signoff-node24e, partial
+  run, 28 endpoints, all parent release inputs); -1.0 ps on node-24
+  (signoff-node24w, 16 endpoints). node-23 read -46.6 ps (76) and node-22
+  -92.2 ps (signoff-node22w, 219).
+- The top's hold: on node-24e met at SS and TT, -22.2 ps at FF (222
+  endpoints, TNS -525.6 ps): rst_net_n into the reset synchronizer
+  (-22.1 ps), parent_rel_valid (-18.8 ps), 78 parent release inputs
+  (-8.4 ps), the SRAM write data (33, -7.4 ps), the child flit data into
+  tiles 8 and 10 (106, -1.9 ps). node-24 read -22.2 ps at FF on 336
+  endpoints (TNS -2,424 ps), since its ECO stage had turned the parent
+  release inputs' RVT hold buffers to SLVT for setup; node-24e's ECO
+  stage spares cells with little hold slack (ECO_VT_HOLD_ROOM). These
+  inputs sit in a window that the port budgets leave narrow: hold repair
+  at FF with RVT buffers costs 2.5 ps of their setup at SS for each ps,
+  and with SLVT buffers 1.8 ps.
 - Flat timing on node-24 (flat-4) reads worse than the top's run with the
   tile's views: func SS setup -25.1 ps at a tile's ingress gate enable,
   where signoff-node24w reads -1.0 ps at the tile pin; FF hold -20.9 ps.
