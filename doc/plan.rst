@@ -931,9 +931,16 @@ mean lie in a narrow window: the parent release inputs need delay for hold at
 FF (minimum -20 ps) and have little to spare for setup at SS (maximum 520 ps).
 Each RVT BUFx2 added for hold gives 11.2 ps at FF for 28.3 ps at SS (2.5 to
 1); an SLVT BUFx2 gives 8.5 ps for 15.2 ps (1.8 to 1), read on node-24
-(signoff-node24p). The hold repair on the routed top therefore uses SLVT
-buffers and turns the buffers already on such paths to SLVT first
-(flow/ctn_node/hold_eco.tcl). Its result on node-24 is in runs/ (node-24r).
+(signoff-node24p). The same ratio works against hold when setup repair
+turns cells to SLVT: on node-24 the ECO stage's threshold-voltage swaps
+turned the tree stage's RVT hold buffers on these inputs to SLVT and took
+their hold at FF from +9.3 ps to -21.0 ps. The ECO stage therefore swaps
+a cell with less than 30 ps of hold slack only one per failing path and
+round (ECO_VT_HOLD_ROOM; node-24e: hold met at SS and TT, 222 endpoints
+short at FF in place of 336). A hold repair with buffers on the routed top
+(flow/ctn_node/hold_eco.tcl, SLVT buffers) needed 1,130 buffers along the
+parent pins, which took the top logic region past what it can route
+(node-25); the figures are in runs/.
 
 Port Tile Budgets
 -----------------
