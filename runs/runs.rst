@@ -192,6 +192,27 @@ each level, as written by 'signoff run --record'.
      - 26,629 (router, one pass)
      - 65,028 placed
      - 7,713 placed
+   * - node-24m
+     - node-24's global route, detailed route again in one run of several
+       passes, stopped after pass 2; ECO stage of e8e4c61 (8e7db5c, e8e4c61)
+     - GDS
+     - -7.55 at SS (23 endpoints; signoff-node24m)
+     - -33.6
+     - met at SS and TT; -23.0 at FF (175, TNS -409.7); shift FF -4.55 (25)
+     - 0 (node-24's)
+     - 4,680 from the router; 4,087 at sign-off, 770 shorts
+     - as node-24
+     - as node-24
+   * - node-24e
+     - node-24's route, ECO stage sparing hold (e8e4c61)
+     - GDS
+     - -3.38 at SS (28 endpoints; signoff-node24e)
+     - -22.0
+     - met at SS and TT; -22.15 at FF (222, TNS -525.6); shift FF -7.38 (36)
+     - 0 (node-24's)
+     - as node-24
+     - as node-24
+     - as node-24
    * - node-25
      - node-24 with the hold and slew ECO, every wire taken up, global and
        detailed route again (9055610)
