@@ -486,6 +486,17 @@ each level, as written by 'signoff run --record'.
      - n/a
      - n/a
      - n/a
+   * - flat-5
+     - tile base and node-24e final netlists and SPEF (e8e4c61)
+     - flat timing, func and shift at SS and FF
+     - -25.1 (func SS; 59 endpoints)
+     - -490.4
+     - func: met at SS, -20.9 at FF (1,473); shift: met at SS, -14.8 at FF
+       (50)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - flat-4
      - tile base and node-24 final netlists and SPEF (5598184)
      - flat timing, func and shift at SS and FF

@@ -50,7 +50,7 @@ Each measured figure names the run (runs/runs.rst) and the commit that gave it.
 | Hold, tile | 0 ps | +3.2 ps at sign-off | signoff-tile-5, 92983df |
 | clk_net period at SS, top | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | placed: +21.2 ps (node-22, rtl-9), +24.7 ps (node-20), **+35.0 ps** (node-19), -347.9 ps (node-13); sign-off: **-3.4 ps, TNS -22.0 ps (28 endpoints, parent release inputs) on node-24e**; -1.0 ps, TNS -9.0 ps (16) on node-24; -46.6 ps (76) on node-23; -92.2 ps (219) on node-22; -105.2 ps on node-20; -101.7 ps on node-19; -188.9 ps on node-13e | node-22, 521cad5; node-20, 505bf0e; node-19, 522642d; signoff-node24e (partial, e8e4c61); signoff-node24p (269032c); signoff-node23p (a75aea9); signoff-node22w; signoff-node20p; signoff-node19w; signoff-node-3, 30fc023 |
 | Hold, top | 0 ps | node-24e: **met at SS and TT; -22.2 ps at FF (222 endpoints, TNS -525.6 ps: rst_net_n, parent_rel_valid, 78 parent release inputs, SRAM write data, child flit data)**; node-24: -1.1 ps at SS, -16.0 ps at TT, -22.2 ps at FF (336, TNS -2,424 ps); node-23: -5.8, -18.7 and -42.8 ps (1,382); node-22: -2.7, -15.6 and -36.1 ps (1,710); node-20: -93.9 ps at FF; node-19: -67.1 ps at FF | signoff-node24e (partial, e8e4c61); signoff-node24p; signoff-node23p; signoff-node22w; signoff-node20p; signoff-node19w |
-| Flat timing across the hierarchy | met | **node-24, func SS: setup -25.1 ps (47 endpoints; the worst a child flit valid port into a tile's ingress gate enable), hold -4.9 ps (38)**; func FF setup +150.0 ps, hold -20.9 ps (1,587); shift SS met; shift FF hold -14.8 ps (52); node-23 (flat-3): -46.6 ps setup, -42.8 ps FF hold; node-22 (flat-2): -92.2 ps and -30.5 ps; flat-1 (node-13e): -181.4 ps and -127.7 ps | flat-4 (checks/flat_timing.mk on the tile and node-24), 5598184; flat-3, 86f3326; flat-2, 3168b90; flat-1, efee35f |
+| Flat timing across the hierarchy | met | **node-24e, func SS: setup -25.1 ps (59 endpoints; the worst a child flit valid port into a tile's ingress gate enable), hold met; func FF hold -20.9 ps (1,473); shift FF hold -14.8 ps (50)**; node-24 (flat-4): func SS setup -25.1 ps (47), hold -4.9 ps (38); func FF setup +150.0 ps, hold -20.9 ps (1,587); shift SS met; shift FF hold -14.8 ps (52); node-23 (flat-3): -46.6 ps setup, -42.8 ps FF hold; node-22 (flat-2): -92.2 ps and -30.5 ps; flat-1 (node-13e): -181.4 ps and -127.7 ps | flat-5 (node-24e), e8e4c61; flat-4 (checks/flat_timing.mk on the tile and node-24), 5598184; flat-3, 86f3326; flat-2, 3168b90; flat-1, efee35f |
 | Global route overflow | 0 | tile 0; top 0 | tile-6; node-17, node-19 |
 | Router markers, tile | 0 | 0 | signoff-tile-5 |
 | Router markers and DRC, top | 0 | **node-24m, two router passes: 4,087 violations and 770 shorts at sign-off (4,680 from the router)**; node-24, one pass: 17,961 at sign-off (25,943 from the router), DRC fails 19 of 22 judged rules and LVS traces 1,309 shorts (node-22: 23 of 26, 1,446) | signoff-node24m (partial, e8e4c61); node-24; signoff-node24w; signoff-node22w |
