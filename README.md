@@ -205,10 +205,18 @@ $FLOW_HOME, Yosys, Verilator, Icarus Verilog, KLayout, rumur (apt, for
     make place-ctn_node             # tile views, then the top through placement
     make final-port_tile            # tile clock tree, routing, ECO and GDS
     make final-ctn_node             # top clock tree, one router pass, ECO stage, GDS
-    make reroute-ctn_node           # further router passes on the top (variant reroute)
+    make reroute-ctn_node           # further router passes on a routed top (stop on DRT-1231, node24x)
+    make multipass-ctn_node REROUTE_FROM=node24 REROUTE_VARIANT=node24m REFRESH_PASSES=20
+                                    # a top's global route, detailed-routed again in one run of passes
+    make reroute-finish-ctn_node REROUTE_VARIANT=node24m REROUTE_SNAPSHOT=1
+                                    # fillers, ECO stage and GDS from the router's database after a pass
+    make refinish-ctn_node REROUTE_FROM=node24 REROUTE_VARIANT=node24e
+                                    # the stages after the route again on a routed top
+    make refresh-ctn_node           # hold and slew ECO, every wire taken up, routed afresh (node-25)
+    make view-probe-port_tile       # one setup arc of the tile's view, with and without derates
     make flat-timing                # flat timing of the node with its 16 tiles
     make signoff                    # both levels to GDS, signoff, own checks
-    scripts/route_pictures.sh node24 base  # the routed pictures above, from the flow's images
+    scripts/route_pictures.sh node24m eco  # the routed pictures above, from the flow's images
     bash .ci/run                    # the CI checks (test command)
 
 The sign-off runs of the top judge flow variants: signoff-node24w ran
@@ -216,6 +224,9 @@ The sign-off runs of the top judge flow variants: signoff-node24w ran
 synth_variant=node24 --record`; node-23 and node-24 start from node-22's
 placed database with the tree stage of their commits, and node-24r from
 node-24's routed database through `make reroute-ctn_node` (runs/).
+node-24e and node-24m start from node-24's routed and global-routed
+databases through the targets above; their sign-off runs were partial
+(signoff-node24e and signoff-node24m, --only with their own --out).
 The tile's whole runs judged its variant eco, its ECO stage run again on
 the routed database. `make final-port_tile` and `make final-ctn_node` run
 the same stages in the base flow.
