@@ -53,7 +53,7 @@ Each measured figure names the run (runs/runs.rst) and the commit that gave it.
 | Flat timing across the hierarchy | met | **node-24e, func SS: setup -25.1 ps (59 endpoints; the worst a child flit valid port into a tile's ingress gate enable), hold met; func FF hold -20.9 ps (1,473); shift FF hold -14.8 ps (50)**; node-24 (flat-4): func SS setup -25.1 ps (47), hold -4.9 ps (38); func FF setup +150.0 ps, hold -20.9 ps (1,587); shift SS met; shift FF hold -14.8 ps (52); node-23 (flat-3): -46.6 ps setup, -42.8 ps FF hold; node-22 (flat-2): -92.2 ps and -30.5 ps; flat-1 (node-13e): -181.4 ps and -127.7 ps | flat-5 (node-24e), e8e4c61; flat-4 (checks/flat_timing.mk on the tile and node-24), 5598184; flat-3, 86f3326; flat-2, 3168b90; flat-1, efee35f |
 | Global route overflow | 0 | tile 0; top 0 | tile-6; node-17, node-19 |
 | Router markers, tile | 0 | 0 | signoff-tile-5 |
-| Router markers and DRC, top | 0 | **node-24m, two router passes: 4,087 violations and 770 shorts at sign-off (4,680 from the router)**; node-24, one pass: 17,961 at sign-off (25,943 from the router), DRC fails 19 of 22 judged rules and LVS traces 1,309 shorts (node-22: 23 of 26, 1,446) | signoff-node24m (partial, e8e4c61); node-24; signoff-node24w; signoff-node22w |
+| Router markers and DRC, top | 0 | **node-24m, two router passes: 4,087 violations and 770 shorts at sign-off (4,680 from the router); LVS traces 166 shorts, one joining VDD and VSS**; node-24, one pass: 17,961 at sign-off (25,943 from the router), DRC fails 19 of 22 judged rules and LVS traces 1,309 shorts (node-22: 23 of 26, 1,446) | signoff-node24m and signoff-node24m-lvs (partial, e8e4c61); node-24; signoff-node24w; signoff-node22w |
 | Slew | Liberty's 320 ps | tile: none (17 pins before the ECO stage); top: **node-24m 19 pins at FF (377.8 ps) and 13 at SS, all on one net's loads**; 9 pins at FF on node-24 and node-24e, worst 327.6 ps, none at SS; 37 at SS on node-23 (its single SRAM feed), 98 on node-22 (its reset tree) | signoff-tile-5; signoff-node24p; signoff-node23p; signoff-node22w |
 | Tile clock insertion delay | allowed for by the top | 270.2 ps SS, 167.8 ps FF, 204.9 ps TT (tile-9: 269.5, 167.3, 204.3) | views of tile-11 |
 | Top clock tree: tiles, neighbours, top registers | 20 ps between neighbours | **routed node-24, after the ECO stage's trunk trim: tile pins spread 23.1 ps at SS and 26.2 ps at FF, no fault at SS and 1 at FF (20.2 ps); SRAM clock pins 12 ps before the registers' mean at SS and 4 ps after it at FF**; node-23: 25.3 ps, 0 and 2 faults, SRAMs 78 ps late at FF; node-22: 37.7 ps, 3 and 4 faults; port register skew on node-24: **2 of 845 port registers over 45.45 ps, worst 47.1 ps** (node-22: 6, 65.3 ps) | clock-report-ctn_node on node-24, node-23, node-22; signoff-node24w; signoff-node22w |
@@ -136,8 +136,10 @@ Open, each listed in signoff/pending with its figure:
   each on 8 threads), 4,087 at sign-off with 770 shorts and no open
   (signoff-node24m, partial); it was stopped after the second pass for
   time. The violations lie in the top logic region, where the strip's
-  buses end. DRC (19 of 22 rules) and LVS (1,309 shorts) were read on
-  node-24's one-pass GDS (signoff-node24w); node-24m's DRC was not run.
+  buses end. LVS traces 166 shorts on node-24m, one of them joining VDD
+  and VSS through two signal nets (1,309 on node-24); DRC (19 of 22
+  rules) was read on node-24's one-pass GDS (signoff-node24w), and
+  node-24m's DRC was not run.
   Further router runs on a routed top database stop on D pins without an
   access point (DRT-1231, node24x), so the passes are taken in one run.
 - The top's static IR drop: VSS 2.77% on node-24 (3.65% on node-23)
