@@ -234,6 +234,16 @@ each level, as written by 'signoff run --record'.
      - 28,162
      - n/a
      - n/a
+   * - ci-17
+     - fresh clone of e2becc6, empty HOME, 7 cores beside the sign-off runs
+     - CI
+     - 10 passed, 0 failed, 25 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - ci-16
      - fresh clone of 9055610, empty HOME, 7 cores beside the router
      - CI

@@ -238,8 +238,9 @@ scripts/ci_checks.sh: the lock; `signoff run --only lock,design,bench,coverage,m
 on ctn_node; the port tile's flow through global placement and its early
 sign-off; the tile's placement, views and the floorplan and scan check (and
 that check on a bad input); the top's synthesis and its early sign-off. Its last run
-(ci-15, a fresh clone of ddb7008 with an empty HOME) gave 10 passed, 0
-failed in 24 minutes, mostly in the tile's global placement and
+(ci-17, a fresh clone of e2becc6 with an empty HOME, 7 cores beside the
+sign-off runs) gave 10 passed, 0 failed in 25 minutes, as did ci-16
+(9055610, 23.5 minutes) and ci-15 (ddb7008, 24 minutes), mostly in the tile's global placement and
 placement, with the mutants running beside them; ci-14 (1e34956) and
 ci-13 (97a9496), kept to 7 cores beside the router, passed in 26 minutes,
 and ci-12 (269032c) in 21, about the 20 aimed at.
