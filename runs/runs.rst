@@ -237,7 +237,7 @@ each level, as written by 'signoff run --record'.
    * - ci-17
      - fresh clone of e2becc6, empty HOME, 7 cores beside the sign-off runs
      - CI
-     - 10 passed, 0 failed, 25 minutes
+     - 10 passed, 0 failed, 23 minutes
      - n/a
      - n/a
      - n/a

@@ -239,7 +239,7 @@ on ctn_node; the port tile's flow through global placement and its early
 sign-off; the tile's placement, views and the floorplan and scan check (and
 that check on a bad input); the top's synthesis and its early sign-off. Its last run
 (ci-17, a fresh clone of e2becc6 with an empty HOME, 7 cores beside the
-sign-off runs) gave 10 passed, 0 failed in 25 minutes, as did ci-16
+sign-off runs) gave 10 passed, 0 failed in 23 minutes, as did ci-16
 (9055610, 23.5 minutes) and ci-15 (ddb7008, 24 minutes), mostly in the tile's global placement and
 placement, with the mutants running beside them; ci-14 (1e34956) and
 ci-13 (97a9496), kept to 7 cores beside the router, passed in 26 minutes,
