@@ -192,14 +192,19 @@ refinish-ctn_node:
 # with REFRESH_PASSES passes in one run (the router's database written after
 # each pass, flow/ctn_node/drt_snapshots.tcl), then fillers, final report
 # and GDS. A run stopped for time goes on from its last whole pass with
-# reroute-finish-ctn_node.
+# reroute-finish-ctn_node. PRESPLIT_NETS names nets that are split for slew
+# on the global-routed database first (flow/ctn_node/presplit.tcl).
 .PHONY: multipass-ctn_node
+PRESPLIT_NETS ?=
 multipass-ctn_node:
 	mkdir -p $(REROUTE_DIRS)
 	cp -a $(TOP_RESULTS)/$(REROUTE_FROM)/[1-4]_* $(TOP_RESULTS)/$(REROUTE_FROM)/5_1_grt.* \
 	  $(TOP_RESULTS)/$(REROUTE_VARIANT)/
 	cp -a build/ctn_node/objects/asap7/ctn_node/$(REROUTE_FROM)/. \
 	  build/ctn_node/objects/asap7/ctn_node/$(REROUTE_VARIANT)/
+	if [ -n "$(PRESPLIT_NETS)" ]; then \
+	  $(TOP_FLOW) FLOW_VARIANT=$(REROUTE_VARIANT) run RUN_SCRIPT=flow/ctn_node/presplit.tcl \
+	    PRESPLIT_NETS='$(PRESPLIT_NETS)' RUN_LOG_NAME_STEM=5_1_presplit; fi
 	$(TOP_FLOW) FLOW_VARIANT=$(REROUTE_VARIANT) do-5_2_route \
 	  DETAILED_ROUTE_END_ITERATION=$$(($(REFRESH_PASSES) - 1)) PRE_DETAIL_ROUTE_TCL=flow/ctn_node/drt_snapshots.tcl
 	$(TOP_FLOW) FLOW_VARIANT=$(REROUTE_VARIANT) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds

@@ -35,7 +35,6 @@ source flow/ctn_node/hold_eco.tcl
 # buffer of the driver's own cell at their centre.
 set slew_limit_ps 320.0
 set slew_margin_ps [expr {[info exists ::env(REFRESH_SLEW_MARGIN)] ? $::env(REFRESH_SLEW_MARGIN) : 15}]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set split_nets {}
 foreach inst [get_cells *] {
   foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
@@ -48,6 +47,7 @@ foreach inst [get_cells *] {
     }
   }
 }
+source flow/ctn_node/split_util.tcl
 set before_split {}
 foreach inst [[ord::get_db_block] getInsts] { dict set before_split [$inst getName] 1 }
 set split_count 0
@@ -55,64 +55,25 @@ dict for {name entry} $split_nets {
   lassign $entry worst net
   set dbnet [sta::sta_to_db_net $net]
   if {$dbnet eq "NULL"} { error "refresh: net $name of the slew list is not in the block" }
-  set driver ""
-  set loads {}
-  foreach iterm [$dbnet getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  if {$driver eq "" || [llength $loads] < 4} {
-    puts [format "refresh: net %s (%.1f ps) has no driver or under 4 loads; not split" $name $worst]
+  set out [$dbnet getFirstOutput]
+  if {$out eq "NULL"} {
+    puts [format "refresh: net %s (%.1f ps) has no driver; not split" $name $worst]
     continue
   }
-  set master [[$driver getInst] getMaster]
-  if {![regexp {_SL$} [$master getName]]} {
-    puts [format "refresh: net %s (%.1f ps): driver %s is not SLVT; the ECO stage swaps it" $name $worst [$master getName]]
+  set driver [$out getInst]
+  if {![regexp {_SL$} [[$driver getMaster] getName]]} {
+    puts [format "refresh: net %s (%.1f ps): driver %s is not SLVT; the ECO stage swaps it" $name $worst [[$driver getMaster] getName]]
     continue
   }
-  set cell [$master getName]
-  if {![regexp {^BUF} $cell]} { set cell BUFx10_ASAP7_75t_SL }
-  lassign [$driver getAvgXY] ok dx dy
-  set ranked {}
-  foreach iterm $loads {
-    lassign [$iterm getAvgXY] ok x y
-    lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
-  }
-  set ranked [lsort -real -index 0 $ranked]
-  set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
-  set pins {}
-  set sx 0.0
-  set sy 0.0
-  foreach entry $far {
-    lassign $entry dist iterm x y
-    lappend pins [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
-    set sx [expr {$sx + $x}]
-    set sy [expr {$sy + $y}]
-  }
-  set cx [expr {$sx / [llength $far] / $dbu}]
-  set cy [expr {$sy / [llength $far] / $dbu}]
   incr split_count
-  insert_buffer -buffer_cell $cell -load_pins $pins -location [list $cx $cy] \
-    -buffer_name slew_split_$split_count -net_name slew_split_net_$split_count
-  puts [format "refresh: net %s (%.1f ps, %d loads): %d far loads behind %s at (%.1f, %.1f) um" \
-    $name $worst [llength $loads] [llength $far] $cell $cx $cy]
+  if {[split_far_loads $dbnet $split_count] eq ""} { incr split_count -1 }
 }
 puts "refresh: $split_count nets split for slew"
 if {$split_count} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $before_split [$inst getName]]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-    }
-  }
-  detailed_placement
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-  }
+  legalize_new_cells $before_split
+} else {
+  check_placement -verbose
 }
-check_placement -verbose
 
 # Every wire of every net that is not a supply net is taken up, and the
 # global router's guides with it; the flow's global route follows.
