@@ -41,6 +41,17 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name port_tile_$corner -cell_name port_tile \
   $results/port_tile_$corner.lib
 
+# write_timing_model leaves the constraints' 5% derates out of the setup
+# and hold arcs of the inputs (view-probe-1: child_flit_valid's setup arc
+# 86.7 ps in the view, 101.8 ps with the derates, 106.7 ps in flat timing
+# flat-4), and the top's own derates do not reach a timing check. Each
+# input's setup and hold arcs, rise and fall, therefore get the difference
+# that the derates make to that input's worst slack in this session, from
+# the clock's ideal edge: slack without derates minus slack with them
+# (flow/common/view_derate.tcl).
+source flow/common/view_derate.tcl
+view_derate_correct $results/port_tile_$corner.lib clk_net
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $results/port_tile.lef
 }
