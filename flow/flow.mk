@@ -187,6 +187,17 @@ refinish-ctn_node:
 	  build/ctn_node/objects/asap7/ctn_node/$(REROUTE_VARIANT)/
 	$(TOP_FLOW) FLOW_VARIANT=$(REROUTE_VARIANT) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
+# The tree stage and the global route again on the placed top of
+# REROUTE_FROM, in variant REROUTE_VARIANT: for a change that reaches the
+# tree stage's timing first (the tile's views, the tree, its repair).
+.PHONY: retree-ctn_node
+retree-ctn_node:
+	mkdir -p $(REROUTE_DIRS)
+	cp -a $(TOP_RESULTS)/$(REROUTE_FROM)/[1-3]_* $(TOP_RESULTS)/$(REROUTE_VARIANT)/
+	cp -a build/ctn_node/objects/asap7/ctn_node/$(REROUTE_FROM)/. \
+	  build/ctn_node/objects/asap7/ctn_node/$(REROUTE_VARIANT)/
+	$(TOP_FLOW) FLOW_VARIANT=$(REROUTE_VARIANT) do-4_1_cts do-4_cts do-5_1_grt
+
 # More passes of the detailed router on a top whose global route is done:
 # the global-routed database of REROUTE_FROM is routed again from the start
 # with REFRESH_PASSES passes in one run (the router's database written after
