@@ -155,6 +155,85 @@ if {$timing_mode eq "vt"} {
       $round $swaps $kept [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
     if {$swaps == 0} break
   }
+  # Hold by threshold voltage, in ECO_VT_HOLD_ROUNDS rounds (default 0):
+  # each path that misses hold at any corner turns its one data cell with
+  # the most setup in hand (worst over the corners, at least
+  # ECO_VT_SETUP_ROOM ps, default 30) to its next slower flavour (SLVT to
+  # LVT, LVT to RVT). Clock cells, registers and blocks keep theirs, as do
+  # drivers of a net with a load over 250 ps of slew. A swapped cell whose
+  # output then misses setup takes its old flavour back. With the tile's
+  # views carrying the derates (views-2), node-24e read 1,248 hold misses
+  # at FF, 756 of them within 5 ps, most at tile inputs fed from a child
+  # port by one LVT input buffer (signoff-node24v).
+  set hold_rounds [expr {[info exists ::env(ECO_VT_HOLD_ROUNDS)] ? $::env(ECO_VT_HOLD_ROUNDS) : 0}]
+  set setup_room [expr {[info exists ::env(ECO_VT_SETUP_ROOM)] ? $::env(ECO_VT_SETUP_ROOM) : 30}]
+  for {set round 1} {$round <= $hold_rounds && [sta::worst_slack_cmd min] < 0} {incr round} {
+    set paths {}
+    set candidates {}
+    foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+      set insts {}
+      foreach pin [[$end path] pins] {
+        set sta_inst [$pin instance]
+        if {$sta_inst eq "NULL" || $sta_inst eq ""} continue
+        set dbinst [sta::sta_to_db_inst $sta_inst]
+        if {$dbinst eq "NULL" || [$dbinst isDoNotTouch]} continue
+        if {[slower_twin [[$dbinst getMaster] getName]] eq ""} continue
+        set clock_cell 0
+        foreach iterm [$dbinst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock_cell 1 }
+        }
+        if {$clock_cell} continue
+        set name [get_full_name $sta_inst]
+        if {[lsearch -exact $insts $name] >= 0} continue
+        lappend insts $name
+        dict set candidates $name $sta_inst
+      }
+      lappend paths $insts
+    }
+    set room {}
+    dict for {name sta_inst} $candidates {
+      set worst ""
+      set slew_ok 1
+      foreach out [get_pins -quiet -of_objects $sta_inst -filter "direction==output"] {
+        set slack [get_property $out slack_max]
+        if {$slack ne "" && ($worst eq "" || $slack < $worst)} { set worst $slack }
+        foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $out] -filter "direction==input"] {
+          if {[pin_slew_ps $load] > 250.0} { set slew_ok 0 }
+        }
+      }
+      dict set room $name [expr {$slew_ok && $worst ne "" ? $worst : -1e30}]
+    }
+    set swapped {}
+    foreach insts $paths {
+      set best ""
+      foreach name $insts {
+        if {[dict exists $swapped $name]} { set best ""; break }
+        if {[dict get $room $name] < $setup_room} continue
+        if {$best eq "" || [dict get $room $name] > [dict get $room $best]} { set best $name }
+      }
+      if {$best eq ""} continue
+      set dbinst [sta::sta_to_db_inst [dict get $candidates $best]]
+      dict set swapped $best [[$dbinst getMaster] getName]
+      $dbinst swapMaster [slower_twin [[$dbinst getMaster] getName]]
+    }
+    set undone 0
+    dict for {name old} $swapped {
+      set sta_inst [dict get $candidates $name]
+      foreach out [get_pins -quiet -of_objects $sta_inst -filter "direction==output"] {
+        set slack [get_property $out slack_max]
+        if {$slack ne "" && $slack < 0} {
+          [sta::sta_to_db_inst $sta_inst] swapMaster [[ord::get_db] findMaster $old]
+          incr undone
+          break
+        }
+      }
+    }
+    puts [format "eco: hold round %d, %d of %d failing paths slowed a cell, %d undone for setup, setup WNS %.1f ps, hold WNS %.1f ps" \
+      $round [dict size $swapped] [llength $paths] $undone \
+      [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    if {[dict size $swapped] == $undone} break
+  }
   # The rounds' SLVT cells can push a driver's slew past the limit: the
   # rounds on node-24 left 9 pins over 320 ps at FF where the slew swaps
   # before them had left none. Their drivers take SLVT twins as well.

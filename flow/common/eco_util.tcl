@@ -36,6 +36,14 @@ proc slvt_twin {master_name} {
   if {$twin eq "NULL"} { return "" }
   return $twin
 }
+# The next slower flavour of a cell: SLVT to LVT, LVT to RVT; "" for RVT
+# or a cell without one.
+proc slower_twin {master_name} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master_name -> stem flavour]} { return "" }
+  set twin [[ord::get_db] findMaster ${stem}[expr {$flavour eq "SL" ? "L" : "R"}]]
+  if {$twin eq "NULL"} { return "" }
+  return $twin
+}
 proc pin_slew_ps {pin} {
   set worst 0.0
   foreach property {slew_max_rise slew_max_fall} {

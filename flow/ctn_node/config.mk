@@ -130,6 +130,11 @@ export ECO_REPAIR_TIMING     = vt
 # rounds (node-24e).
 export ECO_VT_HOLD_ROOM      = 30
 export ECO_VT_ROUNDS         = 6
+# Hold by threshold voltage afterwards (flow/common/eco.tcl): each failing
+# hold path slows its one data cell with the most setup in hand (at least
+# 30 ps), in up to three rounds (SLVT to LVT to RVT).
+export ECO_VT_HOLD_ROUNDS    = 3
+export ECO_VT_SETUP_ROOM     = 30
 # The trunk is trimmed on the extracted layout first, by threshold voltage
 # (flow/ctn_node/trunk_trim.tcl: node-19's routed tile pins spread 81.7 ps
 # at SS against 3.1 ps estimated at the tree stage).
