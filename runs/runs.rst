@@ -234,6 +234,39 @@ each level, as written by 'signoff run --record'.
      - 28,162
      - n/a
      - n/a
+   * - node-24h
+     - node-24's route, stages after it again with the ECO stage's hold
+       rounds and the corrected tile views (701ab54)
+     - fillers, ECO stage, final, GDS; partial sign-off
+     - -15.84 (signoff-node24h; -16.18 on node-24e with the same views,
+       signoff-node24v)
+     - -125.4 (-182.3)
+     - -22.15 at FF, 993 endpoints (1,248 on node-24e with the same views)
+     - as node-24
+     - as node-24
+     - as node-24
+     - as node-24
+   * - node-26
+     - node-24's placement, tree stage and global route again with the
+       corrected tile views (3cb807d)
+     - global route
+     - -179.3 on the global route's estimate (node-24 -76.1, same views)
+     - -12,361 (node-24 -5,567)
+     - -171.3 at fast on the estimate, 15,791 hold buffers (node-24 11,497)
+     - 0 after 10 extra iterations (node-24: 6); wire length +3.9%
+     - n/a
+     - n/a
+     - n/a
+   * - ci-18
+     - fresh clone of 641a8de, empty HOME, 7 cores beside the router
+     - CI
+     - 10 passed, 0 failed, 32 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - ci-17
      - fresh clone of e2becc6, empty HOME, 7 cores beside the sign-off runs
      - CI
