@@ -113,15 +113,19 @@ Open, each listed in signoff/pending with its figure:
   inputs sit in a window that the port budgets leave narrow: hold repair
   at FF with RVT buffers costs 2.5 ps of their setup at SS for each ps,
   and with SLVT buffers 1.8 ps.
-- Flat timing on node-24 (flat-4) reads worse than the top's run with the
-  tile's views: func SS setup -25.1 ps at a tile's ingress gate enable,
-  where signoff-node24w reads -1.0 ps at the tile pin; FF hold -20.9 ps.
-  The reason, read in view-probe-1: write_timing_model writes the tile's
-  setup arcs without the constraints' 5% derates and at zero input slew
-  (child_flit_valid: 86.7 ps in the view, 101.8 ps derated, 106.7 ps in
-  flat-4), so the top's timing with the views reads slack at the tile
-  input pins up to about 20 ps better than it is. The views are not yet
-  corrected for it; flat timing is the judge of paths into the tiles.
+- The tile's timing views now carry the constraints' 5% derates in their
+  input arcs (views-2, flow/common/view_derate.tcl): write_timing_model
+  leaves them out (view-probe-1: child_flit_valid's setup arc 86.7 ps in
+  the view, 101.8 ps derated, 106.7 ps flat), and the top's own derates do
+  not reach a timing check. Setup arcs grew 14 to 44 ps at SS, hold arcs
+  9 to 18 ps at FF. node-24e timed with them (signoff-node24v) reads setup
+  -16.2 ps at SS (41 endpoints; the worst child09_flit_valid into tile 9)
+  and FF hold -22.15 ps on 1,248 endpoints, where flat-5 read -25.1 ps and
+  1,473: the top's own timing now sees what flat timing sees at the tile
+  inputs, within a few ps. The tree stage's hold repair, which ran with
+  the old views on every routed top so far, answers the new misses at the
+  tile inputs only in a new route (node-26 reached global route: 15,791
+  hold buffers against 11,497, no overflow, +3.9% wire; not routed).
 - The top's clock trunk: routed, its nets leave the trunk's row, so the
   tree stage's estimate that balances it is off by tens of ps, differently
   each run. The ECO stage trims it by threshold voltage on the extracted
@@ -155,9 +159,17 @@ Open, each listed in signoff/pending with its figure:
   needs splitting, which flow/ctn_node/refresh.tcl does (node-25, whose
   route was not kept). repair_design, tried in the hold ECO, strung delay
   cells on the net and was taken out.
-- Hold by threshold voltage in the ECO stage was written and tried on
-  node-19's database; OpenROAD stopped with signal 11 in its loop over the
-  hold paths, so it is not in the flow.
+- Hold by threshold voltage in the ECO stage (flow/common/eco.tcl, three
+  rounds in the top's configuration): each failing hold path slows its one
+  data cell with the most setup in hand, and a cell whose output then
+  misses setup takes its old flavour back. On node-24's route with the
+  corrected views (node-24h, signoff-node24h) it took the FF hold misses
+  from 1,248 to 993 (TNS -6,055 to -4,005 ps) and shift FF hold from
+  -7.38 ps (36) to -2.15 ps (4); the worst, rst_net_n at -22.15 ps, and the
+  child inputs into the tiles (-12 ps with their input buffer already RVT)
+  need added delay, which only a new route can give. An earlier version had
+  stopped with signal 11 on node-19's database; this one reads each path's
+  instances before any timing query.
 - The hold ECO on the routed top (flow/ctn_node/hold_eco.tcl, `make
   reroute-ctn_node REROUTE_HOLD_REPAIR=1`): on node-24's routed database
   it swapped 535 buffers on tight hold paths to SLVT and added 883 SLVT
@@ -208,8 +220,11 @@ $FLOW_HOME, Yosys, Verilator, Icarus Verilog, KLayout, rumur (apt, for
     make final-port_tile            # tile clock tree, routing, ECO and GDS
     make final-ctn_node             # top clock tree, one router pass, ECO stage, GDS
     make reroute-ctn_node           # further router passes on a routed top (stop on DRT-1231, node24x)
-    make multipass-ctn_node REROUTE_FROM=node24 REROUTE_VARIANT=node24m REFRESH_PASSES=20
-                                    # a top's global route, detailed-routed again in one run of passes
+    make multipass-ctn_node REROUTE_FROM=node24 REROUTE_VARIANT=node24n REFRESH_PASSES=20 PRESPLIT_NETS=net20097
+                                    # a top's global route, named nets split for slew, then
+                                    # detailed-routed again in one run of passes
+    make retree-ctn_node REROUTE_FROM=node24 REROUTE_VARIANT=node26
+                                    # the tree stage and global route again on a placed top
     make reroute-finish-ctn_node REROUTE_VARIANT=node24m REROUTE_SNAPSHOT=1
                                     # fillers, ECO stage and GDS from the router's database after a pass
     make refinish-ctn_node REROUTE_FROM=node24 REROUTE_VARIANT=node24e
