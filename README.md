@@ -11,11 +11,11 @@ two levels: the port tile (`port_tile`, placed 16 times) and the top
 registers. The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, and doc/integration.rst holds the integration notes.
 
-![Routed port tile (tile-11): the flow's final routing image, scaled (scripts/route_pictures.sh node24m eco)](runs/pictures/port_tile_routed.png)
+![Routed port tile (tile-11): the flow's final routing image, scaled (scripts/route_pictures.sh)](runs/pictures/port_tile_routed.png)
 
-![Routed node (node-24m, two router passes): 16 tiles and the top logic region between tiles 7 and 8; the white crosses are the router's violation markers](runs/pictures/ctn_node_routed.png)
+![Routed node (node-24n, the router's database after its pass 16, counted from 0): 16 tiles and the top logic region between tiles 7 and 8 (scripts/route_pictures.sh node24n eco)](runs/pictures/ctn_node_routed.png)
 
-![Top logic region of node-24m, with the router's markers after its second pass (4,680 violations)](runs/pictures/ctn_node_routed_region.png)
+![Top logic region of node-24n (291 router violations left)](runs/pictures/ctn_node_routed_region.png)
 
 The placed pictures of earlier runs stay in runs/pictures (port_tile_placed.png,
 ctn_node_placed.png).
