@@ -27,10 +27,16 @@ RTL). The top has a GDS and whole `signoff run`s in both modes. The latest,
 signoff-node24w on node-24 (rtl-9), gives SIGNOFF OPEN: everything that
 fails is on the pending list; 22 checks pass, and routing, ir, drc, lvs,
 slack, clocks and electrical are open; its figures are in
-runs/signoff.csv. The top is routed with one pass of the detailed router
-only, which leaves the DRC and LVS misses. node-24 reads setup -1.0 ps at
-SS on 16 endpoints (port paths) and hold -22.2 ps at FF on 336, against
-node-22's -92.2 ps on 219 and -36.1 ps on 1,710. The SRAM clock buffers
+runs/signoff.csv. That run's layout had one pass of the detailed router.
+The newest layout, node-24n (node-24's global route routed again with 20
+passes in one run, finished from the database after pass 16), leaves 292
+routing violations, all at child port pins on the lower edge against
+supply stripes, and 2 LVS shorts there (partial runs signoff-node24n and
+signoff-node24n-lvs); its electrical check is clean. Timed with the tile
+views that now carry the derates in their input arcs, it reads setup
+-22.7 ps at SS on 60 endpoints (child inputs into the tiles) and hold
+-23.7 ps at FF on 1,087, where flat timing of node-24h reads -23.4 ps and
+1,045 (flat-6). The SRAM clock buffers
 take their clock from twins of the register-tree driver, one each; the
 capture gate is left early; scan flops on near-failing paths are SDFHx4;
 slew is repaired with margins. A hold ECO on the routed database
@@ -48,13 +54,13 @@ Each measured figure names the run (runs/runs.rst) and the commit that gave it.
 | Whole sign-off run | SIGNOFF PASS at every level | tile: **SIGNOFF PASS**; top (node-24): **SIGNOFF OPEN**, 22 passed; open: routing, ir, drc, lvs, slack, clocks, electrical, each on the pending list; node-22: SIGNOFF FAIL (record failed on a stale pending row) | signoff-tile-5, 92983df; signoff-node24w (node-24, 00f32dd); signoff-node22w (node-22, 3168b90) |
 | clk_net period at SS, tile | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | +33.3 ps placed (tile-3); +3.0 ps at sign-off, SS and FF, func and shift | tile-3; signoff-tile-5, 92983df |
 | Hold, tile | 0 ps | +3.2 ps at sign-off | signoff-tile-5, 92983df |
-| clk_net period at SS, top | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | placed: +21.2 ps (node-22, rtl-9), +24.7 ps (node-20), **+35.0 ps** (node-19), -347.9 ps (node-13); sign-off: **-3.4 ps, TNS -22.0 ps (28 endpoints, parent release inputs) on node-24e**; -1.0 ps, TNS -9.0 ps (16) on node-24; -46.6 ps (76) on node-23; -92.2 ps (219) on node-22; -105.2 ps on node-20; -101.7 ps on node-19; -188.9 ps on node-13e | node-22, 521cad5; node-20, 505bf0e; node-19, 522642d; signoff-node24e (partial, e8e4c61); signoff-node24p (269032c); signoff-node23p (a75aea9); signoff-node22w; signoff-node20p; signoff-node19w; signoff-node-3, 30fc023 |
-| Hold, top | 0 ps | node-24e: **met at SS and TT; -22.2 ps at FF (222 endpoints, TNS -525.6 ps: rst_net_n, parent_rel_valid, 78 parent release inputs, SRAM write data, child flit data)**; node-24: -1.1 ps at SS, -16.0 ps at TT, -22.2 ps at FF (336, TNS -2,424 ps); node-23: -5.8, -18.7 and -42.8 ps (1,382); node-22: -2.7, -15.6 and -36.1 ps (1,710); node-20: -93.9 ps at FF; node-19: -67.1 ps at FF | signoff-node24e (partial, e8e4c61); signoff-node24p; signoff-node23p; signoff-node22w; signoff-node20p; signoff-node19w |
-| Flat timing across the hierarchy | met | **node-24e, func SS: setup -25.1 ps (59 endpoints; the worst a child flit valid port into a tile's ingress gate enable), hold met; func FF hold -20.9 ps (1,473); shift FF hold -14.8 ps (50)**; node-24 (flat-4): func SS setup -25.1 ps (47), hold -4.9 ps (38); func FF setup +150.0 ps, hold -20.9 ps (1,587); shift SS met; shift FF hold -14.8 ps (52); node-23 (flat-3): -46.6 ps setup, -42.8 ps FF hold; node-22 (flat-2): -92.2 ps and -30.5 ps; flat-1 (node-13e): -181.4 ps and -127.7 ps | flat-5 (node-24e), e8e4c61; flat-4 (checks/flat_timing.mk on the tile and node-24), 5598184; flat-3, 86f3326; flat-2, 3168b90; flat-1, efee35f |
+| clk_net period at SS, top | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | placed: +21.2 ps (node-22, rtl-9), +24.7 ps (node-20), **+35.0 ps** (node-19), -347.9 ps (node-13); sign-off with the corrected tile views: **-22.7 ps, TNS -234.4 ps (60 endpoints, child inputs into the tiles) on node-24n**, -15.8 ps (40) on node-24h; with the old views: -3.4 ps, TNS -22.0 ps (28 endpoints, parent release inputs) on node-24e; -1.0 ps, TNS -9.0 ps (16) on node-24; -46.6 ps (76) on node-23; -92.2 ps (219) on node-22; -105.2 ps on node-20; -101.7 ps on node-19; -188.9 ps on node-13e | node-22, 521cad5; node-20, 505bf0e; node-19, 522642d; signoff-node24n (partial, f2327e3); signoff-node24h (partial, 701ab54); signoff-node24e (partial, e8e4c61); signoff-node24p (269032c); signoff-node23p (a75aea9); signoff-node22w; signoff-node20p; signoff-node19w; signoff-node-3, 30fc023 |
+| Hold, top | 0 ps | with the corrected tile views: **node-24n met at SS and TT, -23.7 ps at FF (1,087 endpoints, TNS -4,554 ps: rst_net_n, parent_rel_valid, child flit data into the tiles, parent release inputs), shift FF -3.7 ps (5)**; node-24h -22.2 ps at FF (993); with the old views: node-24e met at SS and TT, -22.2 ps at FF (222 endpoints, TNS -525.6 ps); node-24: -1.1 ps at SS, -16.0 ps at TT, -22.2 ps at FF (336, TNS -2,424 ps); node-23: -5.8, -18.7 and -42.8 ps (1,382); node-22: -2.7, -15.6 and -36.1 ps (1,710); node-20: -93.9 ps at FF; node-19: -67.1 ps at FF | signoff-node24n (partial, f2327e3); signoff-node24h (partial, 701ab54); signoff-node24e (partial, e8e4c61); signoff-node24p; signoff-node23p; signoff-node22w; signoff-node20p; signoff-node19w |
+| Flat timing across the hierarchy | met | **node-24h, func SS: setup -23.4 ps (58 endpoints; the worst a child flit valid port into a tile's ingress gate enable), hold met; func FF hold -20.9 ps (1,045); shift FF hold -14.8 ps (18)**; node-24e (flat-5): -25.1 ps (59), FF hold 1,473, shift FF 50; node-24 (flat-4): func SS setup -25.1 ps (47), hold -4.9 ps (38); func FF setup +150.0 ps, hold -20.9 ps (1,587); shift SS met; shift FF hold -14.8 ps (52); node-23 (flat-3): -46.6 ps setup, -42.8 ps FF hold; node-22 (flat-2): -92.2 ps and -30.5 ps; flat-1 (node-13e): -181.4 ps and -127.7 ps | flat-6 (node-24h), 701ab54; flat-5 (node-24e), e8e4c61; flat-4 (checks/flat_timing.mk on the tile and node-24), 5598184; flat-3, 86f3326; flat-2, 3168b90; flat-1, efee35f |
 | Global route overflow | 0 | tile 0; top 0 | tile-6; node-17, node-19 |
 | Router markers, tile | 0 | 0 | signoff-tile-5 |
-| Router markers and DRC, top | 0 | **node-24m, two router passes: 4,087 violations and 770 shorts at sign-off (4,680 from the router); LVS traces 166 shorts, one joining VDD and VSS**; node-24, one pass: 17,961 at sign-off (25,943 from the router), DRC fails 19 of 22 judged rules and LVS traces 1,309 shorts (node-22: 23 of 26, 1,446) | signoff-node24m and signoff-node24m-lvs (partial, e8e4c61); node-24; signoff-node24w; signoff-node22w |
-| Slew | Liberty's 320 ps | tile: none (17 pins before the ECO stage); top: **node-24m 19 pins at FF (377.8 ps) and 13 at SS, all on one net's loads**; 9 pins at FF on node-24 and node-24e, worst 327.6 ps, none at SS; 37 at SS on node-23 (its single SRAM feed), 98 on node-22 (its reset tree) | signoff-tile-5; signoff-node24p; signoff-node23p; signoff-node22w |
+| Router markers and DRC, top | 0 | **node-24n, 17 router passes: 292 violations and 80 shorts at sign-off, all at child port pins on the lower edge against supply stripes; LVS traces 2 shorts there; DRC not run**; node-24m, two passes: 4,087 and 770 shorts, LVS 166 shorts; node-24, one pass: 17,961 at sign-off (25,943 from the router), DRC fails 19 of 22 judged rules and LVS traces 1,309 shorts (node-22: 23 of 26, 1,446) | signoff-node24n and signoff-node24n-lvs (partial, f2327e3); signoff-node24m and signoff-node24m-lvs (partial, e8e4c61); node-24; signoff-node24w; signoff-node22w |
+| Slew | Liberty's 320 ps | tile: none (17 pins before the ECO stage); top: **node-24n none (net20097 split before its route)**; node-24m 19 pins at FF (377.8 ps) and 13 at SS, all on one net's loads; 9 pins at FF on node-24 and node-24e, worst 327.6 ps, none at SS; 37 at SS on node-23 (its single SRAM feed), 98 on node-22 (its reset tree) | signoff-tile-5; signoff-node24n (partial, f2327e3); signoff-node24p; signoff-node23p; signoff-node22w |
 | Tile clock insertion delay | allowed for by the top | 270.2 ps SS, 167.8 ps FF, 204.9 ps TT (tile-9: 269.5, 167.3, 204.3) | views of tile-11 |
 | Top clock tree: tiles, neighbours, top registers | 20 ps between neighbours | **routed node-24, after the ECO stage's trunk trim: tile pins spread 23.1 ps at SS and 26.2 ps at FF, no fault at SS and 1 at FF (20.2 ps); SRAM clock pins 12 ps before the registers' mean at SS and 4 ps after it at FF**; node-23: 25.3 ps, 0 and 2 faults, SRAMs 78 ps late at FF; node-22: 37.7 ps, 3 and 4 faults; port register skew on node-24: **2 of 845 port registers over 45.45 ps, worst 47.1 ps** (node-22: 6, 65.3 ps) | clock-report-ctn_node on node-24, node-23, node-22; signoff-node24w; signoff-node22w |
 | Static IR drop | 0.5% tile, 2.5% top | tile 0.148% (1.03 mV); top with the grid over the SRAMs: **VDD passes, VSS 2.77%** (node-24, at an SRAM clock buffer), 3.65% (node-23), 3.28% (node-22), 2.81% (node-19); 18.58% and 13.93% on node-13e | signoff-tile-5; signoff-node24p; signoff-node23p; signoff-node22w; signoff-node19w; signoff-node-3 |
