@@ -104,21 +104,23 @@ both tile chains, the four-state run, channels, SLVT share and gated flops
 pass.
 
 Open, each listed in signoff/pending with its figure:
-- The top's setup at SS: -3.4 ps on node-24e (signoff-node24e, partial
-  run, 28 endpoints, all parent release inputs); -1.0 ps on node-24
-  (signoff-node24w, 16 endpoints). node-23 read -46.6 ps (76) and node-22
-  -92.2 ps (signoff-node22w, 219).
-- The top's hold: on node-24e met at SS and TT, -22.2 ps at FF (222
-  endpoints, TNS -525.6 ps): rst_net_n into the reset synchronizer
-  (-22.1 ps), parent_rel_valid (-18.8 ps), 78 parent release inputs
-  (-8.4 ps), the SRAM write data (33, -7.4 ps), the child flit data into
-  tiles 8 and 10 (106, -1.9 ps). node-24 read -22.2 ps at FF on 336
-  endpoints (TNS -2,424 ps), since its ECO stage had turned the parent
-  release inputs' RVT hold buffers to SLVT for setup; node-24e's ECO
-  stage spares cells with little hold slack (ECO_VT_HOLD_ROOM). These
-  inputs sit in a window that the port budgets leave narrow: hold repair
-  at FF with RVT buffers costs 2.5 ps of their setup at SS for each ps,
-  and with SLVT buffers 1.8 ps.
+- The top's setup at SS: -22.7 ps on node-24n (signoff-node24n, partial
+  run, 60 endpoints, TNS -234.4 ps), the child valid and data inputs into
+  the tiles (worst child08_flit_valid into tile 8), read with the tile
+  views that now carry the derates; -15.8 ps on node-24h (node-24's route,
+  same views). With the old views node-24e read -3.4 ps (28) and node-24
+  -1.0 ps (signoff-node24w, 16).
+- The top's hold at FF: -23.7 ps on node-24n (1,087 endpoints, TNS
+  -4,554 ps): rst_net_n into the reset synchronizer, parent_rel_valid,
+  the child flit data into the tiles, the parent release inputs; met at
+  SS and TT; shift FF -3.7 ps on 5. The child inputs need about one
+  buffer's delay more each, which the tree stage's repair gives once it
+  runs with the corrected views (node-26, not routed). Each port path
+  spends about 5% of each clock path in derates (some 50 ps at FF and
+  75 ps at SS), since its budget counts from a register's early-derated
+  arrival against a late-derated capture; hold repair at FF with RVT
+  buffers costs 2.5 ps of setup at SS for each ps on the parent release
+  inputs.
 - The tile's timing views now carry the constraints' 5% derates in their
   input arcs (views-2, flow/common/view_derate.tcl): write_timing_model
   leaves them out (view-probe-1: child_flit_valid's setup arc 86.7 ps in
@@ -140,31 +142,28 @@ Open, each listed in signoff/pending with its figure:
   bar at FF. The trunk needs routing of its own before the signal nets.
   Port register skew fails on 2 of 845 registers on node-24, worst
   47.1 ps against 45.45 (signoff-node24w; 6 on node-22, 65 on node-19).
-- The top's routing: node-24m routes node-24's global route again with
-  several passes in one router run (make multipass-ctn_node): 25,943
-  violations after the first pass, 4,680 after the second (about an hour
-  each on 8 threads), 4,087 at sign-off with 770 shorts and no open
-  (signoff-node24m, partial); it was stopped after the second pass for
-  time. The violations lie in the top logic region, where the strip's
-  buses end. LVS traces 166 shorts on node-24m, one of them joining VDD
-  and VSS through two signal nets (1,309 on node-24); DRC (19 of 22
-  rules) was read on node-24's one-pass GDS (signoff-node24w), and
-  node-24m's DRC was not run.
-  Further router runs on a routed top database stop on D pins without an
-  access point (DRT-1231, node24x), so the passes are taken in one run.
+- The top's routing: node-24n routes node-24's global route again with
+  20 router passes in one run (make multipass-ctn_node, 4 h 07 min on 8
+  threads; 25,774, 4,786, 3,617 and 558 violations after its first four
+  passes, 291 after pass 16, 423 after pass 19) and was finished from the
+  database after pass 16. Sign-off reads 292 violations and 80 shorts, and
+  LVS 2 shorts, all at child port pins on the die's lower edge against VDD
+  and VSS stripes on M5 and M4; the top logic region is clean. The pin
+  plan must keep the child pins off the supply stripes (the next floorplan
+  change). node-24n's DRC was not run (2.8 h on node-24). Further router
+  runs on a routed top database stop on D pins without an access point
+  (DRT-1231, node24x), so the passes are taken in one run.
 - The top's static IR drop: VSS 2.77% on node-24 (3.65% on node-23)
   against 2.5%, worst at an SRAM clock buffer; VDD passes. Sign-off takes
   each 64x64 SRAM at 7.25 mW, its Liberty view's 6.05 mW plus the limits'
   1.2 mW, where the requirements estimate 1.2 mW in all: this is listed as
   a locked limit that misstates the requirements (sram_power_estimate in
   signoff/pending).
-- Slew: the loads of one net (net20097, 34 inputs from an SLVT BUFx10):
-  9 pins over 320 ps at FF on node-24 and node-24e (327.6 ps), 13 at SS
-  and 19 at FF (377.8 ps) on node-24m after the second router pass
-  rerouted it. The ECO stage's swap finds the driver SLVT already; the net
-  needs splitting, which flow/ctn_node/refresh.tcl does (node-25, whose
-  route was not kept). repair_design, tried in the hold ECO, strung delay
-  cells on the net and was taken out.
+- Slew on node-24n is clean (electrical passes in signoff-node24n): the
+  one net over the limit before (net20097, 34 loads of an SLVT BUFx10; 19
+  pins at FF on node-24m) is split ahead of the detailed route by
+  flow/ctn_node/presplit.tcl (PRESPLIT_NETS), since the global route's
+  estimate reads it at 272 ps and cannot find it by a rule.
 - Hold by threshold voltage in the ECO stage (flow/common/eco.tcl, three
   rounds in the top's configuration): each failing hold path slows its one
   data cell with the most setup in hand, and a cell whose output then
