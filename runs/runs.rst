@@ -234,6 +234,18 @@ each level, as written by 'signoff run --record'.
      - 28,162
      - n/a
      - n/a
+   * - node-24n
+     - node-24's global route, net20097 split, 20 router passes in one run,
+       finished from pass 16 (route 2ac352e, later stages f2327e3)
+     - GDS; partial sign-off (timing, electrical, routing, LVS)
+     - -22.67 (signoff-node24n, corrected tile views)
+     - -234.4
+     - -23.73 at FF, 1,087 endpoints; shift FF -3.73 (5)
+     - 0 (node-24's global route)
+     - 292 at sign-off (291 from the router), 80 shorts, all at child
+       pins on the lower edge; LVS 2 shorts
+     - as node-24, one buffer more
+     - n/a
    * - node-24h
      - node-24's route, stages after it again with the ECO stage's hold
        rounds and the corrected tile views (701ab54)
