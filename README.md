@@ -246,9 +246,15 @@ The sign-off runs of the top judge flow variants: signoff-node24w ran
 synth_variant=node24 --record`; node-23 and node-24 start from node-22's
 placed database with the tree stage of their commits, and node-24r from
 node-24's routed database through `make reroute-ctn_node` (runs/).
-node-24e and node-24m start from node-24's routed and global-routed
-databases through the targets above; their sign-off runs were partial
-(signoff-node24e and signoff-node24m, --only with their own --out).
+node-24e, node-24h, node-24m and node-24n start from node-24's routed
+and global-routed databases through the targets above (node-24n: `make
+multipass-ctn_node REROUTE_FROM=node24 REROUTE_VARIANT=node24n
+REFRESH_PASSES=20 PRESPLIT_NETS=net20097`, stopped at its fillers, then
+`make reroute-finish-ctn_node REROUTE_VARIANT=node24n
+REROUTE_SNAPSHOT=16`); their sign-off runs were partial (signoff-node24e,
+-node24h, -node24m, -node24n, --only with their own --out). The tile's
+views were written again with the derate correction (views-2) before
+node-24h and node-24n were timed.
 The tile's whole runs judged its variant eco, its ECO stage run again on
 the routed database. `make final-port_tile` and `make final-ctn_node` run
 the same stages in the base flow.
