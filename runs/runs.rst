@@ -243,7 +243,7 @@ each level, as written by 'signoff run --record'.
      - -23.73 at FF, 1,087 endpoints; shift FF -3.73 (5)
      - 0 (node-24's global route)
      - 292 at sign-off (291 from the router), 80 shorts, all at child
-       pins on the lower edge; LVS 2 shorts
+       pins (290 on the lower edge); LVS 2 shorts
      - as node-24, one buffer more
      - n/a
    * - node-24h

@@ -30,8 +30,8 @@ slack, clocks and electrical are open; its figures are in
 runs/signoff.csv. That run's layout had one pass of the detailed router.
 The newest layout, node-24n (node-24's global route routed again with 20
 passes in one run, finished from the database after pass 16), leaves 292
-routing violations, all at child port pins on the lower edge against
-supply stripes, and 2 LVS shorts there (partial runs signoff-node24n and
+routing violations, all at child port pins (290 on the lower edge, 2 on
+the upper) against supply stripes, and 2 LVS shorts there (partial runs signoff-node24n and
 signoff-node24n-lvs); its electrical check is clean. Timed with the tile
 views that now carry the derates in their input arcs, it reads setup
 -22.7 ps at SS on 60 endpoints (child inputs into the tiles) and hold
@@ -59,7 +59,7 @@ Each measured figure names the run (runs/runs.rst) and the commit that gave it.
 | Flat timing across the hierarchy | met | **node-24h, func SS: setup -23.4 ps (58 endpoints; the worst a child flit valid port into a tile's ingress gate enable), hold met; func FF hold -20.9 ps (1,045); shift FF hold -14.8 ps (18)**; node-24e (flat-5): -25.1 ps (59), FF hold 1,473, shift FF 50; node-24 (flat-4): func SS setup -25.1 ps (47), hold -4.9 ps (38); func FF setup +150.0 ps, hold -20.9 ps (1,587); shift SS met; shift FF hold -14.8 ps (52); node-23 (flat-3): -46.6 ps setup, -42.8 ps FF hold; node-22 (flat-2): -92.2 ps and -30.5 ps; flat-1 (node-13e): -181.4 ps and -127.7 ps | flat-6 (node-24h), 701ab54; flat-5 (node-24e), e8e4c61; flat-4 (checks/flat_timing.mk on the tile and node-24), 5598184; flat-3, 86f3326; flat-2, 3168b90; flat-1, efee35f |
 | Global route overflow | 0 | tile 0; top 0 | tile-6; node-17, node-19 |
 | Router markers, tile | 0 | 0 | signoff-tile-5 |
-| Router markers and DRC, top | 0 | **node-24n, 17 router passes: 292 violations and 80 shorts at sign-off, all at child port pins on the lower edge against supply stripes; LVS traces 2 shorts there; DRC not run**; node-24m, two passes: 4,087 and 770 shorts, LVS 166 shorts; node-24, one pass: 17,961 at sign-off (25,943 from the router), DRC fails 19 of 22 judged rules and LVS traces 1,309 shorts (node-22: 23 of 26, 1,446) | signoff-node24n and signoff-node24n-lvs (partial, f2327e3); signoff-node24m and signoff-node24m-lvs (partial, e8e4c61); node-24; signoff-node24w; signoff-node22w |
+| Router markers and DRC, top | 0 | **node-24n, 17 router passes: 292 violations and 80 shorts at sign-off, all at child port pins against supply stripes (290 on the lower edge, 2 on the upper); LVS traces 2 shorts there; DRC not run**; node-24m, two passes: 4,087 and 770 shorts, LVS 166 shorts; node-24, one pass: 17,961 at sign-off (25,943 from the router), DRC fails 19 of 22 judged rules and LVS traces 1,309 shorts (node-22: 23 of 26, 1,446) | signoff-node24n and signoff-node24n-lvs (partial, f2327e3); signoff-node24m and signoff-node24m-lvs (partial, e8e4c61); node-24; signoff-node24w; signoff-node22w |
 | Slew | Liberty's 320 ps | tile: none (17 pins before the ECO stage); top: **node-24n none (net20097 split before its route)**; node-24m 19 pins at FF (377.8 ps) and 13 at SS, all on one net's loads; 9 pins at FF on node-24 and node-24e, worst 327.6 ps, none at SS; 37 at SS on node-23 (its single SRAM feed), 98 on node-22 (its reset tree) | signoff-tile-5; signoff-node24n (partial, f2327e3); signoff-node24p; signoff-node23p; signoff-node22w |
 | Tile clock insertion delay | allowed for by the top | 270.2 ps SS, 167.8 ps FF, 204.9 ps TT (tile-9: 269.5, 167.3, 204.3) | views of tile-11 |
 | Top clock tree: tiles, neighbours, top registers | 20 ps between neighbours | **routed node-24, after the ECO stage's trunk trim: tile pins spread 23.1 ps at SS and 26.2 ps at FF, no fault at SS and 1 at FF (20.2 ps); SRAM clock pins 12 ps before the registers' mean at SS and 4 ps after it at FF**; node-23: 25.3 ps, 0 and 2 faults, SRAMs 78 ps late at FF; node-22: 37.7 ps, 3 and 4 faults; port register skew on node-24: **2 of 845 port registers over 45.45 ps, worst 47.1 ps** (node-22: 6, 65.3 ps) | clock-report-ctn_node on node-24, node-23, node-22; signoff-node24w; signoff-node22w |
@@ -147,7 +147,8 @@ Open, each listed in signoff/pending with its figure:
   threads; 25,774, 4,786, 3,617 and 558 violations after its first four
   passes, 291 after pass 16, 423 after pass 19) and was finished from the
   database after pass 16. Sign-off reads 292 violations and 80 shorts, and
-  LVS 2 shorts, all at child port pins on the die's lower edge against VDD
+  LVS 2 shorts, all at child port pins (290 on the die's lower edge, 2 on
+  the upper) against VDD
   and VSS stripes on M5 and M4; the top logic region is clean. The pin
   plan must keep the child pins off the supply stripes (the next floorplan
   change). node-24n's DRC was not run (2.8 h on node-24). Further router
