@@ -150,8 +150,10 @@ Open, each listed in signoff/pending with its figure:
   LVS 2 shorts, all at child port pins (290 on the die's lower edge, 2 on
   the upper) against VDD
   and VSS stripes on M5 and M4; the top logic region is clean. The pin
-  plan must keep the child pins off the supply stripes (the next floorplan
-  change). node-24n's DRC was not run (2.8 h on node-24). Further router
+  plan now moves each child pin to the nearest M5 track clear of the
+  straps (pin-1: 2,066 of 9,264 pins move on node-24's placement, and a
+  scratch probe finds none left against a strap, 526 before); it has not
+  been through a placement or route yet. node-24n's DRC was not run (2.8 h on node-24). Further router
   runs on a routed top database stop on D pins without an access point
   (DRT-1231, node24x), so the passes are taken in one run.
 - The top's static IR drop: VSS 2.77% on node-24 (3.65% on node-23)
