@@ -269,6 +269,16 @@ each level, as written by 'signoff run --record'.
      - n/a
      - n/a
      - n/a
+   * - ci-19
+     - fresh clone of 97f9684, empty HOME, 7 cores beside the sign-off runs
+     - CI
+     - 10 passed, 0 failed, 35.5 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - ci-18
      - fresh clone of 641a8de, empty HOME, 7 cores beside the router
      - CI

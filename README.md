@@ -267,12 +267,14 @@ scripts/ci_checks.sh: the lock; `signoff run --only lock,design,bench,coverage,m
 on ctn_node; the port tile's flow through global placement and its early
 sign-off; the tile's placement, views and the floorplan and scan check (and
 that check on a bad input); the top's synthesis and its early sign-off. Its last run
-(ci-17, a fresh clone of e2becc6 with an empty HOME, 7 cores beside the
-sign-off runs) gave 10 passed, 0 failed in 23 minutes, as did ci-16
-(9055610, 23.5 minutes) and ci-15 (ddb7008, 24 minutes), mostly in the tile's global placement and
-placement, with the mutants running beside them; ci-14 (1e34956) and
-ci-13 (97a9496), kept to 7 cores beside the router, passed in 26 minutes,
-and ci-12 (269032c) in 21, about the 20 aimed at.
+(ci-19, a fresh clone of 97f9684 with an empty HOME, 7 cores beside the
+router's finish and the sign-off runs) gave 10 passed, 0 failed in 35.5
+minutes, and ci-18 (641a8de) in 32; the commits after 97f9684 change the
+top's pin plan (flow/ctn_node/pins.tcl, which CI does not reach: it runs
+the top only through synthesis), runs/, README and signoff/pending.
+ci-17 (e2becc6) and ci-16 (9055610) took 23 and 23.5 minutes with fewer
+runs beside them; 20 minutes is the aim, mostly spent in the tile's global
+placement and placement, with the mutants beside them.
 
 build/ is a link to a folder under /var/cache, made by hand and not
 committed.
