@@ -149,7 +149,7 @@ Open, each listed in signoff/pending with its figure:
   database after pass 16. Sign-off reads 292 violations and 80 shorts, and
   LVS 2 shorts, all at child port pins (290 on the die's lower edge, 2 on
   the upper) against VDD
-  and VSS stripes on M5 and M4; the top logic region is clean. The pin
+  and VSS stripes on M5, M4 and M3; the top logic region is clean. The pin
   plan now moves each child pin to the nearest M5 track clear of the
   straps (pin-1: 2,066 of 9,264 pins move on node-24's placement, and a
   scratch probe finds none left against a strap, 526 before); it has not
