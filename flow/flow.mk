@@ -198,6 +198,21 @@ retree-ctn_node:
 	  build/ctn_node/objects/asap7/ctn_node/$(REROUTE_VARIANT)/
 	$(TOP_FLOW) FLOW_VARIANT=$(REROUTE_VARIANT) do-4_1_cts do-4_cts do-5_1_grt
 
+# The child link pin plan put again on the tree stage's database of
+# REROUTE_FROM (flow/ctn_node/repin.tcl), then the global route, in variant
+# REROUTE_VARIANT: for a change in the pin plan alone, from which
+# multipass-ctn_node goes on.
+.PHONY: repin-ctn_node
+repin-ctn_node:
+	mkdir -p $(REROUTE_DIRS)
+	cp -a $(TOP_RESULTS)/$(REROUTE_FROM)/[1-4]_* $(TOP_RESULTS)/$(REROUTE_VARIANT)/
+	rm -f $(TOP_RESULTS)/$(REROUTE_VARIANT)/5_*
+	cp -a build/ctn_node/objects/asap7/ctn_node/$(REROUTE_FROM)/. \
+	  build/ctn_node/objects/asap7/ctn_node/$(REROUTE_VARIANT)/
+	$(TOP_FLOW) FLOW_VARIANT=$(REROUTE_VARIANT) run RUN_SCRIPT=flow/ctn_node/repin.tcl \
+	  RUN_LOG_NAME_STEM=4_2_repin
+	$(TOP_FLOW) FLOW_VARIANT=$(REROUTE_VARIANT) do-5_1_grt
+
 # More passes of the detailed router on a top whose global route is done:
 # the global-routed database of REROUTE_FROM is routed again from the start
 # with REFRESH_PASSES passes in one run (the router's database written after
