@@ -18,32 +18,29 @@
 source flow/common/pin_util.tcl
 
 # The port that a tile's child pin is wired to: on the net itself ahead of
-# the flow's IO placement, or across the one port buffer that placement
-# puts between them afterwards.
+# the flow's IO placement, or afterwards across the chain of one-input
+# cells (the port buffer and any hold buffers) that the flow puts between
+# them, each on a net of two pins.
 proc child_pin_port {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} { return "" }
-  set bterms [$net getBTerms]
-  if {[llength $bterms] == 1} { return [lindex $bterms 0] }
-  if {[llength $bterms] > 1} { return "" }
-  set found {}
-  foreach other [$net getITerms] {
-    if {$other eq $iterm} continue
+  set from $iterm
+  for {set step 0} {$step < 16} {incr step} {
+    set net [$from getNet]
+    if {$net eq "NULL"} { return "" }
+    set bterms [$net getBTerms]
+    if {[llength $bterms] == 1 && [llength [$net getITerms]] == 1} { return [lindex $bterms 0] }
+    if {[llength $bterms] != 0 || [llength [$net getITerms]] != 2} { return "" }
+    set other [lindex [lmap pin [$net getITerms] { expr {$pin eq $from ? [continue] : $pin} }] 0]
     set inst [$other getInst]
+    if {![[$inst getMaster] isCore]} { return "" }
     set signal {}
     foreach pin [$inst getITerms] {
-      if {[$pin getSigType] in {POWER GROUND}} continue
-      if {[$pin getNet] eq "NULL"} continue
-      lappend signal $pin
+      if {[$pin getNet] eq "NULL" || [[$pin getNet] getSigType] in {POWER GROUND}} continue
+      if {$pin ne $other} { lappend signal $pin }
     }
-    if {[llength $signal] != 2 || ![[$inst getMaster] isCore]} continue
-    foreach pin $signal {
-      if {$pin eq $other} continue
-      set far [[$pin getNet] getBTerms]
-      if {[llength $far] == 1} { lappend found [lindex $far 0] }
-    }
+    if {[llength $signal] != 1} { return "" }
+    set from [lindex $signal 0]
   }
-  return [expr {[llength $found] == 1 ? [lindex $found 0] : ""}]
+  return ""
 }
 
 # Places every child link pin; returns the number moved off its tile pin's
