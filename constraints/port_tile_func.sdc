@@ -100,8 +100,23 @@ set_load 4 $scan_outputs
 #   external delay: 350 + 100 + 60 =                510
 #
 # Child link: the top's budget of 364 ps and the neighbours' clock mismatch
-# of 20 ps, since the tile pins sit 2 um from the die pins with only the port
-# buffers between.
+# of 20 ps, plus what the top's own path takes from each child input's
+# window. The tile pins sit 2 um from the die pins with only the port
+# buffers between, but the top's clock paths are long (about 780 ps to its
+# registers at SS) and the 5% derates count on the whole of them, since the
+# budgets' reference register shares no credited path with a tile's clock
+# pin. Measured on node-24n against tile-11 (signoff-node24n and
+# signoff-tile-6): child_flit_valid had +60.1 ps of setup at SS in the tile
+# and -22.7 ps at the top (tile 8), so the top takes 83 ps of setup; the
+# child data inputs lost 13 to 51 ps of hold at FF (36 ps at the median).
+#   input maximum: 384 + 83 + 13 of margin =                   480
+#   child_flit_valid minimum: -20 - 51 - 4 of margin =         -75
+# child_flit_valid is the one input whose window the top cannot move: it
+# feeds the ingress clock gates, which sit early in the tree on purpose,
+# and at the top it missed setup at SS and hold at FF together. Its hold
+# therefore stays in the tile. The data inputs have 75 ps or more of setup
+# in hand at the top, which gives them their hold delay at FF (minimum
+# -20 ps here).
 #
 # Tile index: the top ties it off beside the pin, and it never switches.
 # 100 ps cover the tie cell and its wire.
@@ -113,9 +128,11 @@ source /opt/signoff/sdc.tcl
 set reference [at_mean_arrival clk_net]
 
 # The child's registers may be clocked up to 20 ps from the tile's (the
-# integration notes' mismatch), as at the node's pins.
-set_input_delay  {*}$reference -max 384 $child_inputs
-set_input_delay  {*}$reference -min -20 $child_inputs
+# integration notes' mismatch), as at the node's pins; the inputs carry the
+# top's share as well (see above).
+set_input_delay  {*}$reference -max 480 $child_inputs
+set_input_delay  {*}$reference -min -20 [get_ports {child_flit_data[*]}]
+set_input_delay  {*}$reference -min -75 [get_ports child_flit_valid]
 set_output_delay {*}$reference -max 384 $child_outputs
 set_output_delay {*}$reference -min -20 $child_outputs
 

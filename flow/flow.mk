@@ -128,6 +128,31 @@ views-port_tile: final-port_tile
 	$(TILE_FLOW) run RUN_SCRIPT=flow/common/write_abstract.tcl ABSTRACT_STAGE=6_final \
 	  CORNERS=typical VIEW_CORNER=typical RUN_LOG_NAME_STEM=views_typical
 
+# The stages after the detailed route (the ECO stage ahead of the fillers,
+# final report, GDS) again on the routed tile of TILE_REFINISH_FROM, in
+# variant TILE_REFINISH_VARIANT, and that variant's views, one corner to a
+# session: for a change in the ECO stage or the tile's budgets alone. The
+# result is signed off with -D variant=$(TILE_REFINISH_VARIANT); the top
+# reads the views of base.
+.PHONY: refinish-port_tile
+TILE_REFINISH_FROM    ?= base
+TILE_REFINISH_VARIANT ?= refinish
+TILE_RESULTS = build/port_tile/results/asap7/port_tile
+TILE_REFINISH_DIRS = $(foreach k,results logs reports objects,$(subst results,$(k),$(TILE_RESULTS))/$(TILE_REFINISH_VARIANT))
+refinish-port_tile:
+	mkdir -p $(TILE_REFINISH_DIRS)
+	cp -a $(TILE_RESULTS)/$(TILE_REFINISH_FROM)/[1-4]_* $(TILE_RESULTS)/$(TILE_REFINISH_FROM)/5_1_grt.* \
+	  $(TILE_RESULTS)/$(TILE_REFINISH_FROM)/5_2_route.odb $(TILE_RESULTS)/$(TILE_REFINISH_VARIANT)/
+	cp -a build/port_tile/objects/asap7/port_tile/$(TILE_REFINISH_FROM)/. \
+	  build/port_tile/objects/asap7/port_tile/$(TILE_REFINISH_VARIANT)/
+	$(TILE_FLOW) FLOW_VARIANT=$(TILE_REFINISH_VARIANT) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	$(TILE_FLOW) FLOW_VARIANT=$(TILE_REFINISH_VARIANT) run RUN_SCRIPT=flow/common/write_abstract.tcl ABSTRACT_STAGE=6_final \
+	  CORNERS=slow VIEW_CORNER=slow RUN_LOG_NAME_STEM=views_slow
+	$(TILE_FLOW) FLOW_VARIANT=$(TILE_REFINISH_VARIANT) run RUN_SCRIPT=flow/common/write_abstract.tcl ABSTRACT_STAGE=6_final \
+	  CORNERS=fast VIEW_CORNER=fast RUN_LOG_NAME_STEM=views_fast
+	$(TILE_FLOW) FLOW_VARIANT=$(TILE_REFINISH_VARIANT) run RUN_SCRIPT=flow/common/write_abstract.tcl ABSTRACT_STAGE=6_final \
+	  CORNERS=typical VIEW_CORNER=typical RUN_LOG_NAME_STEM=views_typical
+
 # The top's tree, routing and finishing use the routed tile's views.
 .PHONY: cts-ctn_node route-ctn_node final-ctn_node
 

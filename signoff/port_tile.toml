@@ -59,10 +59,24 @@ name   = ["clk_net"]
 modes  = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_L"
 
+# The child inputs carry the top's share of their window as well
+# (constraints/port_tile_func.sdc): 83 ps for setup, and for
+# child_flit_valid 55 ps for hold.
 [[timing.port]]
-name      = ["child_*"]
+name      = ["child_flit_data*"]
 modes     = ["func"]
-input_ns  = [-0.02, 0.384]
+input_ns  = [-0.02, 0.48]
+driver    = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name      = ["child_flit_valid"]
+modes     = ["func"]
+input_ns  = [-0.075, 0.48]
+driver    = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name      = ["child_flit_credit", "child_rel_*"]
+modes     = ["func"]
 output_ns = [-0.02, 0.384]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 4

@@ -12,6 +12,20 @@ source flow/common/eco_util.tcl
 
 set ::clock_tree_built 1
 lassign [extract_and_time 5_2_eco_before] setup hold
+# ECO_READ_FLOW_SDC = 1: the constraints are read again from the level's
+# SDC, for a budget that changed after the route (the tile's child inputs,
+# tile-12), and the extraction again after them, since a load set after it
+# is timed wrongly until it is read again.
+if {[info exists ::env(ECO_READ_FLOW_SDC)] && $::env(ECO_READ_FLOW_SDC) == 1} {
+  source $::env(FLOW_SDC)
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $::env(RESULTS_DIR)/5_2_eco_before.spef
+  }
+  set_propagated_clock [all_clocks]
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  puts "eco: constraints read again from $::env(FLOW_SDC)"
+}
 puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps" [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
 report_tns -digits 1
 
@@ -265,6 +279,15 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+# A level's own edits ahead of the repairs (ECO_PRE_REPAIR_TCL; the tile:
+# flow/port_tile/eco_valid.tcl). Nets that it names in ::eco_reroute_nets
+# lose their wires below with the changed cells' nets.
+set ::eco_reroute_nets {}
+if {[info exists ::env(ECO_PRE_REPAIR_TCL)] && $::env(ECO_PRE_REPAIR_TCL) ne ""} {
+  source $::env(ECO_PRE_REPAIR_TCL)
+  puts [format "eco: after the level's own edits, setup WNS %.1f ps, hold WNS %.1f ps" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
 # ECO_REPAIR_MARGIN (percent, default 10) decides how many nets near the
 # limit are buffered as well: each one costs a new route of its wires.
 set repair_margin [expr {[info exists ::env(ECO_REPAIR_MARGIN)] ? $::env(ECO_REPAIR_MARGIN) : 10}]
@@ -332,6 +355,11 @@ if {[info exists ::env(ECO_REROUTE_INSTS)]} {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach name $::eco_reroute_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "eco: the level's edits name net $name, which is not in the block" }
+  dict set touched $name $net
 }
 foreach net [dict values $touched] {
   set wire [$net getWire]

@@ -126,3 +126,9 @@ export ECO_REPAIR_MARGIN     = 0
 # The pin on which the ECO route stopped twice (tile-8, tile-10): its
 # cell's nets are routed again with the changed ones (tile-11).
 export ECO_REROUTE_INSTS     = u_fold_queue.read_ptr[19]$$_SDFF_PN0_
+# The child inputs' budgets carry the top's share of their window (tile-12,
+# constraints/port_tile_func.sdc): the stage reads the constraints again,
+# and moves child_flit_valid's hold delay off the clock-gate enables
+# (flow/port_tile/eco_valid.tcl) ahead of its repairs.
+export ECO_READ_FLOW_SDC     = 1
+export ECO_PRE_REPAIR_TCL    = flow/port_tile/eco_valid.tcl
