@@ -13,6 +13,8 @@ patience = 4
 variant = "base"
 # the variant whose synthesis netlist the layout was built from
 synth_variant = "base"
+# the port tile's flow variant whose views and layout the top holds
+tile_variant = "base"
 
 [files]
 synth = "build/ctn_node/results/asap7/ctn_node/$synth_variant/1_2_yosys.v"
@@ -45,9 +47,9 @@ model = ["models/fakeram7_64x28.v"]
 
 [[macro]]
 name = "port_tile"
-lef  = "build/port_tile/results/asap7/port_tile/base/port_tile.lef"
-gds  = "build/port_tile/results/asap7/port_tile/base/6_final.gds"
-lib  = { slow = "build/port_tile/results/asap7/port_tile/base/port_tile_slow.lib", typical = "build/port_tile/results/asap7/port_tile/base/port_tile_typical.lib", fast = "build/port_tile/results/asap7/port_tile/base/port_tile_fast.lib" }
+lef  = "build/port_tile/results/asap7/port_tile/$tile_variant/port_tile.lef"
+gds  = "build/port_tile/results/asap7/port_tile/$tile_variant/6_final.gds"
+lib  = { slow = "build/port_tile/results/asap7/port_tile/$tile_variant/port_tile_slow.lib", typical = "build/port_tile/results/asap7/port_tile/$tile_variant/port_tile_typical.lib", fast = "build/port_tile/results/asap7/port_tile/$tile_variant/port_tile_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan ports in functional mode

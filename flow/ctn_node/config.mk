@@ -13,8 +13,10 @@ export WORK_HOME       = build/ctn_node
 # ----------------------------------------------------------------------------
 
 # The port tile enters as its abstract: LEF and one Liberty view per corner
-# from the placed tile.
-TILE_VIEWS = build/port_tile/results/asap7/port_tile/base
+# from the routed tile of flow variant TILE_VARIANT (base, or a variant of
+# make refinish-port_tile).
+TILE_VARIANT ?= base
+TILE_VIEWS = build/port_tile/results/asap7/port_tile/$(TILE_VARIANT)
 SRAM_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
              $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
 
