@@ -960,12 +960,16 @@ following table, and the tile's SDC repeats the derivation.
      - Input
      - Output
      - Derivation
-   * - child_flit_*, child_rel_*
+   * - child_flit_valid, child_flit_data
+     - 480 ps
+     -
+     - the node's 364 ps, the neighbours' clock mismatch of 20 ps, and the
+       83 ps of setup at SS that the top's own path takes (see below),
+       with 13 ps of margin
+   * - child_flit_credit, child_rel_*
+     -
      - 384 ps
-     - 384 ps
-     - the node's 364 ps and the neighbours' clock mismatch of 20 ps, since
-       the tile pins sit 2 um from the die pins with only the port buffers
-       between (minimum -20 ps)
+     - the node's 364 ps and the neighbours' clock mismatch of 20 ps
    * - vec_*, rel_*, note_* (chained)
      - 482 ps
      - 482 ps
@@ -987,8 +991,27 @@ following table, and the tile's SDC repeats the derivation.
      - idle while scan_en is low, so the strip budget keeps them timed; 4 ns
        in shift mode, as at the node's pins
 
-The minimum input and output delay is -20 ps on the child ports and 0 on
-every other port.
+The minimum input and output delay is -20 ps on the child ports, but -75 ps
+on child_flit_valid, and 0 on every other port.
+
+The first budgets gave the child inputs the node's own 384 ps, on the view
+that the tile pins sit 2 um from the die pins with only the port buffers
+between. The top's clock paths are long, though (about 780 ps to its
+registers at SS), and the 5% derates count on the whole of them, since the
+budgets' reference register shares no credited clock path with a tile's
+clock pin. Measured on node-24n against tile-11 (signoff-node24n,
+signoff-tile-6): child_flit_valid had +60.1 ps of setup at SS in the tile
+and -22.7 ps at the top (tile 8), so the top's path takes 83 ps of each
+child input's setup; the child data inputs lost 13 to 51 ps of hold at FF
+(36 ps at the median) between the tile and the top. child_flit_valid is the
+one child input that missed setup at SS and hold at FF together at the top:
+it feeds the ingress clock gates, which sit early in the tree on purpose,
+and the tree stage's hold buffer stood ahead of its fan-out, on the gates'
+setup paths too. Its hold delay therefore stays in the tile, on the
+branches that need it (flow/port_tile/eco_valid.tcl in the tile's ECO
+stage), against a minimum of -75 ps (-20 - 51 - 4 of margin). The data
+inputs keep -20 ps: they have 75 ps or more of setup in hand at the top,
+whose own hold repair gives them their delay at FF.
 
 Decisions and Model Findings
 ============================

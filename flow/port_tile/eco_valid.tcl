@@ -15,10 +15,16 @@
 # -36.3 ps against 480 ps (a scratch session on signoff-tile-6's extraction).
 #
 # Every hold buffer between the port and the first cell that fans out is
-# taken out here; the repairs that follow (flow/common/eco.tcl, with the
-# constraints read again) then give hold delay only to the loads that need
-# it, on their own branches, since repair_timing -hold buffers the failing
-# loads of a net apart from the others. The port's net is routed again.
+# taken out here, and the loads that then miss hold get a tapped chain of
+# RVT buffers of their own: each step takes the loads that still miss hold
+# (under ECO_VALID_HOLD_MARGIN ps, default 5) and have setup in hand (over
+# ECO_VALID_SETUP_ROOM ps, default 40) behind one more buffer, so that each
+# load leaves the chain where its hold is met and the clock-gate enables
+# stay on the port's own net. The repairs of flow/common/eco.tcl had been
+# left to do it (tile-12's first start): its hold repair estimated the new
+# nets by wire-load models (EST-0027) and added nothing, leaving -13.5 ps
+# on u_ingress.header_valid against the new budget. The port's net is
+# routed again, and the chain's nets with the other new cells'.
 
 set block [ord::get_db_block]
 set bterm [$block findBTerm child_flit_valid]
@@ -54,4 +60,52 @@ if {[llength $removed] == 0} {
     if {[$block findInst $name] ne "NULL"} { error "eco_valid: $name is still in the block" }
   }
   lappend ::eco_reroute_nets [[$bterm getNet] getName]
+}
+
+# The net that fans out: past the input buffer, which stays
+set net [$bterm getNet]
+set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+if {[llength $loads] == 1} {
+  set inst [[lindex $loads 0] getInst]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+  }
+}
+
+set hold_margin [expr {[info exists ::env(ECO_VALID_HOLD_MARGIN)] ? $::env(ECO_VALID_HOLD_MARGIN) : 5}]
+set setup_room  [expr {[info exists ::env(ECO_VALID_SETUP_ROOM)] ? $::env(ECO_VALID_SETUP_ROOM) : 40}]
+# pin slacks in the SDC's units (ps), worst over the corners
+proc eco_valid_slack {iterm kind} {
+  set pin [get_pins [$iterm getName]]
+  set slack [get_property $pin [expr {$kind eq "hold" ? "slack_min" : "slack_max"}]]
+  return [expr {$slack eq "" ? 1e30 : $slack}]
+}
+set chain 0
+for {set step 0} {$step < 12} {incr step} {
+  set delayed {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set hold [eco_valid_slack $iterm hold]
+    set setup [eco_valid_slack $iterm setup]
+    puts [format "eco_valid: step %d, %s hold %.1f ps, setup %.1f ps" $step [$iterm getName] $hold $setup]
+    if {$hold < $hold_margin && $setup > $setup_room} { lappend delayed [$iterm getName] }
+  }
+  if {[llength $delayed] == 0} break
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $delayed] \
+    -buffer_name valid_hold -net_name valid_hold]
+  incr chain
+  set buffer [[ord::get_db_block] findInst [get_full_name $buffer]]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+  }
+}
+puts "eco_valid: $chain buffers in the chain for child_flit_valid's loads"
+foreach kind {max min} {
+  foreach path [find_timing_paths -from [get_ports child_flit_valid] -path_delay $kind \
+                  -group_path_count 100 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    puts [format "eco_valid: %s %s slack %.1f ps" [get_full_name [get_property $path endpoint]] \
+      [expr {$kind eq "min" ? "hold" : "setup"}] $slack]
+    if {$slack < 0} { error "eco_valid: a path from child_flit_valid still misses after $chain buffers" }
+  }
 }
