@@ -223,6 +223,18 @@ retree-ctn_node:
 	  build/ctn_node/objects/asap7/ctn_node/$(REROUTE_VARIANT)/
 	$(TOP_FLOW) FLOW_VARIANT=$(REROUTE_VARIANT) do-4_1_cts do-4_cts do-5_1_grt
 
+# The floorplan, placement, tree stage and global route again on the
+# synthesized top of REROUTE_FROM, in variant REROUTE_VARIANT: for a change
+# that reaches placement (the pin plan, the tile's views), from which
+# multipass-ctn_node goes on.
+.PHONY: replace-ctn_node
+replace-ctn_node:
+	mkdir -p $(REROUTE_DIRS)
+	cp -a $(TOP_RESULTS)/$(REROUTE_FROM)/1_* $(TOP_RESULTS)/$(REROUTE_VARIANT)/
+	cp -a build/ctn_node/objects/asap7/ctn_node/$(REROUTE_FROM)/. \
+	  build/ctn_node/objects/asap7/ctn_node/$(REROUTE_VARIANT)/
+	$(TOP_FLOW) FLOW_VARIANT=$(REROUTE_VARIANT) do-floorplan do-place do-4_1_cts do-4_cts do-5_1_grt
+
 # The child link pin plan put again on the tree stage's database of
 # REROUTE_FROM (flow/ctn_node/repin.tcl), then the global route, in variant
 # REROUTE_VARIANT: for a change in the pin plan alone, from which
