@@ -200,6 +200,21 @@ reroute-finish-ctn_node:
 	  $(TOP_RESULTS)/$(REROUTE_VARIANT)/5_2_route.odb
 	$(TOP_FLOW) FLOW_VARIANT=$(REROUTE_VARIANT) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
+# The same from the router's database after pass REROUTE_SNAPSHOT of
+# REROUTE_FROM, in a variant of its own (REROUTE_VARIANT), while
+# REROUTE_FROM's router goes on.
+.PHONY: snapshot-finish-ctn_node
+snapshot-finish-ctn_node:
+	test -n "$(REROUTE_SNAPSHOT)"
+	mkdir -p $(REROUTE_DIRS)
+	cp -a $(TOP_RESULTS)/$(REROUTE_FROM)/[1-4]_* $(TOP_RESULTS)/$(REROUTE_FROM)/5_1_grt.* \
+	  $(TOP_RESULTS)/$(REROUTE_VARIANT)/
+	cp $(TOP_RESULTS)/$(REROUTE_FROM)/snapshots/drt_iter$(REROUTE_SNAPSHOT).odb \
+	  $(TOP_RESULTS)/$(REROUTE_VARIANT)/5_2_route.odb
+	cp -a build/ctn_node/objects/asap7/ctn_node/$(REROUTE_FROM)/. \
+	  build/ctn_node/objects/asap7/ctn_node/$(REROUTE_VARIANT)/
+	$(TOP_FLOW) FLOW_VARIANT=$(REROUTE_VARIANT) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
 # The stages after the detailed route (fillers with the ECO stage ahead of
 # them, final report, GDS) again on the routed database of REROUTE_FROM, in
 # variant REROUTE_VARIANT: for a change in those stages alone.
