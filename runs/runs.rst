@@ -269,6 +269,17 @@ each level, as written by 'signoff run --record'.
      - n/a
      - n/a
      - n/a
+   * - ci-20
+     - fresh clone of 398df39, empty HOME, 3 cores beside the top's and
+       the tile's routers
+     - CI
+     - 10 passed, 0 failed, 53 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - ci-19
      - fresh clone of 97f9684, empty HOME, 7 cores beside the sign-off runs
      - CI

@@ -277,3 +277,70 @@ build/signoff_tile6 --record``. SIGNOFF PASS, 26 checks passed, setup
 figures; the bench figures changed with rtl-5 (latency 27 cycles, the
 short-credit run 304 reductions per 1,000 cycles).
 
+
+tile-12
+=======
+
+Why: timed at the top with the corrected views, child_flit_valid missed
+setup at SS (-22.7 ps into tile 8) and hold at FF (-5.9 ps) together on
+node-24n (signoff-node24n), while the tile read +60.1 ps and +40.9 ps
+against its own budgets (signoff-tile-6): the top's clock paths are long
+and derated on their whole length, so the top takes about 83 ps of each
+child input's setup window and 13 to 51 ps of its hold window (the
+Specification, section Port Tile Budgets). The child inputs' budgets grow
+to 480 ps (maximum) and, for child_flit_valid, -75 ps (minimum), and a
+scratch session on signoff-tile-6's extraction found why valid's window is
+short in the tile: the tree stage's hold buffer (hold11191, BUFx2 RVT,
+67 ps at SS) stood between the port and the input buffer, ahead of the
+fan-out to the ingress clock-gate enables, which need no hold delay (their
+gates sit early in the tree on purpose).
+
+``make refinish-port_tile TILE_REFINISH_FROM=base TILE_REFINISH_VARIANT=tile12
+FLOW_CORES=4`` (commit 398df39): tile-11's route, the ECO stage with the
+constraints read again (ECO_READ_FLOW_SDC) and the tile's own edit
+(flow/port_tile/eco_valid.tcl: the trunk's hold buffer out, a tapped chain
+of RVT buffers for the loads that then miss hold), then fillers, final
+report, GDS and the three views (2 h 01 min for the ECO stage on 4 threads
+beside the top's router, 19.4 GB peak)::
+
+    eco: constraints read again from constraints/port_tile_func.sdc
+    eco: before, setup WNS -35.9 ps, hold WNS -13.9 ps
+    eco_valid: hold buffers taken out of child_flit_valid's trunk: hold11191
+    eco_valid: 6 buffers in the chain for child_flit_valid's loads
+    eco_valid: u_ingress.header_valid$_SDFF_PN0_/D setup slack 51.3 ps
+    eco_valid: u_ingress.g_entry[1].u_gate.u_icg/ENA setup slack 57.0 ps
+    eco_valid: u_ingress.u_header_gate.u_icg/ENA hold slack 5.5 ps
+    eco: after the level's own edits, setup WNS 3.6 ps, hold WNS 3.0 ps
+    eco: 7 new or changed cells, 33 cells beside or among them
+    eco: 65 nets rerouted
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: after, setup WNS 3.0 ps, hold WNS 3.2 ps
+
+The chain's taps: the write gate's enable leaves after two buffers, the
+header gate's after three, u_ingress.header_valid after six; the entry
+gates' enables stay on the input buffer's net. A first start (same
+commit's parent) had left the delay to the stage's hold repair, which
+estimated the new nets by wire-load models (EST-0027), added nothing and
+left -13.5 ps on u_ingress.header_valid; it was stopped before its route.
+
+The abstract LEF is byte for byte that of tile-11, so a top routed with
+tile-11 holds tile-12 unchanged. The views' arcs of child_flit_valid
+(rise and fall), tile-11 against tile-12: setup at SS 101.8 and 88.5 ps
+against 45.3 and 63.3 ps; hold at FF 88.3 and 97.1 ps against 55.0 and
+51.4 ps. The tile's insertion delay is unchanged (270.2 ps at SS, 167.8 ps
+at FF, 204.9 ps at TT).
+
+signoff-tile-7
+==============
+
+``signoff run signoff/port_tile.toml -D variant=tile12 --out
+build/signoff_tile7 --record`` on tile-12's layout (commit dbab763, 4
+cores beside the top's router, 2 h 14 min)::
+
+    SIGNOFF PASS port_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Figures (runs/signoff.csv): setup +3.029 ps and hold +3.199 ps at the
+worst of SS and FF in func and shift, against the new child input budgets
+(480 ps; -75 ps for child_flit_valid); cell area 7,181.4 um2; power
+6.007 mW at TT; static drop 0.148% (1.03 mV); router markers 0; the DRC
+deck's judged rules, LVS, the gate-level runs and the mutants pass.
