@@ -234,6 +234,31 @@ each level, as written by 'signoff run --record'.
      - 28,162
      - n/a
      - n/a
+   * - tile-12, signoff-tile-7
+     - port_tile, tile-11's route with the ECO stage again: child input
+       budgets 480 ps (valid -75 ps for hold), valid's trunk hold buffer
+       out and a chain of 6 for the loads that need it, variant tile12
+       (398df39; sign-off at dbab763)
+     - GDS and views; whole sign-off run: SIGNOFF PASS
+     - +3.0 sign-off
+     - 0
+     - +3.2 sign-off
+     - 0
+     - 0 (router and deck)
+     - 7 new or changed cells (ECO log)
+     - 7,181.4
+   * - node-27 (node27s7)
+     - node-24's tree with pin-1's child pins (repin), net20097 split,
+       router to pass 7 in one run, finished with tile-12's views (route
+       2b68eed, later stages 078afb8)
+     - GDS; partial sign-off (timing, electrical, routing, LVS)
+     - -28.79 (signoff-node27s7)
+     - -190.9
+     - -24.29 at FF, 1,880 endpoints (1,811 child data inputs); shift FF -4.29 (3)
+     - 0 after 7 extra iterations
+     - 1 from the router, 1 at sign-off (a short, VDD to net20148 on M3); LVS 1 short
+     - as node-24, one buffer more
+     - n/a
    * - node-24n
      - node-24's global route, net20097 split, 20 router passes in one run,
        finished from pass 16 (route 2ac352e, later stages f2327e3)
