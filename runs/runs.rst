@@ -247,6 +247,17 @@ each level, as written by 'signoff run --record'.
      - 0 (router and deck)
      - 7 new or changed cells (ECO log)
      - 7,181.4
+   * - node-28
+     - node-24's synthesis, placement with pin-1, tree stage and global
+       route with tile-12's views (dbab763)
+     - global route
+     - +0.3 after the tree stage (estimated wires)
+     - n/a
+     - -17.9 at fast after the tree stage, 3,566 hold buffers
+     - 0 after 10 extra iterations; wire length 1,016,233 um
+     - not routed
+     - n/a
+     - n/a
    * - node-27 (node27s7)
      - node-24's tree with pin-1's child pins (repin), net20097 split,
        router to pass 7 in one run, finished with tile-12's views (route
