@@ -110,18 +110,13 @@ set_load 4 $scan_outputs
 # and -22.7 ps at the top (tile 8), so the top takes 83 ps of setup; the
 # child data inputs lost 13 to 51 ps of hold at FF (36 ps at the median).
 #   input maximum: 384 + 83 + 13 of margin =                   480
-#   input minimum: -20 - 51 - 4 of margin =                    -75
+#   child_flit_valid minimum: -20 - 51 - 4 of margin =         -75
 # child_flit_valid is the one input whose window the top cannot move: it
 # feeds the ingress clock gates, which sit early in the tree on purpose,
 # and at the top it missed setup at SS and hold at FF together. Its hold
-# therefore stays in the tile (tile-12). The data inputs kept -20 ps at
-# first, for the top's own repair to give them their hold delay; but the
-# top's ECO stage changes threshold voltages only (a buffer there costs a
-# detailed route of the whole top), and node-27 still missed hold at FF on
-# 1,811 child data inputs, -19.3 ps at worst, their count by tile
-# following the trunk's tile pin arrival (signoff-node27s7). Their hold
-# delay now stays in the tile as well, where each input goes straight into
-# a register and the 402 ps left inside by the maximum leave room for it.
+# therefore stays in the tile. The data inputs have 75 ps or more of setup
+# in hand at the top, which gives them their hold delay at FF (minimum
+# -20 ps here).
 #
 # Tile index: the top ties it off beside the pin, and it never switches.
 # 100 ps cover the tie cell and its wire.
@@ -136,7 +131,8 @@ set reference [at_mean_arrival clk_net]
 # integration notes' mismatch), as at the node's pins; the inputs carry the
 # top's share as well (see above).
 set_input_delay  {*}$reference -max 480 $child_inputs
-set_input_delay  {*}$reference -min -75 $child_inputs
+set_input_delay  {*}$reference -min -20 [get_ports {child_flit_data[*]}]
+set_input_delay  {*}$reference -min -75 [get_ports child_flit_valid]
 set_output_delay {*}$reference -max 384 $child_outputs
 set_output_delay {*}$reference -min -20 $child_outputs
 

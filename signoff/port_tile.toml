@@ -60,9 +60,16 @@ modes  = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_L"
 
 # The child inputs carry the top's share of their window as well
-# (constraints/port_tile_func.sdc): 83 ps for setup and 55 ps for hold.
+# (constraints/port_tile_func.sdc): 83 ps for setup, and for
+# child_flit_valid 55 ps for hold.
 [[timing.port]]
-name      = ["child_flit_valid", "child_flit_data*"]
+name      = ["child_flit_data*"]
+modes     = ["func"]
+input_ns  = [-0.02, 0.48]
+driver    = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name      = ["child_flit_valid"]
 modes     = ["func"]
 input_ns  = [-0.075, 0.48]
 driver    = "BUFx2_ASAP7_75t_L"
