@@ -234,6 +234,19 @@ each level, as written by 'signoff run --record'.
      - 28,162
      - n/a
      - n/a
+   * - tile-13
+     - port_tile, tile-11's route with the ECO stage again against a hold
+       budget of -75 ps on child_flit_data as well, variant tile13 (690f6d6,
+       reverted in the next commit)
+     - ECO stage's detailed route, stopped in pass 2 (DRT-1231)
+     - -35.9 before the stage, +3.6 after eco_valid
+     - n/a
+     - -45.1 before the stage (549 endpoints); 250 hold buffers inserted,
+       not all repaired (RSZ-0064)
+     - n/a
+     - 9,244 after pass 0, 3,634 after pass 1 (router)
+     - 257 new or changed cells (ECO log)
+     - n/a
    * - tile-12, signoff-tile-7
      - port_tile, tile-11's route with the ECO stage again: child input
        budgets 480 ps (valid -75 ps for hold), valid's trunk hold buffer

@@ -344,3 +344,39 @@ worst of SS and FF in func and shift, against the new child input budgets
 (480 ps; -75 ps for child_flit_valid); cell area 7,181.4 um2; power
 6.007 mW at TT; static drop 0.148% (1.03 mV); router markers 0; the DRC
 deck's judged rules, LVS, the gate-level runs and the mutants pass.
+
+tile-13
+=======
+
+``make refinish-port_tile TILE_REFINISH_FROM=base TILE_REFINISH_VARIANT=tile13``
+(4 threads beside the top's router, commit 690f6d6) on tile-11's route,
+with the minimum input delay of child_flit_data at -75 ps like that of
+child_flit_valid, so that the tile would hold the data inputs' hold delay
+that node-27's top missed on 1,811 inputs (-19.3 ps at worst,
+signoff-node27s7); the top's ECO stage changes threshold voltages only.
+From the stage's log::
+
+    eco: before, setup WNS -35.9 ps, hold WNS -45.1 ps
+    eco: after the level's own edits, setup WNS 3.6 ps, hold WNS -45.1 ps
+    [INFO RSZ-0046] Found 549 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 250 hold buffers.
+    eco: 257 new or changed cells, 756 cells beside or among them
+    eco: 1370 nets rerouted
+    [INFO DRT-0199]   Number of violations = 9244.      (pass 0; tile-12: 804)
+    [INFO DRT-0199]   Number of violations = 3634.      (pass 1; tile-12: 383)
+    [ERROR DRT-1231] Pin u_fold_queue.g_entry\[14\].entry\[127\]$_DFF_P_/SI does not have access point
+
+The 250 buffers went in by the child pins, where the ingress registers
+sit (1,904 um of displacement in legalization, 13.3 um at most), and the
+route there did not converge: the run stopped in pass 2 after 2 h 4 min
+(19.8 GB peak) on a pin of a net that it had not touched. The hold repair
+had not met every endpoint either (RSZ-0064). The budget went back to
+-20 ps in the next commit, so the signed-off tile (tile-12) and the
+committed constraints agree. Hold delay on the data inputs inside the tile
+has to come in before the route: at the tree stage, whose hold repair is
+placed and routed with the rest, or by clocking the ingress registers
+earlier still (CLOCK_EARLY_GATES puts their gates about 45 ps before the
+mean today), which child_flit_valid's clock-gate enables limit, since
+they have 45.3 ps of setup at SS in the tile's views. Either is a new tile
+route from the tree stage, not started in the session.
