@@ -260,6 +260,17 @@ each level, as written by 'signoff run --record'.
      - 0 (router and deck)
      - 7 new or changed cells (ECO log)
      - 7,181.4
+   * - node-29
+     - node-28's global route, router to 0 violations after pass 7,
+       finished with tile-12's views in the same run (1c77c16)
+     - GDS; partial sign-off (timing, electrical, routing, LVS)
+     - -69.91 (signoff-node29; 33 of 67 endpoints behind one unsplit net)
+     - -1,177.7
+     - -34.08 at FF, 2,660 endpoints (2,382 child data inputs); TT -9.24 (86); shift FF -25.92 (900)
+     - 0 (node-28's global route)
+     - 0 from the router, 0 at sign-off; LVS passes
+     - as node-28
+     - n/a
    * - node-28
      - node-24's synthesis, placement with pin-1, tree stage and global
        route with tile-12's views (dbab763)
