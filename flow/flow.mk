@@ -270,8 +270,9 @@ repin-ctn_node:
 # with REFRESH_PASSES passes in one run (the router's database written after
 # each pass, flow/ctn_node/drt_snapshots.tcl), then fillers, final report
 # and GDS. A run stopped for time goes on from its last whole pass with
-# reroute-finish-ctn_node. PRESPLIT_NETS names nets that are split for slew
-# on the global-routed database first (flow/ctn_node/presplit.tcl).
+# reroute-finish-ctn_node. PRESPLIT_NETS names nets, or load pins
+# (INSTANCE/PIN) for the nets on them, that are split for slew on the
+# global-routed database first (flow/ctn_node/presplit.tcl).
 .PHONY: multipass-ctn_node
 PRESPLIT_NETS ?=
 multipass-ctn_node:
@@ -286,6 +287,20 @@ multipass-ctn_node:
 	$(TOP_FLOW) FLOW_VARIANT=$(REROUTE_VARIANT) do-5_2_route \
 	  DETAILED_ROUTE_END_ITERATION=$$(($(REFRESH_PASSES) - 1)) PRE_DETAIL_ROUTE_TCL=flow/ctn_node/drt_snapshots.tcl
 	$(TOP_FLOW) FLOW_VARIANT=$(REROUTE_VARIANT) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+# The split alone, on a copy of REROUTE_FROM's global route, as the start
+# of a later multipass-ctn_node (REROUTE_FROM = this REROUTE_VARIANT, with
+# PRESPLIT_NETS empty).
+.PHONY: presplit-ctn_node
+presplit-ctn_node:
+	test -n "$(PRESPLIT_NETS)"
+	mkdir -p $(REROUTE_DIRS)
+	cp -a $(TOP_RESULTS)/$(REROUTE_FROM)/[1-4]_* $(TOP_RESULTS)/$(REROUTE_FROM)/5_1_grt.* \
+	  $(TOP_RESULTS)/$(REROUTE_VARIANT)/
+	cp -a build/ctn_node/objects/asap7/ctn_node/$(REROUTE_FROM)/. \
+	  build/ctn_node/objects/asap7/ctn_node/$(REROUTE_VARIANT)/
+	$(TOP_FLOW) FLOW_VARIANT=$(REROUTE_VARIANT) run RUN_SCRIPT=flow/ctn_node/presplit.tcl \
+	  PRESPLIT_NETS='$(PRESPLIT_NETS)' RUN_LOG_NAME_STEM=5_1_presplit
 
 # A fresh route of a routed top: hold and slew repair on its routed
 # database, every wire taken up (flow/ctn_node/refresh.tcl), then the

@@ -29,8 +29,24 @@ foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 global_route -start_incremental
 set split 0
 set pairs {}
+# An entry is a net's name, or INSTANCE/PIN for the net on that load pin.
+# Net names come from the placement and change with it (node-24's net20097
+# is net20120 on node-28, driven by a buffer of another size), while the
+# synthesized cells keep their names as long as the synthesis is the same:
+# on node-29, routed without the split, the same loads (_53193_/A1 among
+# them) had 448.6 ps of slew (signoff-node29).
 foreach name $::env(PRESPLIT_NETS) {
-  set dbnet [$block findNet $name]
+  if {[string first / $name] > 0} {
+    set cut [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} { error "presplit: PRESPLIT_NETS names $name, whose cell is not in the block" }
+    set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "presplit: PRESPLIT_NETS names $name, which is no connected pin" }
+    set dbnet [$iterm getNet]
+    puts "presplit: $name is on net [$dbnet getName]"
+  } else {
+    set dbnet [$block findNet $name]
+  }
   if {$dbnet eq "NULL"} { error "presplit: PRESPLIT_NETS names $name, which is not in the block" }
   incr split
   set new_net [split_far_loads $dbnet $split]
