@@ -13,9 +13,9 @@ doc/interface.rst, and doc/integration.rst holds the integration notes.
 
 ![Routed port tile (tile-12): the flow's final routing image, scaled (scripts/route_pictures.sh)](runs/pictures/port_tile_routed.png)
 
-![Routed node (node-27, the router's database after its pass 7, counted from 0, finished as node27s7): 16 tiles and the top logic region between tiles 7 and 8 (scripts/route_pictures.sh node27s7 tile12)](runs/pictures/ctn_node_routed.png)
+![Routed node (node-29, routed to 0 violations after the router's pass 7, counted from 0, and finished in the same run): 16 tiles and the top logic region between tiles 7 and 8 (scripts/route_pictures.sh node29 tile12)](runs/pictures/ctn_node_routed.png)
 
-![Top logic region of node-27 (1 router violation left after pass 7)](runs/pictures/ctn_node_routed_region.png)
+![Top logic region of node-29 (no router violation)](runs/pictures/ctn_node_routed_region.png)
 
 The placed pictures of earlier runs stay in runs/pictures (port_tile_placed.png,
 ctn_node_placed.png).
@@ -27,15 +27,18 @@ inputs carry the top's share of their timing window; signoff-tile-5 and
 run`s in both modes. The latest whole run, signoff-node24w on node-24
 (rtl-9), gives SIGNOFF OPEN: everything that fails is on the pending list;
 22 checks pass, and routing, ir, drc, lvs, slack, clocks and electrical
-are open; its figures are in runs/signoff.csv. The newest layout, node-27
-(node-24's tree with the child pins kept off the supply straps, routed in
-one run of router passes to 1 violation after pass 7, finished with
-tile-12's views as node27s7), reads in partial runs: 1 routing violation, a short between VDD and
-one net on M3 in the top logic region; LVS 1 short, the same; setup -28.8 ps at SS on 61 endpoints (one top path and 60
-parent release data inputs; no child input any more), hold -24.3 ps at
-FF on 1,880 endpoints (1,811 of them child data inputs into the tiles,
-which need hold delay from the top's own repair on a new route), 3 pins
-0.2 ps over the slew limit (signoff-node27s7, signoff-node27s7-lvs). The
+are open; its figures are in runs/signoff.csv. The newest layout, node-29 (node-28's placement
+with the child pins of pin-1 and its tree stage with tile-12's views,
+routed in one run to 0 router violations after pass 7), is the first top
+whose routing and LVS checks pass at sign-off (signoff-node29,
+signoff-node29-lvs, partial runs). Its timing is worse than node-27's:
+setup -69.9 ps at SS on 67 endpoints, 33 of them behind one net that was
+not split before the route (its 33 loads at 448.6 ps of slew, the
+electrical check's only miss), and hold -34.1 ps at FF on 2,660 endpoints,
+2,382 of them child data inputs into the tiles, whose clock pins the
+routed trunk spreads by 53 ps at SS after the ECO stage's trim. node-27
+(node27s7) read -28.8 ps and -24.3 ps (1,880) with 1 short
+(signoff-node27s7). The
 SRAM clock buffers take their clock from twins of the register-tree
 driver, one each; the capture gate is left early; scan flops on
 near-failing paths are SDFHx4; slew is repaired with margins. RTL freeze
@@ -51,13 +54,13 @@ Each measured figure names the run (runs/runs.rst) and the commit that gave it.
 | Whole sign-off run | SIGNOFF PASS at every level | tile: **SIGNOFF PASS** (tile-12; tile-11 before); top (node-24): **SIGNOFF OPEN**, 22 passed; open: routing, ir, drc, lvs, slack, clocks, electrical, each on the pending list; node-22: SIGNOFF FAIL (record failed on a stale pending row) | signoff-tile-7, dbab763; signoff-tile-5, 92983df; signoff-node24w (node-24, 00f32dd); signoff-node22w (node-22, 3168b90) |
 | clk_net period at SS, tile | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | +33.3 ps placed (tile-3); +3.0 ps at sign-off, SS and FF, func and shift (tile-12 against the child inputs' new budgets, and tile-11) | tile-3; signoff-tile-7, dbab763; signoff-tile-5, 92983df |
 | Hold, tile | 0 ps | +3.2 ps at sign-off (tile-12 and tile-11) | signoff-tile-7, dbab763; signoff-tile-5, 92983df |
-| clk_net period at SS, top | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | placed: +21.2 ps (node-22, rtl-9), +24.7 ps (node-20), **+35.0 ps** (node-19), -347.9 ps (node-13); sign-off with the corrected tile views: **-28.8 ps, TNS -190.9 ps (61 endpoints: one top path and 60 parent release data inputs) on node-27 with tile-12**; -22.7 ps, TNS -234.4 ps (60 endpoints, child inputs into the tiles) on node-24n, -15.8 ps (40) on node-24h; with the old views: -3.4 ps, TNS -22.0 ps (28 endpoints, parent release inputs) on node-24e; -1.0 ps, TNS -9.0 ps (16) on node-24; -46.6 ps (76) on node-23; -92.2 ps (219) on node-22; -105.2 ps on node-20; -101.7 ps on node-19; -188.9 ps on node-13e | node-22, 521cad5; node-20, 505bf0e; node-19, 522642d; signoff-node27s7 (partial, 078afb8); signoff-node24n (partial, f2327e3); signoff-node24h (partial, 701ab54); signoff-node24e (partial, e8e4c61); signoff-node24p (269032c); signoff-node23p (a75aea9); signoff-node22w; signoff-node20p; signoff-node19w; signoff-node-3, 30fc023 |
-| Hold, top | 0 ps | with the corrected tile views: **node-27 (tile-12) met at SS and TT, -24.3 ps at FF (1,880 endpoints, TNS -12.7 ns: 1,811 child data inputs into the tiles, parent release inputs, rst_net_n, parent_rel_valid), shift FF -4.3 ps (3)**; node-24n met at SS and TT, -23.7 ps at FF (1,087 endpoints, TNS -4,554 ps: rst_net_n, parent_rel_valid, child flit data into the tiles, parent release inputs), shift FF -3.7 ps (5); node-24h -22.2 ps at FF (993); with the old views: node-24e met at SS and TT, -22.2 ps at FF (222 endpoints, TNS -525.6 ps); node-24: -1.1 ps at SS, -16.0 ps at TT, -22.2 ps at FF (336, TNS -2,424 ps); node-23: -5.8, -18.7 and -42.8 ps (1,382); node-22: -2.7, -15.6 and -36.1 ps (1,710); node-20: -93.9 ps at FF; node-19: -67.1 ps at FF | signoff-node27s7 (partial, 078afb8); signoff-node24n (partial, f2327e3); signoff-node24h (partial, 701ab54); signoff-node24e (partial, e8e4c61); signoff-node24p; signoff-node23p; signoff-node22w; signoff-node20p; signoff-node19w |
+| clk_net period at SS, top | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | placed: +21.2 ps (node-22, rtl-9), +24.7 ps (node-20), **+35.0 ps** (node-19), -347.9 ps (node-13); sign-off with the corrected tile views: **-69.9 ps, TNS -1,177.7 ps (67 endpoints: 33 behind one unsplit net, 26 parent release data inputs, child_flit_valid into 8 tiles) on node-29 with tile-12**; -28.8 ps, TNS -190.9 ps (61 endpoints: one top path and 60 parent release data inputs) on node-27 with tile-12; -22.7 ps, TNS -234.4 ps (60 endpoints, child inputs into the tiles) on node-24n, -15.8 ps (40) on node-24h; with the old views: -3.4 ps, TNS -22.0 ps (28 endpoints, parent release inputs) on node-24e; -1.0 ps, TNS -9.0 ps (16) on node-24; -46.6 ps (76) on node-23; -92.2 ps (219) on node-22; -105.2 ps on node-20; -101.7 ps on node-19; -188.9 ps on node-13e | node-22, 521cad5; node-20, 505bf0e; node-19, 522642d; signoff-node29 (partial, 1c77c16's top); signoff-node27s7 (partial, 078afb8); signoff-node24n (partial, f2327e3); signoff-node24h (partial, 701ab54); signoff-node24e (partial, e8e4c61); signoff-node24p (269032c); signoff-node23p (a75aea9); signoff-node22w; signoff-node20p; signoff-node19w; signoff-node-3, 30fc023 |
+| Hold, top | 0 ps | with the corrected tile views: **node-29 (tile-12) met at SS, -9.2 ps at TT (86 parent release inputs), -34.1 ps at FF (2,660 endpoints, TNS -36.8 ns: 2,382 child data inputs into the tiles, 268 parent release inputs, rst_net_n, parent_rel_valid), shift FF -25.9 ps (900)**; node-27 (tile-12) met at SS and TT, -24.3 ps at FF (1,880 endpoints, TNS -12.7 ns: 1,811 child data inputs), shift FF -4.3 ps (3); node-24n met at SS and TT, -23.7 ps at FF (1,087 endpoints, TNS -4,554 ps: rst_net_n, parent_rel_valid, child flit data into the tiles, parent release inputs), shift FF -3.7 ps (5); node-24h -22.2 ps at FF (993); with the old views: node-24e met at SS and TT, -22.2 ps at FF (222 endpoints, TNS -525.6 ps); node-24: -1.1 ps at SS, -16.0 ps at TT, -22.2 ps at FF (336, TNS -2,424 ps); node-23: -5.8, -18.7 and -42.8 ps (1,382); node-22: -2.7, -15.6 and -36.1 ps (1,710); node-20: -93.9 ps at FF; node-19: -67.1 ps at FF | signoff-node29 (partial, 1c77c16's top); signoff-node27s7 (partial, 078afb8); signoff-node24n (partial, f2327e3); signoff-node24h (partial, 701ab54); signoff-node24e (partial, e8e4c61); signoff-node24p; signoff-node23p; signoff-node22w; signoff-node20p; signoff-node19w |
 | Flat timing across the hierarchy | met | **node-24h, func SS: setup -23.4 ps (58 endpoints; the worst a child flit valid port into a tile's ingress gate enable), hold met; func FF hold -20.9 ps (1,045); shift FF hold -14.8 ps (18)**; node-24e (flat-5): -25.1 ps (59), FF hold 1,473, shift FF 50; node-24 (flat-4): func SS setup -25.1 ps (47), hold -4.9 ps (38); func FF setup +150.0 ps, hold -20.9 ps (1,587); shift SS met; shift FF hold -14.8 ps (52); node-23 (flat-3): -46.6 ps setup, -42.8 ps FF hold; node-22 (flat-2): -92.2 ps and -30.5 ps; flat-1 (node-13e): -181.4 ps and -127.7 ps | flat-6 (node-24h), 701ab54; flat-5 (node-24e), e8e4c61; flat-4 (checks/flat_timing.mk on the tile and node-24), 5598184; flat-3, 86f3326; flat-2, 3168b90; flat-1, efee35f |
 | Global route overflow | 0 | tile 0; top 0 | tile-6; node-17, node-19 |
 | Router markers, tile | 0 | 0 | signoff-tile-5 |
-| Router markers and DRC, top | 0 | **node-27 (pin-1), router to pass 7: 1 violation from the router and 1 at sign-off, a short between VDD and one net on M3 in the top logic region; LVS traces 1 short, the same; DRC not run**; node-24n, 17 router passes: 292 violations and 80 shorts at sign-off, all at child port pins against supply stripes (290 on the lower edge, 2 on the upper); LVS traces 2 shorts there; DRC not run; node-24m, two passes: 4,087 and 770 shorts, LVS 166 shorts; node-24, one pass: 17,961 at sign-off (25,943 from the router), DRC fails 19 of 22 judged rules and LVS traces 1,309 shorts (node-22: 23 of 26, 1,446) | signoff-node27s7 and signoff-node27s7-lvs (partial, 078afb8); signoff-node24n and signoff-node24n-lvs (partial, f2327e3); signoff-node24m and signoff-node24m-lvs (partial, e8e4c61); node-24; signoff-node24w; signoff-node22w |
-| Slew | Liberty's 320 ps | tile: none (17 pins before the ECO stage); top: **node-27 3 pins at SS, 321.6 ps at worst (left by the ECO stage's swaps)**; node-24n none (net20097 split before its route); node-24m 19 pins at FF (377.8 ps) and 13 at SS, all on one net's loads; 9 pins at FF on node-24 and node-24e, worst 327.6 ps, none at SS; 37 at SS on node-23 (its single SRAM feed), 98 on node-22 (its reset tree) | signoff-tile-5; signoff-node27s7 (partial, 078afb8); signoff-node24n (partial, f2327e3); signoff-node24p; signoff-node23p; signoff-node22w |
+| Router markers and DRC, top | 0 | **node-29 (pin-1 in placement, router to pass 7): 0 from the router and 0 at sign-off, routing and LVS pass; DRC not run**; node-27 (pin-1 on node-24's tree), router to pass 7: 1 violation from the router and 1 at sign-off, a short between VDD and one net on M3 in the top logic region; LVS traces 1 short, the same; DRC not run; node-24n, 17 router passes: 292 violations and 80 shorts at sign-off, all at child port pins against supply stripes (290 on the lower edge, 2 on the upper); LVS traces 2 shorts there; DRC not run; node-24m, two passes: 4,087 and 770 shorts, LVS 166 shorts; node-24, one pass: 17,961 at sign-off (25,943 from the router), DRC fails 19 of 22 judged rules and LVS traces 1,309 shorts (node-22: 23 of 26, 1,446) | signoff-node29 and signoff-node29-lvs (partial, 1c77c16's top); signoff-node27s7 and signoff-node27s7-lvs (partial, 078afb8); signoff-node24n and signoff-node24n-lvs (partial, f2327e3); signoff-node24m and signoff-node24m-lvs (partial, e8e4c61); node-24; signoff-node24w; signoff-node22w |
+| Slew | Liberty's 320 ps | tile: none (17 pins before the ECO stage); top: **node-29 33 pins, 448.6 ps at SS and 479.9 ps at FF, the loads of the one net that was not split before its route**; node-27 3 pins at SS, 321.6 ps at worst (left by the ECO stage's swaps); node-24n none (net20097 split before its route); node-24m 19 pins at FF (377.8 ps) and 13 at SS, all on one net's loads; 9 pins at FF on node-24 and node-24e, worst 327.6 ps, none at SS; 37 at SS on node-23 (its single SRAM feed), 98 on node-22 (its reset tree) | signoff-tile-5; signoff-node29 (partial); signoff-node27s7 (partial, 078afb8); signoff-node24n (partial, f2327e3); signoff-node24p; signoff-node23p; signoff-node22w |
 | Tile clock insertion delay | allowed for by the top | 270.2 ps SS, 167.8 ps FF, 204.9 ps TT (tile-9: 269.5, 167.3, 204.3) | views of tile-11 |
 | Top clock tree: tiles, neighbours, top registers | 20 ps between neighbours | **routed node-24, after the ECO stage's trunk trim: tile pins spread 23.1 ps at SS and 26.2 ps at FF, no fault at SS and 1 at FF (20.2 ps); SRAM clock pins 12 ps before the registers' mean at SS and 4 ps after it at FF**; node-23: 25.3 ps, 0 and 2 faults, SRAMs 78 ps late at FF; node-22: 37.7 ps, 3 and 4 faults; port register skew on node-24: **2 of 845 port registers over 45.45 ps, worst 47.1 ps** (node-22: 6, 65.3 ps) | clock-report-ctn_node on node-24, node-23, node-22; signoff-node24w; signoff-node22w |
 | Static IR drop | 0.5% tile, 2.5% top | tile 0.148% (1.03 mV); top with the grid over the SRAMs: **VDD passes, VSS 2.77%** (node-24, at an SRAM clock buffer), 3.65% (node-23), 3.28% (node-22), 2.81% (node-19); 18.58% and 13.93% on node-13e | signoff-tile-5; signoff-node24p; signoff-node23p; signoff-node22w; signoff-node19w; signoff-node-3 |
@@ -101,35 +104,36 @@ both tile chains, the four-state run, channels, SLVT share and gated flops
 pass.
 
 Open, each listed in signoff/pending with its figure:
-- The top's setup at SS: -28.8 ps on node-27 with tile-12's views
-  (signoff-node27s7, partial run, 61 endpoints, TNS -190.9 ps): one top
-  path (u_vec_capture.west_data_q[63] into u_combine lane 0) and 60
-  parent release data inputs (-9.8 ps at worst). No child input misses
-  any more: on node-24n, 15 child_flit_valid inputs missed setup at SS
-  (-22.7 ps) and hold at FF together, since the top's long, derated clock
-  paths take about 83 ps of each child input's setup window and 13 to
-  51 ps of its hold window, and the tile's own budgets had left nothing
-  for that. tile-12 carries the top's share (Specification, section Port
-  Tile Budgets: child inputs 480 ps, child_flit_valid -75 ps for hold) and
-  keeps child_flit_valid's hold delay off the ingress clock-gate enables
-  (flow/port_tile/eco_valid.tcl); its views' setup arc for valid fell from
-  101.8 to 45.3 ps at SS and its hold arc from 88.3 to 55.0 ps at FF.
-- The top's hold at FF: -24.3 ps on node-27 (1,880 endpoints, TNS
-  -12.7 ns): 1,811 child flit data inputs into the tiles, whose count by
-  tile follows the trunk's tile pin arrivals after the ECO stage's trim
-  (tile 7: 266 here, none on node-24n), 65 parent release data inputs,
-  rst_net_n (-24.3 ps), parent_rel_valid, parent_flit_credit; met at SS
-  and TT; shift FF -4.3 ps on 3. The child data inputs have 75 ps or more
-  of setup in hand at the top and take their hold delay from the top's
-  own repair, which only a new tree stage and route give: node-28 (make
-  replace-ctn_node with pin-1 and tile-12's views) was started for that
-  and is recorded in runs/node_place.rst. The parent release and reset
-  inputs lie in windows of 0.1 to 10 ps: each port path spends about 5%
-  of each clock path in derates (some 50 ps at FF and 75 ps at SS), since
-  its budget counts from a register's early-derated arrival against a
-  late-derated capture.
-- Slew on node-27: 3 pins 0.2 ps over 320 ps at SS, left by the ECO
-  stage, which adds no buffer at the top (node-24n passed).
+- The top's setup at SS: -69.9 ps on node-29 (signoff-node29, partial
+  run, 67 endpoints, TNS -1,177.7 ps): 33 paths into u_combine lane 0's
+  operand registers through net20120, the one net that was not split
+  before the route (its 33 AOI21 loads at 448.6 ps of slew at SS, the
+  loads of node-24's net20097, which presplit.tcl split on node-24n and
+  node-27; node-28's placement gave the net a new name, so PRESPLIT_NETS
+  now also takes a load pin such as _53193_/A1); 26 parent release data
+  inputs (-16.8 ps); child_flit_valid into 8 tiles (-21.6 ps), which the
+  tree stage of node-28 gave hold delay at the top against tile-12's views.
+  node-27 read -28.8 ps (61: one top path and 60 parent release inputs).
+- The top's hold at FF: -34.1 ps on node-29 (2,660 endpoints, TNS
+  -36.8 ns): 2,382 child flit data inputs into 13 of the tiles (-30.7 to
+  -34.1 ps into tiles 4, 6 and 7), 268 parent release data inputs
+  (-25.0 ps), rst_net_n (-22.9 ps), parent_rel_valid (-21.4 ps); -9.2 ps
+  at TT (86 parent release inputs); shift FF -25.9 ps (900). The routed
+  trunk spread the tiles' clock pins over 103.6 ps at SS before the ECO
+  stage's trim and 53.0 ps after it (node-27: 71.6 and 28.3 ps), against
+  3.1 ps on the tree stage's estimate, and a later tile clock needs more
+  hold delay at its inputs. The top's ECO stage changes threshold voltages
+  only, since a buffer there costs a detailed route of the whole top;
+  tile-13 tried to hold the data inputs' hold delay in the tile's ECO stage
+  instead (a hold budget of -75 ps) and its route did not converge (250
+  hold buffers by the child pins, 9,244 and 3,634 violations after passes
+  0 and 1, DRT-1231 in pass 2), so the budget went back to -20 ps and the
+  delay has to come in before a route (runs/tile_route.rst). The parent
+  release and reset inputs lie in windows of 0.1 to 10 ps: each port path
+  spends about 5% of each clock path in derates (some 50 ps at FF and
+  75 ps at SS), since its budget counts from a register's early-derated
+  arrival against a late-derated capture.
+- Slew on node-29: 33 pins over 320 ps, all on net20120 (above).
 - The tile's timing views carry the constraints' 5% derates in their
   input arcs (views-2, flow/common/view_derate.tcl): write_timing_model
   leaves them out (view-probe-1), and the top's own derates do not reach a
@@ -142,18 +146,16 @@ Open, each listed in signoff/pending with its figure:
   bar at FF. The trunk needs routing of its own before the signal nets.
   Port register skew fails on 2 of 845 registers on node-24, worst
   47.1 ps against 45.45 (signoff-node24w; 6 on node-22, 65 on node-19).
-- The top's routing: node-27 puts the child pin plan of pin-1 (each
-  child die pin on the nearest M5 track clear of the supply straps; 2,066
-  of 9,264 pins moved) on node-24's tree (make repin-ctn_node) and routes
-  it in one run of passes: 24,107, 4,067, 2,744, 107, 3, 2, 1 and 1
-  violations after passes 0 to 7, where node-24n, on the old pin plan,
-  left 558 after pass 3 and 291 after pass 16, all at child pins against
-  supply stripes. Sign-off of node27s7 (the database after pass 7):
-  1 violation, a short between VDD and net20148 on M3 at (770.233,
-  124.200) um in the top logic region, and 1 LVS short, the same. DRC was not run on node-27 (the deck ran at about
-  23 windows of 516 in 45 minutes on 3 cores on node-24n and was stopped).
-  Further router runs on a routed top database stop on D pins without an
-  access point (DRT-1231, node24x), so the passes are taken in one run.
+- The top's routing is clean on node-29 (0 router violations after pass
+  7, routing and LVS pass at sign-off, so their pending rows are removed;
+  the latest whole run, signoff-node24w on node-24, had listed them open).
+  node-27 had put the child pin plan of pin-1 (each child die pin on the
+  nearest M5 track clear of the supply straps; 2,066 of 9,264 pins moved)
+  on node-24's tree and ended with 1 short; node-29 has the plan from its
+  placement on. DRC was run on neither (the deck ran at about 23 windows
+  of 516 in 45 minutes on 3 cores on node-24n and was stopped). Further
+  router runs on a routed top database stop on D pins without an access
+  point (DRT-1231, node24x), so the passes are taken in one run.
 - The top's static IR drop: VSS 2.77% on node-24 (3.65% on node-23)
   against 2.5%, worst at an SRAM clock buffer; VDD passes. Sign-off takes
   each 64x64 SRAM at 7.25 mW, its Liberty view's 6.05 mW plus the limits'
@@ -242,6 +244,8 @@ $FLOW_HOME, Yosys, Verilator, Icarus Verilog, KLayout, rumur (apt, for
                                     # floorplan, placement, tree and global route again on a synthesized top
     make snapshot-finish-ctn_node REROUTE_FROM=node27 REROUTE_VARIANT=node27s7 REROUTE_SNAPSHOT=7 TILE_VARIANT=tile12
                                     # fillers, ECO stage and GDS from a router pass's database, in a variant of its own
+    make presplit-ctn_node REROUTE_FROM=node28 REROUTE_VARIANT=node30g PRESPLIT_NETS=_53193_/A1
+                                    # the split alone on a copy of a global route (a net, or the net on a load pin)
     make refinish-port_tile TILE_REFINISH_FROM=base TILE_REFINISH_VARIANT=tile12
                                     # the tile's stages after the route and its views again, in a variant
     make view-probe-port_tile       # one setup arc of the tile's view, with and without derates
@@ -259,7 +263,12 @@ node-27 starts from node-24's tree-stage database (make repin-ctn_node,
 then multipass-ctn_node from node27g, stopped in pass 8 for time, then
 snapshot-finish-ctn_node from pass 7 with TILE_VARIANT=tile12), and is
 signed off with -D variant=node27s7 -D synth_variant=node27s7 -D
-tile_variant=tile12. node-24e, node-24h, node-24m and node-24n start from
+tile_variant=tile12. node-29 is `make multipass-ctn_node
+REROUTE_FROM=node28 REROUTE_VARIANT=node29 REFRESH_PASSES=12
+TILE_VARIANT=tile12` on node-28 (make replace-ctn_node REROUTE_FROM=node24
+REROUTE_VARIANT=node28 TILE_VARIANT=tile12), signed off with -D
+variant=node29 -D synth_variant=node29 -D tile_variant=tile12.
+node-24e, node-24h, node-24m and node-24n start from
 node-24's routed and global-routed databases through the targets above (node-24n: `make
 multipass-ctn_node REROUTE_FROM=node24 REROUTE_VARIANT=node24n
 REFRESH_PASSES=20 PRESPLIT_NETS=net20097`, stopped at its fillers, then
