@@ -51,7 +51,7 @@ Each measured figure names the run (runs/runs.rst) and the commit that gave it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS at every level | tile: **SIGNOFF PASS** (tile-12; tile-11 before); top (node-24): **SIGNOFF OPEN**, 22 passed; open: routing, ir, drc, lvs, slack, clocks, electrical, each on the pending list; node-22: SIGNOFF FAIL (record failed on a stale pending row) | signoff-tile-7, dbab763; signoff-tile-5, 92983df; signoff-node24w (node-24, 00f32dd); signoff-node22w (node-22, 3168b90) |
+| Whole sign-off run | SIGNOFF PASS at every level | tile: **SIGNOFF PASS** (tile-12; tile-11 before); top (node-24): **SIGNOFF OPEN**, 22 passed; open: routing, ir, drc, lvs, slack, clocks, electrical, each on the pending list; node-29 in partial runs: routing, lvs, ir, power, parasitics and corners pass, slack and electrical open, drc and clocks not run, so the pending list holds drc, slack, clocks and electrical for the top; node-22: SIGNOFF FAIL (record failed on a stale pending row) | signoff-tile-7, dbab763; signoff-tile-5, 92983df; signoff-node24w (node-24, 00f32dd); signoff-node29, -node29-lvs, -node29-ir (partial); signoff-node22w (node-22, 3168b90) |
 | clk_net period at SS, tile | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | +33.3 ps placed (tile-3); +3.0 ps at sign-off, SS and FF, func and shift (tile-12 against the child inputs' new budgets, and tile-11) | tile-3; signoff-tile-7, dbab763; signoff-tile-5, 92983df |
 | Hold, tile | 0 ps | +3.2 ps at sign-off (tile-12 and tile-11) | signoff-tile-7, dbab763; signoff-tile-5, 92983df |
 | clk_net period at SS, top | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | placed: +21.2 ps (node-22, rtl-9), +24.7 ps (node-20), **+35.0 ps** (node-19), -347.9 ps (node-13); sign-off with the corrected tile views: **-69.9 ps, TNS -1,177.7 ps (67 endpoints: 33 behind one unsplit net, 26 parent release data inputs, child_flit_valid into 8 tiles) on node-29 with tile-12**; -28.8 ps, TNS -190.9 ps (61 endpoints: one top path and 60 parent release data inputs) on node-27 with tile-12; -22.7 ps, TNS -234.4 ps (60 endpoints, child inputs into the tiles) on node-24n, -15.8 ps (40) on node-24h; with the old views: -3.4 ps, TNS -22.0 ps (28 endpoints, parent release inputs) on node-24e; -1.0 ps, TNS -9.0 ps (16) on node-24; -46.6 ps (76) on node-23; -92.2 ps (219) on node-22; -105.2 ps on node-20; -101.7 ps on node-19; -188.9 ps on node-13e | node-22, 521cad5; node-20, 505bf0e; node-19, 522642d; signoff-node29 (partial, 1c77c16's top); signoff-node27s7 (partial, 078afb8); signoff-node24n (partial, f2327e3); signoff-node24h (partial, 701ab54); signoff-node24e (partial, e8e4c61); signoff-node24p (269032c); signoff-node23p (a75aea9); signoff-node22w; signoff-node20p; signoff-node19w; signoff-node-3, 30fc023 |
@@ -63,7 +63,7 @@ Each measured figure names the run (runs/runs.rst) and the commit that gave it.
 | Slew | Liberty's 320 ps | tile: none (17 pins before the ECO stage); top: **node-29 33 pins, 448.6 ps at SS and 479.9 ps at FF, the loads of the one net that was not split before its route**; node-27 3 pins at SS, 321.6 ps at worst (left by the ECO stage's swaps); node-24n none (net20097 split before its route); node-24m 19 pins at FF (377.8 ps) and 13 at SS, all on one net's loads; 9 pins at FF on node-24 and node-24e, worst 327.6 ps, none at SS; 37 at SS on node-23 (its single SRAM feed), 98 on node-22 (its reset tree) | signoff-tile-5; signoff-node29 (partial); signoff-node27s7 (partial, 078afb8); signoff-node24n (partial, f2327e3); signoff-node24p; signoff-node23p; signoff-node22w |
 | Tile clock insertion delay | allowed for by the top | 270.2 ps SS, 167.8 ps FF, 204.9 ps TT (tile-9: 269.5, 167.3, 204.3) | views of tile-11 |
 | Top clock tree: tiles, neighbours, top registers | 20 ps between neighbours | **routed node-24, after the ECO stage's trunk trim: tile pins spread 23.1 ps at SS and 26.2 ps at FF, no fault at SS and 1 at FF (20.2 ps); SRAM clock pins 12 ps before the registers' mean at SS and 4 ps after it at FF**; node-23: 25.3 ps, 0 and 2 faults, SRAMs 78 ps late at FF; node-22: 37.7 ps, 3 and 4 faults; port register skew on node-24: **2 of 845 port registers over 45.45 ps, worst 47.1 ps** (node-22: 6, 65.3 ps) | clock-report-ctn_node on node-24, node-23, node-22; signoff-node24w; signoff-node22w |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.148% (1.03 mV); top with the grid over the SRAMs: **VDD passes, VSS 2.77%** (node-24, at an SRAM clock buffer), 3.65% (node-23), 3.28% (node-22), 2.81% (node-19); 18.58% and 13.93% on node-13e | signoff-tile-5; signoff-node24p; signoff-node23p; signoff-node22w; signoff-node19w; signoff-node-3 |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.148% (1.03 mV); top with the grid over the SRAMs: **node-29 passes, VDD 2.33% and VSS 2.4999% (17.5 mV at clock_sram_4, at the limit)**; VSS 2.77% (node-24, at an SRAM clock buffer), 3.65% (node-23), 3.28% (node-22), 2.81% (node-19); 18.58% and 13.93% on node-13e | signoff-tile-5; signoff-node29-ir (partial); signoff-node24p; signoff-node23p; signoff-node22w; signoff-node19w; signoff-node-3 |
 | Reductions per 1,000 cycles | 1,000 | 1,000 | rtl-9, 521cad5 |
 | Reduction latency | 33 cycles or fewer | 27 (26 before the capture registers) | rtl-5, 3dafee6; rtl-9, 521cad5 |
 | Release latency | 12 cycles or fewer | 11 | rtl-9, 521cad5 |
@@ -156,11 +156,13 @@ Open, each listed in signoff/pending with its figure:
   of 516 in 45 minutes on 3 cores on node-24n and was stopped). Further
   router runs on a routed top database stop on D pins without an access
   point (DRT-1231, node24x), so the passes are taken in one run.
-- The top's static IR drop: VSS 2.77% on node-24 (3.65% on node-23)
-  against 2.5%, worst at an SRAM clock buffer; VDD passes. Sign-off takes
-  each 64x64 SRAM at 7.25 mW, its Liberty view's 6.05 mW plus the limits'
-  1.2 mW, where the requirements estimate 1.2 mW in all: this is listed as
-  a locked limit that misstates the requirements (sram_power_estimate in
+- The top's static IR drop passes on node-29 (signoff-node29-ir, power
+  and ir alone): VDD 2.33%, VSS 2.4999% at clock_sram_4 against 2.5%, so
+  its pending row is removed; the margin is nil, and node-24 read VSS
+  2.77% (node-23 3.65%). Power 182.85 mW at TT. Sign-off takes each 64x64
+  SRAM at 7.25 mW, its Liberty view's 6.05 mW plus the limits' 1.2 mW,
+  where the requirements estimate 1.2 mW in all: this is listed as a
+  locked limit that misstates the requirements (sram_power_estimate in
   signoff/pending).
 - Slew on node-24n is clean (electrical passes in signoff-node24n): the
   one net over the limit before (net20097, 34 loads of an SLVT BUFx10; 19
