@@ -329,6 +329,26 @@ each level, as written by 'signoff run --record'.
      - n/a
      - n/a
      - n/a
+   * - ci-22
+     - fresh clone of 987c5eb, empty HOME, 3 cores beside sign-off runs
+     - CI
+     - 10 passed, 0 failed, 22 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ci-21
+     - fresh clone of f1f682d, empty HOME, 3 cores beside the top's router
+     - CI
+     - 10 passed, 0 failed, 35 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - ci-20
      - fresh clone of 398df39, empty HOME, 3 cores beside the top's and
        the tile's routers

@@ -288,12 +288,11 @@ scripts/ci_checks.sh: the lock; `signoff run --only lock,design,bench,coverage,m
 on ctn_node; the port tile's flow through global placement and its early
 sign-off; the tile's placement, views and the floorplan and scan check (and
 that check on a bad input); the top's synthesis and its early sign-off. Its last run
-(ci-20, a fresh clone of 398df39 with an empty HOME, 3 cores beside the
-top's and the tile's routers) gave 10 passed, 0 failed in 53 minutes; ci-19
-(97f9684, 7 cores) took 35.5 minutes and ci-17 (e2becc6) 23. The commits
-after 398df39 add make targets for the top (flow/flow.mk, which CI does
-not reach beyond the tile's placement and the top's synthesis), and
-change runs/, README, doc/plan.rst and signoff/pending. 20 minutes is the
+(ci-22, a fresh clone of 987c5eb with an empty HOME, 3 cores beside
+sign-off runs) gave 10 passed, 0 failed in 22 minutes; ci-21 (f1f682d,
+beside the top's router) took 35 minutes and ci-20 (398df39, beside two
+routers) 53. The commits after 987c5eb change runs/, README and
+signoff/pending only. 20 minutes is the
 aim, mostly spent in the tile's global placement and placement, with the
 mutants beside them.
 
