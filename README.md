@@ -51,7 +51,7 @@ Each measured figure names the run (runs/runs.rst) and the commit that gave it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS at every level | tile: **SIGNOFF PASS** (tile-12; tile-11 before); top (node-24): **SIGNOFF OPEN**, 22 passed; open: routing, ir, drc, lvs, slack, clocks, electrical, each on the pending list; node-29 in partial runs: routing, lvs, ir, power, parasitics and corners pass, slack and electrical open, drc and clocks not run, so the pending list holds drc, slack, clocks and electrical for the top; node-22: SIGNOFF FAIL (record failed on a stale pending row) | signoff-tile-7, dbab763; signoff-tile-5, 92983df; signoff-node24w (node-24, 00f32dd); signoff-node29, -node29-lvs, -node29-ir (partial); signoff-node22w (node-22, 3168b90) |
+| Whole sign-off run | SIGNOFF PASS at every level | tile: **SIGNOFF PASS** (tile-12; tile-11 before); top (node-24): **SIGNOFF OPEN**, 22 passed; open: routing, ir, drc, lvs, slack, clocks, electrical, each on the pending list; node-29 in partial runs: routing, lvs, ir, power, clocks, parasitics and corners pass, slack and electrical open, drc not run, so the pending list holds drc, slack and electrical for the top; node-22: SIGNOFF FAIL (record failed on a stale pending row) | signoff-tile-7, dbab763; signoff-tile-5, 92983df; signoff-node24w (node-24, 00f32dd); signoff-node29, -node29-lvs, -node29-ir, -node29-clocks (partial); signoff-node22w (node-22, 3168b90) |
 | clk_net period at SS, tile | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | +33.3 ps placed (tile-3); +3.0 ps at sign-off, SS and FF, func and shift (tile-12 against the child inputs' new budgets, and tile-11) | tile-3; signoff-tile-7, dbab763; signoff-tile-5, 92983df |
 | Hold, tile | 0 ps | +3.2 ps at sign-off (tile-12 and tile-11) | signoff-tile-7, dbab763; signoff-tile-5, 92983df |
 | clk_net period at SS, top | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | placed: +21.2 ps (node-22, rtl-9), +24.7 ps (node-20), **+35.0 ps** (node-19), -347.9 ps (node-13); sign-off with the corrected tile views: **-69.9 ps, TNS -1,177.7 ps (67 endpoints: 33 behind one unsplit net, 26 parent release data inputs, child_flit_valid into 8 tiles) on node-29 with tile-12**; -28.8 ps, TNS -190.9 ps (61 endpoints: one top path and 60 parent release data inputs) on node-27 with tile-12; -22.7 ps, TNS -234.4 ps (60 endpoints, child inputs into the tiles) on node-24n, -15.8 ps (40) on node-24h; with the old views: -3.4 ps, TNS -22.0 ps (28 endpoints, parent release inputs) on node-24e; -1.0 ps, TNS -9.0 ps (16) on node-24; -46.6 ps (76) on node-23; -92.2 ps (219) on node-22; -105.2 ps on node-20; -101.7 ps on node-19; -188.9 ps on node-13e | node-22, 521cad5; node-20, 505bf0e; node-19, 522642d; signoff-node29 (partial, 1c77c16's top); signoff-node27s7 (partial, 078afb8); signoff-node24n (partial, f2327e3); signoff-node24h (partial, 701ab54); signoff-node24e (partial, e8e4c61); signoff-node24p (269032c); signoff-node23p (a75aea9); signoff-node22w; signoff-node20p; signoff-node19w; signoff-node-3, 30fc023 |
@@ -62,7 +62,7 @@ Each measured figure names the run (runs/runs.rst) and the commit that gave it.
 | Router markers and DRC, top | 0 | **node-29 (pin-1 in placement, router to pass 7): 0 from the router and 0 at sign-off, routing and LVS pass; DRC not run**; node-27 (pin-1 on node-24's tree), router to pass 7: 1 violation from the router and 1 at sign-off, a short between VDD and one net on M3 in the top logic region; LVS traces 1 short, the same; DRC not run; node-24n, 17 router passes: 292 violations and 80 shorts at sign-off, all at child port pins against supply stripes (290 on the lower edge, 2 on the upper); LVS traces 2 shorts there; DRC not run; node-24m, two passes: 4,087 and 770 shorts, LVS 166 shorts; node-24, one pass: 17,961 at sign-off (25,943 from the router), DRC fails 19 of 22 judged rules and LVS traces 1,309 shorts (node-22: 23 of 26, 1,446) | signoff-node29 and signoff-node29-lvs (partial, 1c77c16's top); signoff-node27s7 and signoff-node27s7-lvs (partial, 078afb8); signoff-node24n and signoff-node24n-lvs (partial, f2327e3); signoff-node24m and signoff-node24m-lvs (partial, e8e4c61); node-24; signoff-node24w; signoff-node22w |
 | Slew | Liberty's 320 ps | tile: none (17 pins before the ECO stage); top: **node-29 33 pins, 448.6 ps at SS and 479.9 ps at FF, the loads of the one net that was not split before its route**; node-27 3 pins at SS, 321.6 ps at worst (left by the ECO stage's swaps); node-24n none (net20097 split before its route); node-24m 19 pins at FF (377.8 ps) and 13 at SS, all on one net's loads; 9 pins at FF on node-24 and node-24e, worst 327.6 ps, none at SS; 37 at SS on node-23 (its single SRAM feed), 98 on node-22 (its reset tree) | signoff-tile-5; signoff-node29 (partial); signoff-node27s7 (partial, 078afb8); signoff-node24n (partial, f2327e3); signoff-node24p; signoff-node23p; signoff-node22w |
 | Tile clock insertion delay | allowed for by the top | 270.2 ps SS, 167.8 ps FF, 204.9 ps TT (tile-9: 269.5, 167.3, 204.3) | views of tile-11 |
-| Top clock tree: tiles, neighbours, top registers | 20 ps between neighbours | **routed node-24, after the ECO stage's trunk trim: tile pins spread 23.1 ps at SS and 26.2 ps at FF, no fault at SS and 1 at FF (20.2 ps); SRAM clock pins 12 ps before the registers' mean at SS and 4 ps after it at FF**; node-23: 25.3 ps, 0 and 2 faults, SRAMs 78 ps late at FF; node-22: 37.7 ps, 3 and 4 faults; port register skew on node-24: **2 of 845 port registers over 45.45 ps, worst 47.1 ps** (node-22: 6, 65.3 ps) | clock-report-ctn_node on node-24, node-23, node-22; signoff-node24w; signoff-node22w |
+| Top clock tree: tiles, neighbours, top registers | 20 ps between neighbours | **routed node-24, after the ECO stage's trunk trim: tile pins spread 23.1 ps at SS and 26.2 ps at FF, no fault at SS and 1 at FF (20.2 ps); SRAM clock pins 12 ps before the registers' mean at SS and 4 ps after it at FF**; node-23: 25.3 ps, 0 and 2 faults, SRAMs 78 ps late at FF; node-22: 37.7 ps, 3 and 4 faults; port register skew: **node-29 passes, 0 of 845 over, worst 45.40 ps against 45.45 ps at SS (u_vec_capture.east_data_q[54]); clock-pin slew 34.1 ps at TT against 60**; node-27 and node-24 2 of 845 over (46.6 and 47.1 ps; node-22: 6, 65.3 ps) | clock-report-ctn_node on node-24, node-23, node-22; signoff-node29-clocks (partial); signoff-node27s7-clocks (partial); signoff-node24w; signoff-node22w |
 | Static IR drop | 0.5% tile, 2.5% top | tile 0.148% (1.03 mV); top with the grid over the SRAMs: **node-29 passes, VDD 2.33% and VSS 2.4999% (17.5 mV at clock_sram_4, at the limit)**; VSS 2.77% (node-24, at an SRAM clock buffer), 3.65% (node-23), 3.28% (node-22), 2.81% (node-19); 18.58% and 13.93% on node-13e | signoff-tile-5; signoff-node29-ir (partial); signoff-node24p; signoff-node23p; signoff-node22w; signoff-node19w; signoff-node-3 |
 | Reductions per 1,000 cycles | 1,000 | 1,000 | rtl-9, 521cad5 |
 | Reduction latency | 33 cycles or fewer | 27 (26 before the capture registers) | rtl-5, 3dafee6; rtl-9, 521cad5 |
@@ -144,8 +144,10 @@ Open, each listed in signoff/pending with its figure:
   layout: node-24's tile pins spread 23.1 ps at SS and 26.2 ps at FF after
   it (61.9 and 53.1 before), with one neighbour pair 0.2 ps over the 20 ps
   bar at FF. The trunk needs routing of its own before the signal nets.
-  Port register skew fails on 2 of 845 registers on node-24, worst
-  47.1 ps against 45.45 (signoff-node24w; 6 on node-22, 65 on node-19).
+  Port register skew passes on node-29 (0 of 845 over, worst 45.40 ps
+  against 45.45 at SS, signoff-node29-clocks, so the clocks row is
+  removed from the pending list) and failed on 2 of 845 registers on
+  node-27 (46.6 ps) and node-24 (47.1 ps; 6 on node-22, 65 on node-19).
 - The top's routing is clean on node-29 (0 router violations after pass
   7, routing and LVS pass at sign-off, so their pending rows are removed;
   the latest whole run, signoff-node24w on node-24, had listed them open).
