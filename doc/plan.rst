@@ -427,8 +427,10 @@ empty side (has = 0) is ignored. A difference in fmt, or in bp for FP32, between
 two sides that both hold data sets MISMATCH. Stage B combines the result with
 the stored partial sum, which is used only when the stored arrived mask is not
 zero. The stored has, fmt and bp come from the arrival word and are compared in
-the same way. Stage B starts from registers alone: the stage A register, the P
-register and one-hot operation controls held in every lane, which are decoded
+the same way. The arrival word also keeps the op of the sweep that wrote it,
+and a stored partial sum under another op than the sweep's sets MISMATCH, since
+its contributions' op differs from the context op. Stage B starts from
+registers alone: the stage A register, the P register and one-hot operation controls held in every lane, which are decoded
 at E+17 from the op, the has bits of both vectors and the stored has bit. It
 also merges the masks and flags, judges completion and MISMATCH against the
 expected mask and registers the controls of stage C. Stage C resolves the remaining INT64
@@ -639,7 +641,8 @@ arrival     [18]      MISMATCH
 arrival     [19]      has
 arrival     [21:20]   fmt
 arrival     [28:22]   bp
-arrival     [63:29]   zero
+arrival     [31:29]   op of the sweep that wrote it
+arrival     [63:32]   zero
 context     [15:0]    expected mask
 context     [18:16]   op
 context     [24:19]   parent group

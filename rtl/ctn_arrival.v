@@ -24,6 +24,7 @@ module ctn_arrival (
   input  [6:0]   a_bp,
   input  [15:0]  a_mask,
   input  [2:0]   a_flags,
+  input  [2:0]   a_op,
   // stage B merge decisions for the combine
   output [1:0]   merge_fmt,
   output         merge_complete,
@@ -39,6 +40,7 @@ module ctn_arrival (
   output         b_overflow,
   output         b_complete,
   output         b_mismatch,
+  input  [2:0]   b_op,
   // stage C write-back, using the parent link register
   input          c_send,
   input  [2:0]   c_flags,
@@ -116,11 +118,14 @@ module ctn_arrival (
   reg  [5:0]   c_group_q;
   reg  [15:0]  c_mask_q;
   reg          c_has_q;
+  reg  [2:0]   c_op_q;
 
+  // The op of the sweep that folded the stored partial is kept with it, so
+  // that a later sweep under another op sets MISMATCH.
   wire         arrival_write = c_valid_q | init_active;
   wire [5:0]   arrival_address = init_active ? init_index : c_group_q;
   wire         arrival_clear = init_active | c_send;
-  wire [28:0]  arrival_word = {c_bp, c_fmt, c_has_q, c_flags, c_mask_q} & {29{~arrival_clear}};
+  wire [31:0]  arrival_word = {c_op_q, c_bp, c_fmt, c_has_q, c_flags, c_mask_q} & {32{~arrival_clear}};
 
   ctn_ram_1r1w_64x64 u_arrival (
     .clk   (clk),
@@ -129,7 +134,7 @@ module ctn_arrival (
     .rdata (stored_word),
     .wen   (arrival_write),
     .waddr (arrival_address),
-    .wdata ({35'd0, arrival_word})
+    .wdata ({32'd0, arrival_word})
   );
 
   // a completed group keeps no partial sum, its arrived mask is cleared
@@ -219,10 +224,10 @@ module ctn_arrival (
   // P register, stored arrival word and expected mask at E+17
   // --------------------------------------------------------------------------
 
-  reg  [28:0] p_word;
+  reg  [31:0] p_word;
   reg  [15:0] p_expected;
   wire        p_clk;
-  wire [34:0] unused_stored_bits = stored_word[63:29];
+  wire [31:0] unused_stored_bits = stored_word[63:32];
 
   ctn_clock_gate u_cg_p (
     .clk     (clk),
@@ -232,7 +237,7 @@ module ctn_arrival (
   );
 
   always @(posedge p_clk) begin
-    p_word     <= stored_word[28:0];
+    p_word     <= stored_word[31:0];
     p_expected <= lookup_expected;
   end
 
@@ -245,12 +250,16 @@ module ctn_arrival (
   wire        p_has   = p_word[19];
   wire [1:0]  p_fmt   = p_word[21:20];
   wire [6:0]  p_bp    = p_word[28:22];
+  wire [2:0]  p_op    = p_word[31:29];
 
   // The stored has bit is set only together with a stored mask bit, so it
-  // also covers the rule that an empty stored mask means no partial sum.
+  // also covers the rule that an empty stored mask means no partial sum. A
+  // stored partial folded under another op than the sweep's is a
+  // contribution whose op differs from the context op.
   wire        fmt_mismatch = a_has & p_has & ((a_fmt != p_fmt) | ((a_fmt == FMT_FP32) & (a_bp != p_bp)));
+  wire        op_mismatch  = p_has & (a_op != p_op);
   wire [15:0] mask_next    = a_mask | p_mask;
-  wire [2:0]  flags_next   = a_flags | p_flags | {fmt_mismatch, 2'b00};
+  wire [2:0]  flags_next   = a_flags | p_flags | {fmt_mismatch | op_mismatch, 2'b00};
   wire [1:0]  fmt_next     = a_has ? a_fmt : p_fmt;
   wire        outsider     = |(mask_next & ~p_expected);
   wire        complete     = &(mask_next | ~p_expected);
@@ -309,6 +318,7 @@ module ctn_arrival (
     c_group_q <= b_group;
     c_mask_q  <= b_mask_q;
     c_has_q   <= b_has_q;
+    c_op_q    <= b_op;
   end
 
   assign lookup_group   = line_group[17];

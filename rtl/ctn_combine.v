@@ -43,6 +43,7 @@ module ctn_combine (
   output [6:0]   a_bp,
   output [15:0]  a_mask,
   output [2:0]   a_flags,
+  output [2:0]   a_op,
   // stage B state
   output         b_valid,
   output [5:0]   b_group,
@@ -278,6 +279,7 @@ module ctn_combine (
   assign a_bp     = a_bp_q;
   assign a_mask   = a_mask_q;
   assign a_flags  = a_flags_q;
+  assign a_op     = a_op_q;
   assign b_valid  = b_valid_q;
   assign b_group  = b_group_q;
   assign b_op     = b_op_q;

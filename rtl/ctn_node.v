@@ -217,6 +217,7 @@ module ctn_node (
   wire [6:0]   a_bp;
   wire [15:0]  a_mask;
   wire [2:0]   a_flags;
+  wire [2:0]   a_op;
   wire         b_valid;
   wire [5:0]   b_group;
   wire [2:0]   b_op;
@@ -811,6 +812,7 @@ module ctn_node (
     .a_bp           (a_bp),
     .a_mask         (a_mask),
     .a_flags        (a_flags),
+    .a_op           (a_op),
     .b_valid        (b_valid),
     .b_group        (b_group),
     .b_op           (b_op),
@@ -840,6 +842,7 @@ module ctn_node (
     .a_bp            (a_bp),
     .a_mask          (a_mask),
     .a_flags         (a_flags),
+    .a_op            (a_op),
     .merge_fmt       (merge_fmt),
     .merge_complete  (merge_complete),
     .merge_mismatch  (merge_mismatch),
@@ -853,6 +856,7 @@ module ctn_node (
     .b_overflow      (b_overflow),
     .b_complete      (b_complete),
     .b_mismatch      (b_mismatch),
+    .b_op            (b_op),
     .c_send          (c_send),
     .c_flags         (c_flags),
     .c_fmt           (c_fmt),

@@ -2066,6 +2066,54 @@ module ctn_node_tb;
       drain(1000, $sformatf("mismatch case of group %0d", group));
     endtask
 
+    // A stored partial result meets a sweep of another op. Child a sends
+    // group and then behind, a group of a alone, so that a's tile is
+    // blocked and group is swept partially: a's contribution is stored
+    // under first_op. A context command then gives group second_op, with
+    // the same expected mask and parent group. With second_partial, child b
+    // does the same under second_op with behind + 1, so that a stored
+    // partial is swept again under another op. A last command gives group
+    // final_op, and child c completes it. The reference flags every
+    // contribution whose op is not the op of the completing sweep.
+    static task automatic stored_op_case(input int group, input int behind, input logic [2:0] first_op,
+                                         input logic [2:0] second_op, input logic [2:0] final_op,
+                                         input logic [1:0] format, input int a, input int b, input int c,
+                                         input logic second_partial, input logic [255:0] a_payload,
+                                         input logic [255:0] c_payload);
+      logic [15:0] mask;
+      logic [6:0]  bp;
+      int          count;
+      bp   = (format == FMT_FP32) ? 7'd8 : 7'd0;
+      mask = (16'd1 << a) | (16'd1 << c);
+      if (second_partial) begin
+        mask = mask | (16'd1 << b);
+      end
+      configure(group, mask, first_op, default_pgroup(group));
+      configure(behind, 16'd1 << a, OP_OR, default_pgroup(behind));
+      configure(behind + 1, 16'd1 << b, OP_AND, default_pgroup(behind + 1));
+      count = group_reductions[behind];
+      send(a, make_flit(group, first_op, format, bp, a_payload), cycle + 2, 0, KIND_NORMAL);
+      send(a, make_flit(behind, OP_OR, FMT_INT32, 7'd0, small_payload()), cycle + 3, 0, KIND_NORMAL);
+      wait_reductions(behind, count + 1, 500, $sformatf("stored op case of group %0d, first partial", group));
+      configure(group, mask, second_op, default_pgroup(group));
+      if (second_partial) begin
+        count = group_reductions[behind + 1];
+        send(b, make_flit(group, second_op, format, bp,
+                          (format == FMT_FP32) ? random_payload(FMT_FP32) : small_payload()),
+             cycle + 2, 0, KIND_NORMAL);
+        send(b, make_flit(behind + 1, OP_AND, FMT_INT32, 7'd0, small_payload()), cycle + 3, 0, KIND_NORMAL);
+        wait_reductions(behind + 1, count + 1, 500,
+                        $sformatf("stored op case of group %0d, second partial", group));
+      end
+      if (final_op != second_op) begin
+        configure(group, mask, final_op, default_pgroup(group));
+      end
+      count = group_reductions[group];
+      send(c, make_flit(group, final_op, format, bp, c_payload), cycle + 2, 0, KIND_NORMAL);
+      wait_reductions(group, count + 1, 500, $sformatf("stored op case of group %0d, completion", group));
+      drain(500, $sformatf("stored op case of group %0d", group));
+    endtask
+
     // Every child sends group, and the children in mask send one or two
     // duplicates of it between 1 and 19 cycles later, before it can
     // complete. A round takes three or four flits of a child, so the
@@ -2201,6 +2249,20 @@ module ctn_node_tb;
       mismatch_case(34, 12, OP_ADD, FMT_INT32, 7'd0, FMT_INT32, 7'd0);
       mismatch_case(35, 9, OP_MAX, FMT_INT32, 7'd0, FMT_FP32, 7'd0);
       check_credits("mismatch");
+
+      // A stored partial result under one op and a completing sweep under
+      // another: MISMATCH, whether the op changed once or twice, with a
+      // second partial sweep under the new op or without. An op changed and
+      // changed back before the completing sweep is no mismatch.
+      stored_op_case(44, 45, OP_MIN, OP_ADD, OP_ADD, FMT_INT32, 4, 9, 13, 1'b0,
+                     {32'd1007, 32'd1006, 32'd1005, 32'd1004, 32'd1003, 32'd1002, 32'd1001, 32'd1000},
+                     fill_payload(32'd5));
+      stored_op_case(47, 48, OP_MAX, OP_MIN, OP_MIN, FMT_FP32, 0, 15, 7, 1'b1,
+                     random_payload(FMT_FP32), random_payload(FMT_FP32));
+      stored_op_case(50, 51, OP_XOR, OP_AND, OP_AND, FMT_INT64, 11, 2, 8, 1'b1, small_payload(), small_payload());
+      stored_op_case(53, 54, OP_ADD, OP_MAX, OP_OR, FMT_INT32, 6, 10, 3, 1'b1, small_payload(), small_payload());
+      stored_op_case(56, 57, OP_MIN, OP_ADD, OP_MIN, FMT_INT32, 5, 12, 14, 1'b0, small_payload(), small_payload());
+      check_credits("stored op");
 
       // an unmapped release is dropped, flagged and its credit returned
       apb_write(ADDR_IRQ_EN, 32'h00010000, 1'b0);
@@ -2622,6 +2684,7 @@ module ctn_node_tb;
       int   count;
       power_on(PARENT_CREDITS);
       idle_noise = 1'b1;
+
       configure_range(0, 16, 16'hFFFF, 1'b1);
 
       // sticky STATUS and IRQ_EN before the first reset
