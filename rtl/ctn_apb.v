@@ -82,7 +82,12 @@ module ctn_apb (
     select_invalid_q <= apb_psel & ~address_valid;
   end
 
-  wire write_first  = first_q & write_q;
+  // An access phase acts only at an edge that samples apb_presetn high, and
+  // only after a setup phase taken out of reset, so that no write strobe and
+  // no command group comes from a cycle in which a reset has abandoned the
+  // transfer.
+  wire access_live  = apb_presetn & presetn_q;
+  wire write_first  = first_q & write_q & access_live;
   wire write_data   = write_first & select_data_q;
   wire write_cmd    = write_first & select_cmd_q;
   wire write_status = write_first & select_status_q;
@@ -224,7 +229,7 @@ module ctn_apb (
   assign apb_irq     = presetn_q & (|(status_q & irq_enable_q));
 
   assign presetn       = presetn_q;
-  assign command_start = write_cmd & presetn_q;
+  assign command_start = write_cmd;
   assign command_group = apb_pwdata[5:0];
   assign command_data  = {data_enable_q, data_pgroup_q, data_op_q, data_expected_q};
 

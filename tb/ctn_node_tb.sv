@@ -1471,6 +1471,10 @@ module ctn_node_tb;
       drv_presetn = 1'b0;
       drv_psel    = 1'b0;
       drv_penable = 1'b0;
+      // the master abandons its transfer and drives other values
+      drv_pwdata  = ~drv_pwdata;
+      drv_paddr   = ~drv_paddr;
+      drv_pwrite  = ~drv_pwrite;
       dup_expected      = '0;
       unmapped_expected = 1'b0;
       repeat (length) begin
@@ -2677,6 +2681,7 @@ module ctn_node_tb;
     endtask
 
     static task automatic test_reset_apb();
+      logic [287:0] release_data;
       logic completed_old;
       logic completed_new;
       int   old_group;
@@ -2685,6 +2690,32 @@ module ctn_node_tb;
       power_on(PARENT_CREDITS);
       idle_noise = 1'b1;
 
+      // A CTX_CMD write of group 27 cut by apb_presetn between its setup and
+      // access phases, while the master drives another group on pwdata:
+      // nothing starts at the edge that samples the reset, so no other group
+      // takes the context, the command written again is accepted and a
+      // release of the parent group reaches the children as group 27.
+      fork
+        ctx_command(27, 16'h7BB8, OP_MIN, 6'd15, 1'b1, 1'b0, completed_old);
+        begin
+          wait_command_setup();
+          @(posedge pclk);
+          #1;
+          apb_reset_here(APB_RESET_CYCLES);
+        end
+      join
+      if (completed_old) begin
+        fail("context command cut by apb_presetn completed");
+      end
+      settle_status();
+      configure(27, 16'h7BB8, OP_MIN, 6'd15);
+      release_data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      release_data[261:256] = 6'd15;
+      release_queue.push_back(release_data);
+      release_due.push_back(cycle);
+      drain(300, "release after a command cut by apb_presetn");
+      check_status("release after a command cut by apb_presetn");
+      disable_group(27);
       configure_range(0, 16, 16'hFFFF, 1'b1);
 
       // sticky STATUS and IRQ_EN before the first reset
