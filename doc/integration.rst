@@ -27,19 +27,22 @@ rules below, or credits are lost or counted twice across a reset.
 * The node grants 25 flit credits to each child and 8 release credits to the
   parent, after its initialisation pass (about 70 cycles after rst_net_n
   rises).
-* The parent grants at least 28 flit credits, returns each in the cycle after
-  the reduction is on its port, and sends its first one no
-  earlier than the fourth cycle after rst_net_n is high. It never has more
-  than 255 credits outstanding.
+* The parent grants 1 to 255 flit credits, at least 28 for full rate, returns
+  each in the cycle after the reduction is on its port, and sends its first
+  one no earlier than the fourth cycle after rst_net_n is high. It never has
+  more than 255 credits outstanding.
 
 The credits of each link are summarised in the following table.
 
 ======================  ===========  ===========  ==========================
 Link                    Granted by   Credits      First credit
 ======================  ===========  ===========  ==========================
-child flit link         node         24 a child   about cycle 70
-parent flit link        parent       24 or more   cycle 4 at the earliest
-parent release link     node         4            about cycle 67
+child flit link         node         25 a child   about cycle 70
+parent flit link        parent       1 to 255,    cycle 4 at the earliest
+                                     at least 28
+                                     for full
+                                     rate
+parent release link     node         8            about cycle 67
 child release link      none         none         no flow control
 ======================  ===========  ===========  ==========================
 

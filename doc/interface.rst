@@ -216,16 +216,16 @@ table.
      - Credit returned
    * - child flit link
      - child
-     - 24 per child
+     - 25 per child
      - when the flit leaves the tile's fold queue, or when a duplicate is
        dropped, one per cycle
    * - parent flit link
      - node
-     - at least 24 from the parent
+     - 1 to 255 from the parent, at least 28 for full rate
      - by the parent, when it has room
    * - parent release link
      - parent
-     - 4 from the node
+     - 8 from the node
      - when the release has been looked up, also when it is dropped
 
 The release link to the children has no flow control, and every child must
@@ -239,7 +239,7 @@ node never drops a flit outside a reset except a duplicate, and never returns
 more credits than it has received flits plus its initial grant. The sizes of
 the node assume a child that sends two cycles after a credit (cycle X+2). With
 that response the node takes one flit per cycle from every child while the
-children stay within three groups of each other.
+children stay within two groups of each other.
 
 Each tile keeps an open bit per group. It is set when the tile accepts a flit
 of that group and cleared when the group's completion notice passes the tile.
@@ -266,7 +266,8 @@ parent must grant at least 28 credits for one reduction per cycle, returning
 each in the cycle after the reduction is on its port, and must never have more
 than 255 credits outstanding, the range of the node's credit count. With fewer
 credits the node forwards at most about credits/26 reductions per cycle and
-loses nothing.
+loses nothing. The rate of one reduction per cycle holds while no context
+command is in progress.
 
 Release Links
 -------------
@@ -420,7 +421,10 @@ neither end keeps a credit across the reset.
      - During the reset
      - After the reset
    * - childNN_flit_credit
-     - 0
+     - 0 from cycle 5 of the reset (cycle 1 is the cycle after the first edge
+       that samples the pin low). In cycles 1 to 4 an output already under
+       way can still appear, and the neighbours ignore it, because the same
+       pin resets their link logic.
      - 25 credits, one per cycle, from about cycle 70 (2 reset stages, 64
        cycles of initialisation, 2 tile reset stages, the credit register),
        never before cycle 66
@@ -428,10 +432,10 @@ neither end keeps a credit across the reset.
      - ignored
      - a flit is accepted once the child holds a credit
    * - childNN_rel_valid
-     - 0
+     - as childNN_flit_credit
      - 0 until the first release
    * - parent_flit_valid
-     - 0
+     - as childNN_flit_credit
      - 0 until the first reduction
    * - parent_flit_credit
      - ignored
@@ -440,7 +444,7 @@ neither end keeps a credit across the reset.
      - ignored
      - a release is accepted once the parent holds a credit
    * - parent_rel_credit
-     - 0
+     - as childNN_flit_credit
      - 8 credits, one per cycle, after the initialisation pass, never before
        cycle 66
 
@@ -449,7 +453,9 @@ their valid is 0.
 
 A reset of clk_net alone leaves the APB side working. STATUS[31] reads 0 from
 the reset until the initialisation pass has ended. A CTX_CMD write waits and is
-executed after the pass. Every group is disabled, the flits held in the tiles
+executed after the pass. Its command takes effect after the pass, unless the
+clk_net side had executed it before the reset, which then disabled its group
+like every other. Every group is disabled, the flits held in the tiles
 are lost, and software must write every context again. Before STATUS[31]
 returns to 1, bits of STATUS[16:0] can also be set by the reset itself.
 
@@ -467,7 +473,7 @@ in progress at the reset is abandoned. If it was a CTX_CMD write, the clk_net
 side finishes the command if it has started it, and CTX_CMD[9] reads 1 until it
 has done so. A CTX_CMD write after the reset waits until then. In the first 8
 pclk cycles after the reset, bits of STATUS[16:0] can also be set by the reset
-itself.
+itself, and an event can be lost.
 
 Ordering and Contention
 =======================
@@ -533,7 +539,7 @@ Port Tile Interface
 ===================
 
 The port tile (module port_tile) is hardened once and placed 16 times. Its
-parameters are INGRESS_DEPTH (default 4) and FOLD_DEPTH (default 20), which the
+parameters are INGRESS_DEPTH (default 2) and FOLD_DEPTH (default 23), which the
 top does not override. Every output comes straight from a register, and no path
 runs from an input to an output without a register. Its port budgets are given
 in the specification of the node, section 10.5.
@@ -636,7 +642,7 @@ op       3      op of the context
 pgroup   6      parent group, passed through
 has      1      the vector holds data
 fmt      2      fmt of the first contribution folded
-bp       7      bp of the first contribution folded
+bp       7      bp of the first contribution folded for FP32, otherwise 0
 mask     16     fold mask, bit k for tile k
 flags    3      [2] MISMATCH, [1] INVALID, [0] OVERFLOW
 carry    4      pending INT64 carry of each pair
@@ -653,6 +659,8 @@ vec_in_valid, cycle t                         vec_out_valid, cycle t+2
 sweep_valid (tiles 0, 15), cycle t            vec_out_valid, cycle t+2
 rel_in_valid, cycle t                         child_rel_valid, rel_out_valid, t+1
 note_in_valid, cycle t                        note_out_valid, cycle t+1
+oldest flit held in the tile                  req_old_valid, req_old_group, within two cycles
+blocked rule (specification, section 3.3)     req_blocked, within two cycles
 vec_in_early, sweep_early, rel_in_early       one cycle before their valid
 ============================================  ===============================
 

@@ -158,7 +158,9 @@ of the node is given in the following table.
      - kept
      - cleared
    * - Command handshake
-     - a command in flight waits and is executed after init_done
+     - a command in flight waits and is executed after init_done, unless the
+       clk_net side had executed it before the reset, which then disabled its
+       group like every other
      - the transfer is abandoned. The clk_net side finishes a command it has
        started and drops its acknowledge when the request falls.
 
@@ -371,7 +373,7 @@ MISMATCH, and leaves the data unchanged, when its op differs from the vector's
 op, when its fmt is 3, or when the vector already holds data (has = 1) and the
 head differs in fmt, or in bp for FP32. Otherwise the head is combined with the
 vector by the op, or loaded into it when has = 0, and the vector takes has = 1
-and the head's fmt and bp. In both cases the tile sets its own bit in the fold
+and the head's fmt and its bp for FP32, otherwise bp 0. In both cases the tile sets its own bit in the fold
 mask and ORs in the head's INVALID and OVERFLOW. The outermost tiles (0 and 15) take the sweep
 in place of vec_in as an empty vector with has, mask, flags, carries and data
 all zero.
