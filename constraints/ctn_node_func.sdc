@@ -39,7 +39,8 @@ if {[info exists ::SIGNOFF_MODE]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {
   # The flow leaves scan_en free so that the shift paths get hold repair.
-  # Its own setup is timed at the shift clock by the shift constraints.
+  # Its setup is timed at the shift clock by the shift constraints, which
+  # leave it free too; at the functional clock it is not timed for setup.
   set_false_path -setup -from [get_ports scan_en]
 }
 

@@ -32,8 +32,14 @@ if {[info exists ::SIGNOFF_MODE]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {
   # The flow leaves scan_en free so that the shift paths get hold repair.
-  # Its own setup is timed at the shift clock by the shift constraints.
-  set_false_path -setup -from [get_ports scan_en]
+  # Its setup is timed at the shift clock by the shift constraints, which
+  # leave it free too; at the functional clock it is not timed for setup.
+  # The tile's timing views keep its setup arcs (TIMING_VIEW), so that the
+  # top's shift mode times scan_en into the tiles.
+  if {![info exists ::env(TIMING_VIEW)]} {
+    # scan_en's setup is not timed at the functional clock in the flow
+    set_false_path -setup -from [get_ports scan_en]
+  }
 }
 
 # ----------------------------------------------------------------------------

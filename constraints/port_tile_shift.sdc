@@ -24,9 +24,13 @@ set_timing_derate -late  1.05 -net_delay
 # Mode
 # ----------------------------------------------------------------------------
 
-# Shift mode: every scan flop takes its scan input and every clock gate is
-# held open by its test enable.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode. scan_en is left free and timed as a data input at the shift
+# clock, with the budget of every other input: its paths to the scan
+# multiplexers' select pins and to the clock gates' test enables are timed,
+# so a tester may change it within the input budget after a shift edge and
+# capture at the next edge. With scan_en free, the timer also times the
+# functional paths into the multiplexers at the shift clock, and takes the
+# clock through every clock gate whatever its enables.
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

@@ -58,7 +58,9 @@ Clocks and Resets
 clk_net (909 ps) and pclk (10 ns) are asynchronous to each other. rst_net_n
 must be synchronous to clk_net and apb_presetn to pclk. Their minimum lengths
 are given in the specification of the node, section 2.3. In shift mode both
-clocks run at 100 MHz with scan_en high. scan_en must be low in functional
+clocks run at 100 MHz with scan_en high. scan_en, timed like every other input
+in shift mode, may change from 0 to 4 ns after a clk_net edge, so the next
+edge already captures with the new value. scan_en must be low in functional
 operation, because it also opens every clock gate.
 
 The port budgets of the node count from the mean clock arrival at its port
