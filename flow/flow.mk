@@ -17,7 +17,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TILE_FLOW = $(ORFS) DESIGN_CONFIG=flow/port_tile/config.mk
 TOP_FLOW  = $(ORFS) DESIGN_CONFIG=flow/ctn_node/config.mk
 
-TILE_LOGS = build/port_tile/logs/asap7/port_tile/base
+TILE_LOGS    = build/port_tile/logs/asap7/port_tile/base
+TILE_RESULTS = build/port_tile/results/asap7/port_tile
 
 .PHONY: synth-port_tile place-port_tile globalplace-port_tile abstract-port_tile
 .PHONY: synth-ctn_node place-ctn_node
@@ -50,20 +51,31 @@ place-port_tile: synth-port_tile
 globalplace-port_tile: synth-port_tile
 	$(TILE_FLOW) 3_3_place_gp
 
-# LEF, and one Liberty view per corner, each written with one corner loaded
+# LEF, and one Liberty view per corner, each written with one corner loaded,
+# of the placed tile, in the tile's flow variant place: the top's synthesis
+# reads them (TILE_VARIANT=place) before the tile is routed, in CI. They
+# never overwrite the routed tile's views in base, which the top's layout
+# reads.
+TILE_PLACE_VARIANT = place
 abstract-port_tile: place-port_tile
-	$(TILE_FLOW) run RUN_SCRIPT=flow/common/write_abstract.tcl \
+	mkdir -p $(TILE_RESULTS)/$(TILE_PLACE_VARIANT)
+	cp $(TILE_RESULTS)/base/3_place.odb $(TILE_RESULTS)/base/3_place.sdc $(TILE_RESULTS)/$(TILE_PLACE_VARIANT)/
+	$(TILE_FLOW) FLOW_VARIANT=$(TILE_PLACE_VARIANT) run RUN_SCRIPT=flow/common/write_abstract.tcl \
 	  CORNERS=slow VIEW_CORNER=slow RUN_LOG_NAME_STEM=abstract_slow
-	$(TILE_FLOW) run RUN_SCRIPT=flow/common/write_abstract.tcl \
+	$(TILE_FLOW) FLOW_VARIANT=$(TILE_PLACE_VARIANT) run RUN_SCRIPT=flow/common/write_abstract.tcl \
 	  CORNERS=fast VIEW_CORNER=fast RUN_LOG_NAME_STEM=abstract_fast
-	$(TILE_FLOW) run RUN_SCRIPT=flow/common/write_abstract.tcl \
+	$(TILE_FLOW) FLOW_VARIANT=$(TILE_PLACE_VARIANT) run RUN_SCRIPT=flow/common/write_abstract.tcl \
 	  CORNERS=typical VIEW_CORNER=typical RUN_LOG_NAME_STEM=abstract_typical
 
 # ----------------------------------------------------------------------------
 # Node
 # ----------------------------------------------------------------------------
 
-synth-ctn_node: abstract-port_tile
+# The top reads the tile's views of TILE_VARIANT (base: the routed tile of
+# make views-port_tile; place: the placed tile of make abstract-port_tile).
+# No top target builds the tile, so that writing the tile's views never
+# dates the top's stages: make signoff builds the tile's views first.
+synth-ctn_node:
 	$(TOP_FLOW) synth
 
 place-ctn_node: synth-ctn_node
@@ -118,15 +130,23 @@ route-port_tile: grt-port_tile
 final-port_tile: route-port_tile
 	$(TILE_FLOW) finish
 
-# Views of the routed tile for the top, one corner to a session
+# Views of the routed tile for the top, one corner to a session, with the
+# tile's insertion delay at each corner (port_tile_latency_CORNER.txt), which
+# the top's tree reads. They are written again only when the tile's final
+# database is newer than them.
 .PHONY: views-port_tile
+TILE_VIEWS_DONE = $(TILE_RESULTS)/base/port_tile_views.done
 views-port_tile: final-port_tile
+	$(MAKE) --no-print-directory $(TILE_VIEWS_DONE)
+
+$(TILE_VIEWS_DONE): $(TILE_RESULTS)/base/6_final.odb
 	$(TILE_FLOW) run RUN_SCRIPT=flow/common/write_abstract.tcl ABSTRACT_STAGE=6_final \
 	  CORNERS=slow VIEW_CORNER=slow RUN_LOG_NAME_STEM=views_slow
 	$(TILE_FLOW) run RUN_SCRIPT=flow/common/write_abstract.tcl ABSTRACT_STAGE=6_final \
 	  CORNERS=fast VIEW_CORNER=fast RUN_LOG_NAME_STEM=views_fast
 	$(TILE_FLOW) run RUN_SCRIPT=flow/common/write_abstract.tcl ABSTRACT_STAGE=6_final \
 	  CORNERS=typical VIEW_CORNER=typical RUN_LOG_NAME_STEM=views_typical
+	touch $@
 
 # The stages after the detailed route (the ECO stage ahead of the fillers,
 # final report, GDS) again on the routed tile of TILE_REFINISH_FROM, in
@@ -137,7 +157,6 @@ views-port_tile: final-port_tile
 .PHONY: refinish-port_tile
 TILE_REFINISH_FROM    ?= base
 TILE_REFINISH_VARIANT ?= refinish
-TILE_RESULTS = build/port_tile/results/asap7/port_tile
 TILE_REFINISH_DIRS = $(foreach k,results logs reports objects,$(subst results,$(k),$(TILE_RESULTS))/$(TILE_REFINISH_VARIANT))
 refinish-port_tile:
 	mkdir -p $(TILE_REFINISH_DIRS)
@@ -153,10 +172,11 @@ refinish-port_tile:
 	$(TILE_FLOW) FLOW_VARIANT=$(TILE_REFINISH_VARIANT) run RUN_SCRIPT=flow/common/write_abstract.tcl ABSTRACT_STAGE=6_final \
 	  CORNERS=typical VIEW_CORNER=typical RUN_LOG_NAME_STEM=views_typical
 
-# The top's tree, routing and finishing use the routed tile's views.
+# The top's tree, routing and finishing use the routed tile's views (make
+# views-port_tile first).
 .PHONY: cts-ctn_node route-ctn_node final-ctn_node
 
-cts-ctn_node: place-ctn_node views-port_tile
+cts-ctn_node: place-ctn_node
 	$(TOP_FLOW) cts
 
 route-ctn_node: cts-ctn_node

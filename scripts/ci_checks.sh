@@ -57,8 +57,11 @@ step "port_tile early sign-off" verdict build/ci/early_tile.log signoff/port_til
 step "port_tile placement and views" make abstract-port_tile
 step "floorplan and scan targets" make check-floorplan-port_tile
 step "floorplan check fails on a bad input" make check-floorplan-bad
-step "ctn_node synthesis" make synth-ctn_node
+# The top reads the placed tile's views (flow variant place), since CI
+# does not route the tile.
+step "ctn_node synthesis" make synth-ctn_node TILE_VARIANT=place
 step "ctn_node early sign-off" verdict build/ci/early_node.log signoff/ctn_node.toml \
+  -D tile_variant=place \
   --early build/ctn_node/results/asap7/ctn_node/base/1_2_yosys.v --out build/ci/early_node
 
 # ----------------------------------------------------------------------------

@@ -28,8 +28,12 @@ if {$stage eq "6_final"} {
   read_spef $results/6_final.spef
   # The top's tree allows for this: its register branch is matched to a
   # tile branch plus the tile's own insertion delay (TILE_CLOCK_LATENCY).
-  puts [format "views: %s insertion delay, mean arrival at the registers %.1f ps" \
-    $corner [mean_clock_arrival clk_net]]
+  # The top's configuration reads the figure from this file.
+  set latency [mean_clock_arrival clk_net]
+  puts [format "views: %s insertion delay, mean arrival at the registers %.1f ps" $corner $latency]
+  set out [open $results/port_tile_latency_$corner.txt w]
+  puts $out [format "%.1f" $latency]
+  close $out
 } else {
   read_sdc $::env(FLOW_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl

@@ -110,14 +110,26 @@ export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
-# The router runs passes 0 to DETAILED_ROUTE_END_ITERATION. Its first pass
-# on the top took 77.5 minutes on 8 threads and left 24,908 violations
-# (node-13); the tile's first three passes took 34, 47 and 39 minutes and
-# its whole route 2 h 42 min. So that the top reaches GDS and sign-off
-# within one working session, its first route stops after pass 0 (run
-# node-13r1); a continuation from that database (flow/ctn_node/reroute.tcl)
-# takes it further. Every violation left is a listed miss.
-export DETAILED_ROUTE_END_ITERATION = 0
+# Nets whose loads stand near Liberty's slew limit on the global route's
+# estimate are split ahead of the detailed route (flow/ctn_node/grt_split.tcl):
+# a net found by name (node-24's net20097) was named anew by the next
+# placement and routed unsplit, with 33 pins at 448.6 ps (node-29).
+export POST_GLOBAL_ROUTE_TCL = flow/ctn_node/grt_split.tcl
+# A net is split when its worst load slew on the estimate, at either corner,
+# is at least GRT_SPLIT_SLEW ps and it has at least GRT_SPLIT_MIN_LOADS
+# loads. node-24's net20097 read 272.0 ps there and 341 to 378 ps routed.
+export GRT_SPLIT_SLEW      = 250
+export GRT_SPLIT_MIN_LOADS = 8
+
+# The router runs passes 0 to DETAILED_ROUTE_END_ITERATION in one run, and
+# writes its database after each pass (flow/ctn_node/drt_snapshots.tcl), so
+# that a route stopped for time goes on from its last whole pass
+# (make reroute-finish-ctn_node). node-29 routed to 25,259, 3,796, 2,971,
+# 123, 8, 1, 1 and 0 violations after passes 0 to 7 in 3 h 37 min on 8
+# threads; further passes on a routed top in a new run stopped on pins
+# without an access point (DRT-1231, node-24x).
+export DETAILED_ROUTE_END_ITERATION = 11
+export PRE_DETAIL_ROUTE_TCL         = flow/ctn_node/drt_snapshots.tcl
 
 # Ahead of the fillers: the supply pins of the clock hooks' cells are
 # joined, and the ECO stage mends slew and setup by threshold-voltage swaps
@@ -155,9 +167,13 @@ export POST_CTS_TCL           = flow/ctn_node/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # The tiles' insertion delay in ps at each corner, from their clock pin to
-# the mean arrival at their registers, as the routed tile's views print it
-# (views of tile-11: 270.2 ps at SS, 167.8 at FF, 204.9 at TT).
-export TILE_CLOCK_LATENCY = slow 270.2 fast 167.8
+# the mean arrival at their registers, as the routed tile's views write it
+# (make views-port_tile). Empty without the views, which the tree stage
+# then refuses (flow/ctn_node/post_cts.tcl).
+TILE_LATENCY_SLOW = $(TILE_VIEWS)/port_tile_latency_slow.txt
+TILE_LATENCY_FAST = $(TILE_VIEWS)/port_tile_latency_fast.txt
+export TILE_CLOCK_LATENCY ?= $(if $(wildcard $(TILE_LATENCY_SLOW)),slow $(file < $(TILE_LATENCY_SLOW))) \
+                            $(if $(wildcard $(TILE_LATENCY_FAST)),fast $(file < $(TILE_LATENCY_FAST)))
 
 # Gates whose branch is left early by flow/common/balance_gates.tcl, for
 # useful skew. The lane-operation copies of stage A launch its longest

@@ -3,6 +3,19 @@
 # Splitting a net for slew: its farther loads behind a buffer
 # ============================================================================
 
+# iterm_pin iterm: the timing pin of an instance pin. Database names hold
+# bus brackets escaped already (u_convert.queue0\[128\]$_DFF_P_) or not,
+# and get_pins wants them escaped.
+proc iterm_pin {iterm} {
+  set inst [[$iterm getInst] getName]
+  set mterm [[$iterm getMTerm] getName]
+  foreach name [list $inst [string map {[ \\[ ] \\]} $inst]] {
+    set pin [get_pins -quiet $name/$mterm]
+    if {[llength $pin] == 1} { return $pin }
+  }
+  error "split: no timing pin for $inst/$mterm"
+}
+
 # split_far_loads dbnet tag: the half of the net's loads farther from its
 # driver (by the distance of their pins) gets a buffer of the driver's own
 # cell (a BUFx10 if the driver is no buffer) at their centre, named
@@ -40,7 +53,7 @@ proc split_far_loads {dbnet tag} {
   set sy 0.0
   foreach entry $far {
     lassign $entry dist iterm x y
-    lappend pins [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    lappend pins [iterm_pin $iterm]
     set sx [expr {$sx + $x}]
     set sy [expr {$sy + $y}]
   }

@@ -1,0 +1,83 @@
+# ============================================================================
+# grt_split.tcl
+# Nets near the slew limit on the global route split ahead of the detailed
+# route
+# ============================================================================
+
+# Sourced at the end of the top's global route (POST_GLOBAL_ROUTE_TCL), with
+# the global route's parasitics estimated at both corners. Every signal net
+# with at least GRT_SPLIT_MIN_LOADS loads whose worst load slew on that
+# estimate is GRT_SPLIT_SLEW ps or more has its farther half of loads put
+# behind a buffer (flow/ctn_node/split_util.tcl). The new buffers are
+# legalized with every other cell locked, and their nets are routed by the
+# global router incrementally, ahead of the database that the detailed
+# route reads. The rule replaces a list of net names, which changed with
+# every placement (node-24's net20097 was node-28's net20120, routed unsplit
+# on node-29 with 33 pins at 448.6 ps). Hook scripts run inside a procedure:
+# what the procedures here share is passed as arguments.
+
+source flow/ctn_node/split_util.tcl
+
+namespace eval grt_split {}
+
+# The worst slew over the net's load pins on the present parasitics, in the
+# constraints' time unit (ps), and the number of load pins
+proc grt_split::load_slew {dbnet} {
+  set worst 0.0
+  set count 0
+  foreach iterm [$dbnet getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set pin [iterm_pin $iterm]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    incr count
+  }
+  return [list $worst $count]
+}
+
+proc grt_split::run {limit min_loads} {
+  set block [ord::get_db_block]
+  set chosen {}
+  foreach dbnet [$block getNets] {
+    if {[$dbnet isSpecial] || [$dbnet getSigType] ne "SIGNAL"} { continue }
+    set loads 0
+    set driven 0
+    foreach iterm [$dbnet getITerms] {
+      if {[$iterm isOutputSignal]} { set driven 1 } elseif {[$iterm isInputSignal]} { incr loads }
+    }
+    if {!$driven || $loads < $min_loads} { continue }
+    lassign [grt_split::load_slew $dbnet] worst count
+    if {$worst >= $limit} { lappend chosen [list $dbnet $worst $count] }
+  }
+  puts [format "grt_split: %d nets with %d loads or more at %.0f ps or more of load slew on the estimate" \
+    [llength $chosen] $min_loads $limit]
+  if {[llength $chosen] == 0} { return }
+
+  set before {}
+  foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+  global_route -start_incremental
+  set pairs {}
+  set tag 0
+  foreach entry [lsort -real -decreasing -index 1 $chosen] {
+    lassign $entry dbnet worst count
+    incr tag
+    set name [$dbnet getName]
+    set new_net [split_far_loads $dbnet grt$tag]
+    if {$new_net eq ""} { error "grt_split: net $name could not be split" }
+    lappend pairs $name $worst $dbnet $new_net
+  }
+  legalize_new_cells $before
+  global_route -end_incremental
+
+  estimate_parasitics -global_routing
+  set after 0.0
+  foreach {name worst old_net new_net} $pairs {
+    lassign [grt_split::load_slew $old_net] near
+    lassign [grt_split::load_slew $new_net] far
+    if {[llength [$new_net getGuides]] == 0} { error "grt_split: net [$new_net getName] has no global route" }
+    puts [format "grt_split: net %s, worst load slew %.1f ps before, %.1f and %.1f ps after" $name $worst $near $far]
+    set after [expr {max($after, $near, $far)}]
+  }
+  puts [format "grt_split: %d nets split, worst load slew of their halves %.1f ps" [expr {[llength $pairs] / 4}] $after]
+}
+
+grt_split::run $::env(GRT_SPLIT_SLEW) $::env(GRT_SPLIT_MIN_LOADS)
