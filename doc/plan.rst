@@ -1311,3 +1311,17 @@ Changes after the freeze are listed in the following table.
        stage A; from a copy's output, the decode of the subtract bit and its
        fan-out to the lane's 64 bits took 298 ps to the first XOR, and the
        data 928.7 ps
+   * - The op of the sweep that stored a partial sum kept in the arrival
+       word, and MISMATCH in stage B when a stored partial meets a sweep of
+       another op (Top Pipeline)
+     - a failing case of the bench (+test=errors, stored_op_case): a
+       partial sum stored under MIN, the context op then changed to ADD,
+       and the completing sweep added the stored MIN contribution without
+       MISMATCH, against the interface specification's Context Commands
+       and Flags and Their Outcomes
+   * - No write strobe of an access phase at a pclk edge that samples
+       apb_presetn low (ctn_apb)
+     - a failing case of the bench (+test=reset_apb): a CTX_CMD write cut
+       by apb_presetn between its setup and access phases ran the command
+       on the group that pwdata named in the first reset cycle, against the
+       interface specification's Ports and apb_presetn

@@ -195,3 +195,54 @@ Mutants caught: 96.7% of all and 100% of control; the survivor is
 u_apb.ready_seen_q, as before. make lint passed. rtl-9 has not been routed
 in this session.
 
+
+rtl-10
+======
+
+The arrival word keeps the op of the sweep that stored a partial sum, and
+stage B sets MISMATCH when a stored partial meets a sweep of another op
+(commit 74da0ae). Its reason is a failing case: group 1 (expected {4, 13},
+op MIN) swept partially with child 4's MIN contribution stored, the op
+changed to ADD by a context command, and child 13's ADD flit completing
+the group; the node sent child 4's contribution added to child 13's with
+MISMATCH 0. The bench's new stored_op_case in +test=errors drives five
+such cases (MIN then ADD with elements 1000 to 1007 and 5; MAX then MIN on
+FP32 and XOR then AND on INT64, each with a second partial sweep under the
+new op; ADD then MAX then OR; MIN then ADD then MIN, which is no
+mismatch). Built with Verilator in a scratch folder on the RTL of the
+commit before and after::
+
+    before:  BENCH FAIL: 4 errors, first: reduction of group 44 differs from the bench reference
+             (groups 44, 47, 50 and 53; group 56, the op changed back, passes)
+    after:   BENCH PASS, and all 11 runs pass
+
+rtl-11
+======
+
+No write strobe of an access phase acts at a pclk edge that samples
+apb_presetn low (commit 9cc5470). Its reason is a failing case: the setup
+phase of a CTX_CMD write of group 27 at edge N and apb_presetn low before
+edge N+1 while the abandoning master drives another value on pwdata; the
+command ran on the group that pwdata named. The bench's APB master now
+drives other values on pwdata, paddr and pwrite while it abandons a
+transfer, and +test=reset_apb opens with this case::
+
+    before:  context command for group 27 (expected 7bb8, op 1, parent 15, enable 1): pslverr 1, expected 0
+             release on child 7/8/6: got ... expect ... (the release reached the wrong group)
+             group 51, 41 and 52 without their reductions in the loop over reset offsets
+    after:   BENCH PASS, and all 11 runs pass
+
+signoff-rtl10 (``signoff run signoff/ctn_node.toml --only
+lock,design,bench,coverage,mutants --out build/signoff_rtl10``, worktree
+of 9cc5470, 4 cores beside the tile's route, 15 minutes)::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  design       14 of 14 items passed, 6 s
+    PASS  bench        15 of 15 items passed, 101 s
+    PASS  coverage     3 of 3 items passed, 120 s
+    PASS  mutants      2 of 2 items passed, 695 s
+            note: survivor 10 (all): rtl/ctn_apb.v:186: u_apb.ready_seen_q stuck at 1 in 'ready_sync & ready_seen_q', in the logic of u_apb.events_live
+
+Coverage 99.38% of lines and 98.94% of branches; mutants 96.7% of all and
+100% of control, the survivor as at rtl-9. The lock was not compared,
+since the worktree has no lock beside it; make lint passed.
