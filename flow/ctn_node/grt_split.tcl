@@ -6,7 +6,7 @@
 
 # Sourced at the end of the top's global route (POST_GLOBAL_ROUTE_TCL), with
 # the global route's parasitics estimated at both corners. Every signal net
-# with at least GRT_SPLIT_MIN_LOADS loads whose worst load slew on that
+# (no clock net) with at least GRT_SPLIT_MIN_LOADS loads whose worst load slew on that
 # estimate is GRT_SPLIT_SLEW ps or more has its farther half of loads put
 # behind a buffer (flow/ctn_node/split_util.tcl). The new buffers are
 # legalized with every other cell locked, and their nets are routed by the
@@ -41,10 +41,18 @@ proc grt_split::run {limit min_loads} {
     if {[$dbnet isSpecial] || [$dbnet getSigType] ne "SIGNAL"} { continue }
     set loads 0
     set driven 0
+    set clocked 0
     foreach iterm [$dbnet getITerms] {
-      if {[$iterm isOutputSignal]} { set driven 1 } elseif {[$iterm isInputSignal]} { incr loads }
+      if {[$iterm isOutputSignal]} {
+        set driven 1
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { set clocked 1 }
+      }
     }
-    if {!$driven || $loads < $min_loads} { continue }
+    # clock nets: the tree's nets are marked CLOCK, and a net into a
+    # register's or a clock gate's clock pin is one too
+    if {!$driven || $clocked || $loads < $min_loads} { continue }
     lassign [grt_split::load_slew $dbnet] worst count
     if {$worst >= $limit} { lappend chosen [list $dbnet $worst $count] }
   }
@@ -55,6 +63,11 @@ proc grt_split::run {limit min_loads} {
   set before {}
   foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
   global_route -start_incremental
+  # The buffer insertion legalizes through the detailed placer, which stops
+  # with a floating-point exception (dpl::Opendp::pointOffMacro) in a
+  # session in which it has not run: it runs once here with every cell
+  # locked, so that nothing moves.
+  legalize_new_cells $before
   set pairs {}
   set tag 0
   foreach entry [lsort -real -decreasing -index 1 $chosen] {
