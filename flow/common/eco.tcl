@@ -61,6 +61,15 @@ set hold [sta::worst_slack_cmd min]
 puts [format "eco: after %d swaps to SLVT, %d slew or capacitance violations, setup WNS %.1f ps, hold WNS %.1f ps" \
   [dict size $swapped] $electrical [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
 set repair_electrical [expr {![info exists ::env(ECO_REPAIR_ELECTRICAL)] || $::env(ECO_REPAIR_ELECTRICAL) != 0}]
+# Nets still over ECO_SPLIT_SLEW ps (if set) on the extracted wires after
+# the swaps are split below: repair_design estimates the wires again and
+# saw 1 of tile-14's 18 slew misses (380.2 ps at worst, every one a load of
+# a long net whose driver was SLVT already).
+set split_nets {}
+if {$repair_electrical && [info exists ::env(ECO_SPLIT_SLEW)] && $::env(ECO_SPLIT_SLEW) ne ""} {
+  set split_nets [slew_split_nets $::env(ECO_SPLIT_SLEW)]
+  puts "eco: [llength $split_nets] nets with a load over $::env(ECO_SPLIT_SLEW) ps on the extracted wires"
+}
 if {!$repair_electrical && $electrical > 0} {
   puts "eco: $electrical slew or capacitance violations left (ECO_REPAIR_ELECTRICAL = 0)"
   set electrical 0
@@ -287,6 +296,21 @@ if {[info exists ::env(ECO_PRE_REPAIR_TCL)] && $::env(ECO_PRE_REPAIR_TCL) ne ""}
   source $::env(ECO_PRE_REPAIR_TCL)
   puts [format "eco: after the level's own edits, setup WNS %.1f ps, hold WNS %.1f ps" \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+# The nets found above: the farther half of each net's loads goes behind a
+# buffer at their centre (flow/common/split_util.tcl). The buffer insertion
+# legalizes through the detailed placer, which stops with a floating-point
+# exception in a session in which it has not run: it runs once first, with
+# the placed cells locked.
+if {[llength $split_nets] > 0} {
+  source flow/common/split_util.tcl
+  detailed_placement
+  set tag 0
+  foreach dbnet $split_nets {
+    incr tag
+    if {[split_far_loads $dbnet eco$tag] eq ""} { error "eco: net [$dbnet getName] could not be split" }
+  }
+  puts "eco: $tag nets split for slew"
 }
 # ECO_REPAIR_MARGIN (percent, default 10) decides how many nets near the
 # limit are buffered as well: each one costs a new route of its wires.

@@ -52,6 +52,25 @@ proc pin_slew_ps {pin} {
   }
   return $worst
 }
+# The signal nets (clock nets aside) with an input pin over limit_ps of
+# slew on the present parasitics, as database nets
+proc slew_split_nets {limit_ps} {
+  set nets {}
+  foreach inst [get_cells *] {
+    foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
+      if {[pin_slew_ps $pin] <= $limit_ps} continue
+      set dbinst [sta::sta_to_db_inst $inst]
+      if {$dbinst eq "NULL"} continue
+      set iterm [$dbinst findITerm [get_property $pin lib_pin_name]]
+      if {$iterm eq "NULL"} continue
+      set dbnet [$iterm getNet]
+      if {$dbnet eq "NULL" || [$dbnet isSpecial] || [$dbnet getSigType] eq "CLOCK"} continue
+      dict set nets [$dbnet getName] $dbnet
+    }
+  }
+  return [dict values $nets]
+}
+
 # Every driver of a net with an input pin within ECO_SLEW_SWAP_MARGIN ps
 # of Liberty's 320 ps takes its SLVT twin; returns the swaps made.
 proc swap_slew_drivers {} {

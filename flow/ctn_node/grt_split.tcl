@@ -8,7 +8,7 @@
 # the global route's parasitics estimated at both corners. Every signal net
 # (no clock net) with at least GRT_SPLIT_MIN_LOADS loads whose worst load slew on that
 # estimate is GRT_SPLIT_SLEW ps or more has its farther half of loads put
-# behind a buffer (flow/ctn_node/split_util.tcl). The new buffers are
+# behind a buffer (flow/common/split_util.tcl). The new buffers are
 # legalized with every other cell locked, and their nets are routed by the
 # global router incrementally, ahead of the database that the detailed
 # route reads. The rule replaces a list of net names, which changed with
@@ -16,7 +16,7 @@
 # on node-29 with 33 pins at 448.6 ps). Hook scripts run inside a procedure:
 # what the procedures here share is passed as arguments.
 
-source flow/ctn_node/split_util.tcl
+source flow/common/split_util.tcl
 
 namespace eval grt_split {}
 

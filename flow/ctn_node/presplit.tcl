@@ -13,14 +13,14 @@
 # estimate cannot find it; the ECO stage's threshold-voltage swap finds the
 # driver SLVT already, and a BUFx16f there still leaves five pins over. The
 # nets named in PRESPLIT_NETS (from sign-off's slew report on the same
-# placement) are split here (flow/ctn_node/split_util.tcl), the new buffers
+# placement) are split here (flow/common/split_util.tcl), the new buffers
 # legalized, their nets routed by the global router incrementally, and the
 # database written as this variant's 5_1_grt.odb, from which the detailed
 # route starts.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
-source flow/ctn_node/split_util.tcl
+source flow/common/split_util.tcl
 
 set block [ord::get_db_block]
 set before {}

@@ -47,7 +47,7 @@ foreach inst [get_cells *] {
     }
   }
 }
-source flow/ctn_node/split_util.tcl
+source flow/common/split_util.tcl
 set before_split {}
 foreach inst [[ord::get_db_block] getInsts] { dict set before_split [$inst getName] 1 }
 set split_count 0

@@ -123,6 +123,11 @@ export PRE_FILLCELL_TCL = flow/common/eco.tcl
 export ECO_SLEW_SWAP_MARGIN  = 20
 export ECO_REPAIR_ELECTRICAL = 1
 export ECO_REPAIR_MARGIN     = 0
+# repair_design estimates the wires again and finds few of the misses that
+# the extraction shows (tile-14: 1 of 18, up to 380.2 ps, after 3 swaps), so
+# every net with a load over 300 ps on the extracted wires after the swaps
+# has its farther loads put behind a buffer first (flow/common/eco.tcl).
+export ECO_SPLIT_SLEW        = 300
 # The pin on which the ECO route stopped twice (tile-8, tile-10): its
 # cell's nets are routed again with the changed ones (tile-11).
 export ECO_REROUTE_INSTS     = u_fold_queue.read_ptr[19]$$_SDFF_PN0_
