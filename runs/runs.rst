@@ -234,6 +234,48 @@ each level, as written by 'signoff run --record'.
      - 28,162
      - n/a
      - n/a
+   * - ci-23
+     - fresh clone of 7fd53dd, empty HOME, 3 cores beside the tile's router
+     - CI
+     - 10 passed, 0 failed, 24 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - node-31
+     - the top of rtl-10 and rtl-11 on the placed tile-14's views (3a2ec6a)
+     - detailed placement
+     - +39.9
+     - 0
+     - not run
+     - not run
+     - not routed
+     - 65,028 placed (50,647 synthesized with the macros)
+     - 7,731
+   * - tile-14
+     - port_tile from a clean build, routed from its own tree stage under the
+       committed child budgets (9d40c26)
+     - GDS and views; not signed off
+     - +0.9 after the ECO stage (its own timing; +0.85 in a scratch session)
+     - 0
+     - +3.6 (ECO stage)
+     - 0
+     - 0 from the router; 18 pins over 320 ps of slew (380.2 ps)
+     - 39,036 synthesized
+     - n/a
+   * - rtl-10, rtl-11, signoff-rtl10
+     - stored op in the arrival word; no access-phase strobe at an edge
+       sampling apb_presetn low (9cc5470)
+     - bench, coverage and mutants pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - tile-13
      - port_tile, tile-11's route with the ECO stage again against a hold
        budget of -75 ps on child_flit_data as well, variant tile13 (690f6d6,

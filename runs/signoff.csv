@@ -44,15 +44,15 @@ port_tile,bench_reductions_per_kcycle,1000
 port_tile,bench_release_latency_cycles,11
 port_tile,bench_short_credit_reductions_per_kcycle,304
 port_tile,bench_vector_records,190
-port_tile,cell_area_um2,7181.36
+port_tile,cell_area_um2,7172.43
 port_tile,core_area_um2,13208.7
 port_tile,die_area_um2,13255.7
 port_tile,excepted_endpoints,0
-port_tile,exceptions,2
-port_tile,hold_slack_ns,0.003199
+port_tile,exceptions,1
+port_tile,hold_slack_ns,0.003553
 port_tile,period_ns,0.909
-port_tile,power_mw,6.00684
-port_tile,setup_slack_ns,0.003029
+port_tile,power_mw,5.9464
+port_tile,setup_slack_ns,0.000849
 port_tile,synth_cells,39036
-port_tile,timed_endpoints,41326
-port_tile,wire_length_um,464050
+port_tile,timed_endpoints,51093
+port_tile,wire_length_um,452229

@@ -380,3 +380,98 @@ earlier still (CLOCK_EARLY_GATES puts their gates about 45 ps before the
 mean today), which child_flit_valid's clock-gate enables limit, since
 they have 45.3 ps of setup at SS in the tile's views. Either is a new tile
 route from the tree stage, not started in the session.
+
+tile-14
+=======
+
+The tile from a clean build on this session's machine, whose build folder
+started empty: ``make views-port_tile`` (worktree of 9d40c26, whose tile
+flow and constraints differ from 1fa60ed's only in the session that
+writes the views and in the ECO stage's split below) with FLOW_CORES=8
+through detailed placement, then, from the tree stage on, the same target
+again with FLOW_CORES=11 (the run was stopped between the two stages for
+that). Whether the tree stage and the router give the same result on 8
+threads, as make signoff's default would run them, was not checked.
+It is the first tile routed from its own tree stage under the committed
+child budgets (480 ps; -75 ps for child_flit_valid, -20 ps for the data).
+
+- synthesis: 39,036 cells (tile-2: 39,036); placement 4 min of global
+  placement; the tree stage 2 min: balance_gates put 3 buffers in and
+  left the ingress gates 33.6 and 34.1 ps early, and hold repair found
+  857 endpoints and inserted 88 buffers (tile-6: 1,609), setup +5.7 ps
+  and hold +6.0 ps on its estimate.
+- global route: no overflow, M2 to M5 at 53.7% of their resources,
+  536,537 um of wire (5 min).
+- detailed route: 21,743, 3,766, 3,125, 187, 7, 5, 5 and 0 violations
+  after passes 0 to 7, 54 min 40 s on 11 threads, 20.6 GB peak; no antenna
+  violation.
+- the ECO stage (35 min)::
+
+    eco: before, setup WNS -6.4 ps, hold WNS 1.6 ps
+    eco: before, 27 slew or capacitance violations
+    eco: after 3 swaps to SLVT, 20 slew or capacitance violations, setup WNS -6.4 ps, hold WNS 1.6 ps
+    eco_valid: 0 buffers in the chain for child_flit_valid's loads
+    [INFO RSZ-0034] Found 1 slew violations.
+    [INFO RSZ-0051] Resized 2 instances: 0 up, 0 up match, 0 down, 2 VT
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    eco: 49 nets rerouted
+    [INFO DRT-0199]   Number of violations = 0.       (after 750, 351, 342, 25)
+    eco: after, setup WNS 0.9 ps, hold WNS 3.6 ps
+    eco: after, 20 slew or capacitance violations
+
+- views: insertion delay 251.8 ps at SS (tile-11: 270.2).
+
+A scratch session on the final database and its extraction found 18 pins
+over Liberty's 320 ps, from _60534_/A1 at 380.2 ps to _62254_/B2 at
+334.8 ps, and setup +0.85 ps and hold +1.70 ps with the one extraction for
+both corners. repair_design had estimated the wires again (1 violation
+found), so the ECO stage now splits the nets over ECO_SPLIT_SLEW (300 ps
+for the tile) on the extracted wires first (tile-15). tile-14 was not
+signed off.
+
+tile-15
+=======
+
+The ECO stage of 1fa60ed (ECO_SPLIT_SLEW = 300) again in the base variant
+on tile-14's routed database, then the final report and GDS (worktree of
+1fa60ed, ORFS do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds,
+12 threads, 50 min for the ECO stage, 23.2 GB peak). A clean build at
+1fa60ed runs the same stage on the same route, so tile-15 is the tile that
+`make views-port_tile` builds there::
+
+    eco: after 3 swaps to SLVT, 20 slew or capacitance violations, setup WNS -6.4 ps, hold WNS 1.6 ps
+    eco: 2 nets with a load over 300 ps on the extracted wires
+    split: net net8495 (37 loads): 19 far loads behind BUFx10_ASAP7_75t_SL at (12.4, 48.9) um, net slew_split_net_eco111140
+    split: net net9328 (63 loads): 32 far loads behind BUFx5_ASAP7_75t_SL at (49.7, 108.8) um, net slew_split_net_eco211141
+    [INFO RSZ-0051] Resized 2 instances: 0 up, 0 up match, 0 down, 2 VT
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    eco: 5 new or changed cells, 26 cells beside or among them
+    eco: 82 nets rerouted
+    [INFO DRT-0199]   Number of violations = 0.       (after 1,229, 390, 366, 43, 21, 21)
+    eco: after, setup WNS 0.8 ps, hold WNS 3.6 ps
+    eco: after, 0 slew or capacitance violations
+
+The views were then written with 1fa60ed's flow/common/write_abstract.tcl,
+one corner to a session, with the insertion delay files that the top's tree
+reads.
+
+signoff-tile-8
+==============
+
+``signoff run signoff/port_tile.toml --out build/signoff_tile8 --record``
+on tile-15 in the base variant, with the RTL of rtl-10 and rtl-11 and the
+shift constraints that time scan_en (worktree of 1fa60ed, 7 cores beside
+the top's placement, 24 minutes)::
+
+    SIGNOFF PASS port_tile: 25 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Figures (runs/signoff.csv): setup +0.849 ps at SS in func (the worst),
++187 ps at FF; in shift mode, with scan_en free, +4,017.5 ps at SS; hold
++3.553 ps at FF in both modes; 51,093 timed endpoints (tile-12: 41,326,
+with scan_en held); no slew, capacitance or fanout miss; router markers 0,
+the DRC deck's judged rules clean, LVS traced; power 5.946 mW at TT
+(1.308 mW of it clock); static drop 0.164% (1.15 mV); cell area
+7,172.4 um2; clock latency 275.1 ps and port register skew 27.4 ps;
+mutants 100% (control 95%, the survivor at rtl/tile_ingress.v line 256 as
+before); lines and branches covered 100%. The lock was not compared: the
+worktree has no lock beside it. The setup margin at SS is 0.85 ps.
