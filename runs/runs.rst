@@ -234,6 +234,16 @@ each level, as written by 'signoff run --record'.
      - 28,162
      - n/a
      - n/a
+   * - tile-15, signoff-tile-8
+     - tile-14's route with the ECO stage's slew split (1fa60ed)
+     - GDS, views; **SIGNOFF PASS** (whole run, new RTL)
+     - +0.849 (signoff-tile-8)
+     - 0
+     - +3.553 at FF
+     - 0 (tile-14)
+     - 0
+     - 44,552 placed
+     - 7,172.4
    * - ci-23
      - fresh clone of 7fd53dd, empty HOME, 3 cores beside the tile's router
      - CI
