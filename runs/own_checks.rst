@@ -116,3 +116,20 @@ ps at FF against the 20 ps allowed (FLW-0977, exit 1). The top's registers
 spread over 156.1 ps at SS and 121.7 ps at FF: the earliest are the request
 capture registers (u_request.capture_*, 398.8 ps at FF) on the ungated
 branch, the latest the lane 0 registers of the combine (520.5 ps).
+
+Own Checks on tile-15
+=====================
+
+From the worktree of 1fa60ed on tile-15's final database (base), 3 cores::
+
+    check-util-port_tile    FAIL  utilization of the core is over 52%: 54.74% (7,229.9 um2 of 46,522 cells in 13,208.7 um2)
+    check-slvt-port_tile    pass  SLVT share 8.63% (3,843 of 44,552 standard cells)
+    check-gated-port_tile   pass  99.43% of flops behind 38 clock gates (9,674 of 9,729)
+    check-scan-port_tile    SCAN CHECK PASS (port_tile): 2 chains shift (4,930 and 4,799 flops), 37 s
+    check-four-state        FOUR-STATE CHECK PASS (rtl): 488 outputs checked, 230 of them control (rtl-11)
+
+The utilization miss stands in signoff/pending (tile_utilization). The
+checks that need the top's layout (channels, the top's utilization, SLVT
+share and gated flops, the top's scan shift, power ratios, the clock
+report, flat timing) were not run in this session: no routed top of the
+new RTL exists.
