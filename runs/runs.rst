@@ -234,6 +234,27 @@ each level, as written by 'signoff run --record'.
      - 28,162
      - n/a
      - n/a
+   * - ci-24
+     - fresh clone of eeca7ba, empty HOME, 3 cores beside the top's tree stage
+     - CI
+     - 10 passed, 0 failed, 22 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - node-32
+     - make final-ctn_node on tile-15's views, the top step of make signoff
+       (1fa60ed)
+     - global route; detailed route running at the stop
+     - -12.57 (global route's estimate, both corners)
+     - -68.1
+     - -60.63 (child data into tiles 6 and 7, estimate)
+     - 0
+     - not routed
+     - 83,917 placed after the tree stage (16,891 hold buffers)
+     - n/a
    * - tile-15, signoff-tile-8
      - tile-14's route with the ECO stage's slew split (1fa60ed)
      - GDS, views; **SIGNOFF PASS** (whole run, new RTL)

@@ -11,39 +11,45 @@ two levels: the port tile (`port_tile`, placed 16 times) and the top
 registers. The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, and doc/integration.rst holds the integration notes.
 
-![Routed port tile (tile-12): the flow's final routing image, scaled (scripts/route_pictures.sh)](runs/pictures/port_tile_routed.png)
+![Routed port tile (tile-15, signed off with the new RTL): the flow's final routing image, scaled (scripts/route_pictures.sh - base)](runs/pictures/port_tile_routed.png)
 
-![Routed node (node-29, routed to 0 violations after the router's pass 7, counted from 0, and finished in the same run): 16 tiles and the top logic region between tiles 7 and 8 (scripts/route_pictures.sh node29 tile12)](runs/pictures/ctn_node_routed.png)
+![Routed node (node-29, the RTL before rtl-10, routed to 0 violations after the router's pass 7, counted from 0, and finished in the same run): 16 tiles and the top logic region between tiles 7 and 8 (scripts/route_pictures.sh node29 tile12)](runs/pictures/ctn_node_routed.png)
 
 ![Top logic region of node-29 (no router violation)](runs/pictures/ctn_node_routed_region.png)
 
 The placed pictures of earlier runs stay in runs/pictures (port_tile_placed.png,
 ctn_node_placed.png).
 
-The design is **not signed off**. The port tile is signed off: its whole
-`signoff run` gives SIGNOFF PASS (signoff-tile-7 on tile-12, whose child
-inputs carry the top's share of their timing window; signoff-tile-5 and
--6 on tile-11; runs/tile_route.rst). The top has a GDS and whole `signoff
-run`s in both modes. The latest whole run, signoff-node24w on node-24
-(rtl-9), gives SIGNOFF OPEN: everything that fails is on the pending list;
-22 checks pass, and routing, ir, drc, lvs, slack, clocks and electrical
-are open; its figures are in runs/signoff.csv. The newest layout, node-29 (node-28's placement
-with the child pins of pin-1 and its tree stage with tile-12's views,
-routed in one run to 0 router violations after pass 7), is the first top
-whose routing and LVS checks pass at sign-off (signoff-node29,
-signoff-node29-lvs, partial runs). Its timing is worse than node-27's:
-setup -69.9 ps at SS on 67 endpoints, 33 of them behind one net that was
-not split before the route (its 33 loads at 448.6 ps of slew, the
-electrical check's only miss), and hold -34.1 ps at FF on 2,660 endpoints,
-2,382 of them child data inputs into the tiles, whose clock pins the
-routed trunk spreads by 53 ps at SS after the ECO stage's trim. node-27
-(node27s7) read -28.8 ps and -24.3 ps (1,880) with 1 short
-(signoff-node27s7). The
-SRAM clock buffers take their clock from twins of the register-tree
-driver, one each; the capture gate is left early; scan flops on
-near-failing paths are SDFHx4; slew is repaired with margins. RTL freeze
-is declared (Specification, section RTL Freeze), and the changes after it
-are listed there with their reasons.
+The design is **not signed off**. This session's machine started with
+an empty build folder, so both levels were built again from committed
+files. Two RTL faults were mended after the freeze (rtl-10: a stored
+partial result met by a sweep of another op now sets MISMATCH; rtl-11: a
+CTX_CMD write cut by apb_presetn runs no command on another group;
+runs/rtl_checks.rst), scan_en is now timed in shift mode, and `make
+signoff` now runs the whole chain that builds the layout of both levels
+from a clean checkout (section Use).
+
+The port tile of the new RTL is signed off: the whole `signoff run` of
+tile-15, the tile that `make views-port_tile` builds at 1fa60ed, gives
+SIGNOFF PASS (signoff-tile-8, setup +0.85 ps at SS, hold +3.55 ps at FF;
+runs/tile_route.rst). The top of the new RTL, node-32, is the top step of
+`make signoff` (`make final-ctn_node` on tile-15's views); its state is
+given under What is closed and what is open, and no routed top of the new
+RTL exists yet. The latest routed top is node-29, of the RTL before
+rtl-10, built by the hand-run variant chain given under Use and judged by
+partial sign-off runs: routing and LVS pass, setup -69.9 ps at SS on 67
+endpoints (33 of them behind one net that was not split before the route,
+its 33 loads at 448.6 ps of slew, the electrical check's only miss) and
+hold -34.1 ps at FF on 2,660 endpoints (2,382 of them child data inputs
+into the tiles, whose clock pins the routed trunk spreads by 53 ps at SS
+after the ECO stage's trim). Its figures stand in signoff/pending, item by
+item. The latest whole run of the top, signoff-node24w on node-24 (rtl-9),
+gave SIGNOFF OPEN with 22 checks passing; its figures are in
+runs/signoff.csv. The SRAM clock buffers take their clock from twins of
+the register-tree driver, one each; the capture gate is left early; scan
+flops on near-failing paths are SDFHx4; slew is repaired with margins. RTL
+freeze is declared (Specification, section RTL Freeze), and the changes
+after it are listed there with their reasons.
 
 ## Targets and results
 
@@ -51,24 +57,25 @@ Each measured figure names the run (runs/runs.rst) and the commit that gave it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS at every level | tile: **SIGNOFF PASS** (tile-12; tile-11 before); top (node-24): **SIGNOFF OPEN**, 22 passed; open: routing, ir, drc, lvs, slack, clocks, electrical, each on the pending list; node-29 in partial runs: routing, lvs, ir, power, clocks, parasitics and corners pass, slack and electrical open, drc not run, so the pending list holds drc, slack and electrical for the top; node-22: SIGNOFF FAIL (record failed on a stale pending row) | signoff-tile-7, dbab763; signoff-tile-5, 92983df; signoff-node24w (node-24, 00f32dd); signoff-node29, -node29-lvs, -node29-ir, -node29-clocks (partial); signoff-node22w (node-22, 3168b90) |
-| clk_net period at SS, tile | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | +33.3 ps placed (tile-3); +3.0 ps at sign-off, SS and FF, func and shift (tile-12 against the child inputs' new budgets, and tile-11) | tile-3; signoff-tile-7, dbab763; signoff-tile-5, 92983df |
-| Hold, tile | 0 ps | +3.2 ps at sign-off (tile-12 and tile-11) | signoff-tile-7, dbab763; signoff-tile-5, 92983df |
-| clk_net period at SS, top | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | placed: +21.2 ps (node-22, rtl-9), +24.7 ps (node-20), **+35.0 ps** (node-19), -347.9 ps (node-13); sign-off with the corrected tile views: **-69.9 ps, TNS -1,177.7 ps (67 endpoints: 33 behind one unsplit net, 26 parent release data inputs, child_flit_valid into 8 tiles) on node-29 with tile-12**; -28.8 ps, TNS -190.9 ps (61 endpoints: one top path and 60 parent release data inputs) on node-27 with tile-12; -22.7 ps, TNS -234.4 ps (60 endpoints, child inputs into the tiles) on node-24n, -15.8 ps (40) on node-24h; with the old views: -3.4 ps, TNS -22.0 ps (28 endpoints, parent release inputs) on node-24e; -1.0 ps, TNS -9.0 ps (16) on node-24; -46.6 ps (76) on node-23; -92.2 ps (219) on node-22; -105.2 ps on node-20; -101.7 ps on node-19; -188.9 ps on node-13e | node-22, 521cad5; node-20, 505bf0e; node-19, 522642d; signoff-node29 (partial, 1c77c16's top); signoff-node27s7 (partial, 078afb8); signoff-node24n (partial, f2327e3); signoff-node24h (partial, 701ab54); signoff-node24e (partial, e8e4c61); signoff-node24p (269032c); signoff-node23p (a75aea9); signoff-node22w; signoff-node20p; signoff-node19w; signoff-node-3, 30fc023 |
+| Whole sign-off run | SIGNOFF PASS at every level | tile: **SIGNOFF PASS** (tile-15 with the new RTL; tile-12 and tile-11 before); top (node-24): **SIGNOFF OPEN**, 22 passed; open: routing, ir, drc, lvs, slack, clocks, electrical, each on the pending list; node-29 in partial runs: routing, lvs, ir, power, clocks, parasitics and corners pass, slack and electrical open, drc not run, so the pending list holds drc, slack and electrical for the top; node-22: SIGNOFF FAIL (record failed on a stale pending row) | signoff-tile-8, 1fa60ed; signoff-tile-7, dbab763; signoff-tile-5, 92983df; signoff-node24w (node-24, 00f32dd); signoff-node29, -node29-lvs, -node29-ir, -node29-clocks (partial); signoff-node22w (node-22, 3168b90) |
+| clk_net period at SS, tile | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | +33.3 ps placed (tile-3); **+0.85 ps at sign-off (tile-15)**; +3.0 ps at sign-off, SS and FF, func and shift (tile-12 against the child inputs' new budgets, and tile-11) | tile-3; signoff-tile-8, 1fa60ed; signoff-tile-7, dbab763; signoff-tile-5, 92983df |
+| Hold, tile | 0 ps | **+3.55 ps at sign-off (tile-15)**; +3.2 ps (tile-12 and tile-11) | signoff-tile-8, 1fa60ed; signoff-tile-7, dbab763; signoff-tile-5, 92983df |
+| scan_en at the shift clock | timed | tile: setup +4,017.5 ps at SS in shift mode with scan_en free (tile-15); top: not yet judged | signoff-tile-8, 1fa60ed |
+| clk_net period at SS, top | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | placed: **+39.9 ps (node-31, rtl-11, on the placed tile's views)**, +21.2 ps (node-22, rtl-9), +24.7 ps (node-20), **+35.0 ps** (node-19), -347.9 ps (node-13); sign-off with the corrected tile views: **-69.9 ps, TNS -1,177.7 ps (67 endpoints: 33 behind one unsplit net, 26 parent release data inputs, child_flit_valid into 8 tiles) on node-29 with tile-12**; -28.8 ps, TNS -190.9 ps (61 endpoints: one top path and 60 parent release data inputs) on node-27 with tile-12; -22.7 ps, TNS -234.4 ps (60 endpoints, child inputs into the tiles) on node-24n, -15.8 ps (40) on node-24h; with the old views: -3.4 ps, TNS -22.0 ps (28 endpoints, parent release inputs) on node-24e; -1.0 ps, TNS -9.0 ps (16) on node-24; -46.6 ps (76) on node-23; -92.2 ps (219) on node-22; -105.2 ps on node-20; -101.7 ps on node-19; -188.9 ps on node-13e | node-31, 3a2ec6a; node-22, 521cad5; node-20, 505bf0e; node-19, 522642d; signoff-node29 (partial, 1c77c16's top); signoff-node27s7 (partial, 078afb8); signoff-node24n (partial, f2327e3); signoff-node24h (partial, 701ab54); signoff-node24e (partial, e8e4c61); signoff-node24p (269032c); signoff-node23p (a75aea9); signoff-node22w; signoff-node20p; signoff-node19w; signoff-node-3, 30fc023 |
 | Hold, top | 0 ps | with the corrected tile views: **node-29 (tile-12) met at SS, -9.2 ps at TT (86 parent release inputs), -34.1 ps at FF (2,660 endpoints, TNS -36.8 ns: 2,382 child data inputs into the tiles, 268 parent release inputs, rst_net_n, parent_rel_valid), shift FF -25.9 ps (900)**; node-27 (tile-12) met at SS and TT, -24.3 ps at FF (1,880 endpoints, TNS -12.7 ns: 1,811 child data inputs), shift FF -4.3 ps (3); node-24n met at SS and TT, -23.7 ps at FF (1,087 endpoints, TNS -4,554 ps: rst_net_n, parent_rel_valid, child flit data into the tiles, parent release inputs), shift FF -3.7 ps (5); node-24h -22.2 ps at FF (993); with the old views: node-24e met at SS and TT, -22.2 ps at FF (222 endpoints, TNS -525.6 ps); node-24: -1.1 ps at SS, -16.0 ps at TT, -22.2 ps at FF (336, TNS -2,424 ps); node-23: -5.8, -18.7 and -42.8 ps (1,382); node-22: -2.7, -15.6 and -36.1 ps (1,710); node-20: -93.9 ps at FF; node-19: -67.1 ps at FF | signoff-node29 (partial, 1c77c16's top); signoff-node27s7 (partial, 078afb8); signoff-node24n (partial, f2327e3); signoff-node24h (partial, 701ab54); signoff-node24e (partial, e8e4c61); signoff-node24p; signoff-node23p; signoff-node22w; signoff-node20p; signoff-node19w |
 | Flat timing across the hierarchy | met | **node-24h, func SS: setup -23.4 ps (58 endpoints; the worst a child flit valid port into a tile's ingress gate enable), hold met; func FF hold -20.9 ps (1,045); shift FF hold -14.8 ps (18)**; node-24e (flat-5): -25.1 ps (59), FF hold 1,473, shift FF 50; node-24 (flat-4): func SS setup -25.1 ps (47), hold -4.9 ps (38); func FF setup +150.0 ps, hold -20.9 ps (1,587); shift SS met; shift FF hold -14.8 ps (52); node-23 (flat-3): -46.6 ps setup, -42.8 ps FF hold; node-22 (flat-2): -92.2 ps and -30.5 ps; flat-1 (node-13e): -181.4 ps and -127.7 ps | flat-6 (node-24h), 701ab54; flat-5 (node-24e), e8e4c61; flat-4 (checks/flat_timing.mk on the tile and node-24), 5598184; flat-3, 86f3326; flat-2, 3168b90; flat-1, efee35f |
 | Global route overflow | 0 | tile 0; top 0 | tile-6; node-17, node-19 |
-| Router markers, tile | 0 | 0 | signoff-tile-5 |
+| Router markers, tile | 0 | 0 (tile-15) | signoff-tile-8; signoff-tile-5 |
 | Router markers and DRC, top | 0 | **node-29 (pin-1 in placement, router to pass 7): 0 from the router and 0 at sign-off, routing and LVS pass; DRC not run**; node-27 (pin-1 on node-24's tree), router to pass 7: 1 violation from the router and 1 at sign-off, a short between VDD and one net on M3 in the top logic region; LVS traces 1 short, the same; DRC not run; node-24n, 17 router passes: 292 violations and 80 shorts at sign-off, all at child port pins against supply stripes (290 on the lower edge, 2 on the upper); LVS traces 2 shorts there; DRC not run; node-24m, two passes: 4,087 and 770 shorts, LVS 166 shorts; node-24, one pass: 17,961 at sign-off (25,943 from the router), DRC fails 19 of 22 judged rules and LVS traces 1,309 shorts (node-22: 23 of 26, 1,446) | signoff-node29 and signoff-node29-lvs (partial, 1c77c16's top); signoff-node27s7 and signoff-node27s7-lvs (partial, 078afb8); signoff-node24n and signoff-node24n-lvs (partial, f2327e3); signoff-node24m and signoff-node24m-lvs (partial, e8e4c61); node-24; signoff-node24w; signoff-node22w |
-| Slew | Liberty's 320 ps | tile: none (17 pins before the ECO stage); top: **node-29 33 pins, 448.6 ps at SS and 479.9 ps at FF, the loads of the one net that was not split before its route**; node-27 3 pins at SS, 321.6 ps at worst (left by the ECO stage's swaps); node-24n none (net20097 split before its route); node-24m 19 pins at FF (377.8 ps) and 13 at SS, all on one net's loads; 9 pins at FF on node-24 and node-24e, worst 327.6 ps, none at SS; 37 at SS on node-23 (its single SRAM feed), 98 on node-22 (its reset tree) | signoff-tile-5; signoff-node29 (partial); signoff-node27s7 (partial, 078afb8); signoff-node24n (partial, f2327e3); signoff-node24p; signoff-node23p; signoff-node22w |
-| Tile clock insertion delay | allowed for by the top | 270.2 ps SS, 167.8 ps FF, 204.9 ps TT (tile-9: 269.5, 167.3, 204.3) | views of tile-11 |
+| Slew | Liberty's 320 ps | tile: none (tile-15; 18 pins on tile-14, whose ECO stage had no split; 17 on tile-6 before its ECO stage); top: **node-29 33 pins, 448.6 ps at SS and 479.9 ps at FF, the loads of the one net that was not split before its route**; node-27 3 pins at SS, 321.6 ps at worst (left by the ECO stage's swaps); node-24n none (net20097 split before its route); node-24m 19 pins at FF (377.8 ps) and 13 at SS, all on one net's loads; 9 pins at FF on node-24 and node-24e, worst 327.6 ps, none at SS; 37 at SS on node-23 (its single SRAM feed), 98 on node-22 (its reset tree) | signoff-tile-8; signoff-tile-5; signoff-node29 (partial); signoff-node27s7 (partial, 078afb8); signoff-node24n (partial, f2327e3); signoff-node24p; signoff-node23p; signoff-node22w |
+| Tile clock insertion delay | allowed for by the top | 251.8 ps SS, 154.3 ps FF, 189.7 ps TT (tile-15; tile-11: 270.2, 167.8, 204.9), read by the top's tree from the views' files | views of tile-15 (1fa60ed); views of tile-11 |
 | Top clock tree: tiles, neighbours, top registers | 20 ps between neighbours | **routed node-24, after the ECO stage's trunk trim: tile pins spread 23.1 ps at SS and 26.2 ps at FF, no fault at SS and 1 at FF (20.2 ps); SRAM clock pins 12 ps before the registers' mean at SS and 4 ps after it at FF**; node-23: 25.3 ps, 0 and 2 faults, SRAMs 78 ps late at FF; node-22: 37.7 ps, 3 and 4 faults; port register skew: **node-29 passes, 0 of 845 over, worst 45.40 ps against 45.45 ps at SS (u_vec_capture.east_data_q[54]); clock-pin slew 34.1 ps at TT against 60**; node-27 and node-24 2 of 845 over (46.6 and 47.1 ps; node-22: 6, 65.3 ps) | clock-report-ctn_node on node-24, node-23, node-22; signoff-node29-clocks (partial); signoff-node27s7-clocks (partial); signoff-node24w; signoff-node22w |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.148% (1.03 mV); top with the grid over the SRAMs: **node-29 passes, VDD 2.33% and VSS 2.4999% (17.5 mV at clock_sram_4, at the limit)**; VSS 2.77% (node-24, at an SRAM clock buffer), 3.65% (node-23), 3.28% (node-22), 2.81% (node-19); 18.58% and 13.93% on node-13e | signoff-tile-5; signoff-node29-ir (partial); signoff-node24p; signoff-node23p; signoff-node22w; signoff-node19w; signoff-node-3 |
-| Reductions per 1,000 cycles | 1,000 | 1,000 | rtl-9, 521cad5 |
-| Reduction latency | 33 cycles or fewer | 27 (26 before the capture registers) | rtl-5, 3dafee6; rtl-9, 521cad5 |
-| Release latency | 12 cycles or fewer | 11 | rtl-9, 521cad5 |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.164% (1.15 mV, tile-15; 0.148% on tile-11); top with the grid over the SRAMs: **node-29 passes, VDD 2.33% and VSS 2.4999% (17.5 mV at clock_sram_4, at the limit)**; VSS 2.77% (node-24, at an SRAM clock buffer), 3.65% (node-23), 3.28% (node-22), 2.81% (node-19); 18.58% and 13.93% on node-13e | signoff-tile-8; signoff-tile-5; signoff-node29-ir (partial); signoff-node24p; signoff-node23p; signoff-node22w; signoff-node19w; signoff-node-3 |
+| Reductions per 1,000 cycles | 1,000 | 1,000 | signoff-rtl10, 9cc5470 |
+| Reduction latency | 33 cycles or fewer | 27 (26 before the capture registers) | rtl-5, 3dafee6; signoff-rtl10, 9cc5470 |
+| Release latency | 12 cycles or fewer | 11 | signoff-rtl10, 9cc5470 |
 | Cells per tile | 26,000 (estimate) | 39,036 synthesized, 44,637 logic cells routed | tile-2, 49a207c; tile-9 |
-| Cells of the top | 18,000 (estimate) | 48,984 synthesized (own, node-17), 66,403 placed (node-19) | node-17, 3dafee6; node-19, 522642d |
+| Cells of the top | 18,000 (estimate) | 50,620 synthesized (own, node-31, rtl-11), 65,028 placed (node-31); 48,984 (node-17), 66,403 placed (node-19) | node-31, 3a2ec6a; node-17, 3dafee6; node-19, 522642d |
 | INGRESS_DEPTH, FOLD_DEPTH | 2 to 6 | 2 and 23 | tile-1, tile-2 |
 | Tile utilization | 52% | **54.8% routed** | tile-9 (check-area) |
 | Top logic utilization | 52% | 48.55% routed | node-17 (check-area) |
@@ -78,8 +85,8 @@ Each measured figure names the run (runs/runs.rst) and the commit that gave it.
 | Scan shift through every chain | all chains | tile: 2 chains pass; top: 17 chains (16 of about 10,100 flops through both chains of a tile, and 167 pclk flops) pass | tile-6 final; node-13e (check-scan-ctn_node) |
 | Idle power | 15% of full load at most | 0.9% (no clock tree, top unplaced) | power-1, 55b2d2f |
 | Quarter-load power | 50% of full load at most | **55.0% (miss)** (no clock tree, top unplaced) | power-1, 55b2d2f |
-| Mutants caught | 85% of all, 70% of control | node: 96.7% and 100% of control, survivor u_apb.ready_seen_q; tile: 100% and 95% of control, survivor in the ingress request gate | rtl-9, 521cad5; signoff-tile-5 |
-| Coverage | 90% lines and branches | passes (3 of 3 items); 99.3% and 98.6% at rtl-3 | rtl-9, 521cad5; rtl-3 |
+| Mutants caught | 85% of all, 70% of control | node: 96.7% and 100% of control, survivor u_apb.ready_seen_q (rtl-11); tile: 100% and 95% of control, survivor in the ingress request gate | signoff-rtl10, 9cc5470; signoff-tile-8, 1fa60ed |
+| Coverage | 90% lines and branches | 99.38% of lines and 98.94% of branches (rtl-11) | signoff-rtl10, 9cc5470 |
 | Die outline at 52% | at RTL freeze | tile 93.528 x 152.28 um (14,242.4 um2); strip 1,703.6 x 156.6 um (266,786 um2, 10.9:1) | Specification, section Outline from Measured Area |
 
 ## What is closed and what is open
@@ -92,7 +99,8 @@ self-checking bench with eleven runs, passing, with the mutants and
 coverage bars met, and coverage in CI; constraints for both modes at both
 levels; the flow of both levels to GDS with its own floorplan, pin plan,
 macro placement, power grid, scan, clock-tree and ECO scripts; the tile's
-whole `signoff run`, SIGNOFF PASS (signoff-tile-5); the top's whole
+whole `signoff run` on the new RTL, SIGNOFF PASS (signoff-tile-8 on
+tile-15, built from a clean build folder by the base flow); the top's whole
 `signoff run` in both modes to its verdict (signoff-node24w, SIGNOFF
 OPEN, recorded in runs/signoff.csv), whose lock, size, design, bench,
 coverage, mutants, gate-level runs, equivalence, rtl, structure,
@@ -101,9 +109,34 @@ crossings, placement, grid, macros, parasitics, corners, power, SDC audit
 checks of what sign-off does not measure (runs/own_checks.rst), each seen to
 fail on its bad input: the scan shift passes through all 17 top chains and
 both tile chains, the four-state run, channels, SLVT share and gated flops
-pass.
+pass. On tile-15 the tile's own checks ran again (scan shift, SLVT share
+and gated flops pass, utilization 54.74% misses, and the four-state run of
+the new RTL passes); the top's own checks have not run on a top of the new
+RTL (runs/own_checks.rst).
 
-Open, each listed in signoff/pending with its figure:
+Open, each listed in signoff/pending with its figure. The pending rows of
+the top give node-29's figures: node-29 is the latest routed top, of the
+RTL before rtl-10, built by the hand-run variant chain given under Use and
+judged by partial sign-off runs. The run that `make signoff` performs had
+built and signed off the tile (tile-15, SIGNOFF PASS) and had not reached
+the top's sign-off when this was written (node-32, below), so its top
+figures are not in the rows yet; a whole run of the top on node-29's
+databases would also fail the checks that compare the layout with the
+RTL, since rtl-10 and rtl-11 came after it:
+- node-32, the top of the new RTL built by `make final-ctn_node` (the top
+  step of make signoff, worktree of 1fa60ed, FLOW_CORES=12) on tile-15's
+  views: placed in 12 minutes and through the tree stage in 30 (16,891
+  hold buffers, still short of the 15 ps margin, setup -25.3 ps and hold
+  -28.5 ps on its estimate) and the global route in 6, with no overflow;
+  on the global route's estimate setup -12.6 ps (TNS -68.1 ps) and hold
+  -60.6 ps at the child data inputs of tiles 6 and 7. The split rule found
+  9 nets, two of them scan_en's feeds along the strip at 1,896 and
+  1,772 ps, whose near halves kept 1,231 and 978 ps: splitting the loads
+  does not shorten the driver's own wire, so those nets need repeaters.
+  The detailed route (12 passes in one run, 12 threads) was running when
+  this was written; the stop of the session ends it, so node-32 has no
+  routed database and no sign-off run (runs/node_place.rst). The pending
+  row top_new_layout gives these figures.
 - The top's setup at SS: -69.9 ps on node-29 (signoff-node29, partial
   run, 67 endpoints, TNS -1,177.7 ps): 33 paths into u_combine lane 0's
   operand registers through net20120, the one net that was not split
@@ -133,7 +166,22 @@ Open, each listed in signoff/pending with its figure:
   spends about 5% of each clock path in derates (some 50 ps at FF and
   75 ps at SS), since its budget counts from a register's early-derated
   arrival against a late-derated capture.
-- Slew on node-29: 33 pins over 320 ps, all on net20120 (above).
+- Slew on node-29: 33 pins over 320 ps, all on net20120 (above). The
+  base flow now splits such nets by a rule on the global route's estimate
+  (flow/ctn_node/grt_split.tcl: 8 loads or more, a load at 250 ps or more
+  at either corner), which a name in PRESPLIT_NETS could not do across
+  placements; node-24's net20097 read 272 ps there, but 191 pins of other
+  nets stood above 280 ps on node-24's estimate, so the rule also splits
+  nets that would have routed clean. Not yet routed.
+- scan_en is now timed: the shift constraints of both levels leave it free
+  (no case analysis) with the 4 ns input budget of the other ports, so its
+  paths to the scan flops' SE pins and the clock gates' test enables are
+  timed at the shift clock; functional paths are then timed at the shift
+  clock too. On this session's placed tile the worst path from scan_en
+  takes 1,721 ps through 14 buffers at SS, with +4,193 ps of setup and
+  +73.7 ps of hold (a scratch probe). No routed layout has been judged with
+  these constraints yet, so shift-mode items of either level may read
+  otherwise on the new layout.
 - The tile's timing views carry the constraints' 5% derates in their
   input arcs (views-2, flow/common/view_derate.tcl): write_timing_model
   leaves them out (view-probe-1), and the top's own derates do not reach a
@@ -201,7 +249,7 @@ Open, each listed in signoff/pending with its figure:
   request buses ran 2.3 times longer, for setup -654 ps after the ECO
   stage (node-25s0). It was stopped; hold repair at the top needs fewer
   cells with more delay each, where the region has room.
-- The tile's utilization, 54.8% routed against 52%, and the outline at 52%
+- The tile's utilization, 54.74% routed on tile-15 against 52%, and the outline at 52%
   (Specification, section Outline from Measured Area) not yet taken into the
   floorplans.
 - Quarter-load power is 55% of full load on stand-in netlists (power-1):
@@ -228,9 +276,13 @@ $FLOW_HOME, Yosys, Verilator, Icarus Verilog, KLayout, rumur (apt, for
     make bench                      # own build of the bench, all runs
     make model                      # Murphi models (outside CI)
     make place-port_tile            # tile through detailed placement
-    make place-ctn_node             # tile views, then the top through placement
-    make final-port_tile            # tile clock tree, routing, ECO and GDS
-    make final-ctn_node             # top clock tree, one router pass, ECO stage, GDS
+    make abstract-port_tile         # the placed tile's views, in the tile's flow variant place
+    make final-port_tile            # tile clock tree, routing, ECO stage and GDS
+    make views-port_tile            # the routed tile's views and insertion delay, for the top
+    make place-ctn_node             # the top through placement, on the routed tile's views
+    make final-ctn_node             # top clock tree, global route with the split of nets near the
+                                    # slew limit, 12 router passes in one run, ECO stage, GDS
+    make signoff                    # views-port_tile, final-ctn_node, signoff on both levels, own checks
     make reroute-ctn_node           # further router passes on a routed top (stop on DRT-1231, node24x)
     make multipass-ctn_node REROUTE_FROM=node24 REROUTE_VARIANT=node24n REFRESH_PASSES=20 PRESPLIT_NETS=net20097
                                     # a top's global route, named nets split for slew, then
@@ -254,7 +306,6 @@ $FLOW_HOME, Yosys, Verilator, Icarus Verilog, KLayout, rumur (apt, for
                                     # the tile's stages after the route and its views again, in a variant
     make view-probe-port_tile       # one setup arc of the tile's view, with and without derates
     make flat-timing                # flat timing of the node with its 16 tiles
-    make signoff                    # both levels to GDS, signoff, own checks
     scripts/route_pictures.sh node24m eco  # the routed pictures above, from the flow's images
     bash .ci/run                    # the CI checks (test command)
 
@@ -282,21 +333,35 @@ REROUTE_SNAPSHOT=16`); their sign-off runs were partial (signoff-node24e,
 views were written again with the derate correction (views-2) before
 node-24h and node-24n were timed.
 The tile's whole runs judged its variant eco, its ECO stage run again on
-the routed database. `make final-port_tile` and `make final-ctn_node` run
-the same stages in the base flow.
+the routed database, and then tile12, the same with the committed child
+budgets.
+
+`make signoff` (scripts/signoff_all.sh) builds both levels in their base
+flow variants from a clean checkout: `make views-port_tile` (the tile to
+GDS with its ECO stage, and its views), then `make final-ctn_node` (the top
+on those views: synthesis, placement, the tree stage, the global route
+with flow/ctn_node/grt_split.tcl, 12 router passes in one run with
+flow/ctn_node/drt_snapshots.tcl, the ECO stage, GDS), then `signoff run`
+on both levels without -D, and the own checks, all on the base
+databases. The tile's insertion delay reaches the top's tree from the
+views' files, not from a figure in the configuration. The variant targets
+above (replace-, retree-, repin-, refresh-, reroute-, multipass- and
+presplit-ctn_node, refinish-port_tile, and their scripts
+flow/ctn_node/presplit.tcl, refresh.tcl, hold_eco.tcl, reroute.tcl,
+repin.tcl) are not part of that chain; they stay in the tree for the runs
+that used them, and ran as committed at 9d40c26.
 
 The test command is `bash .ci/run`. It installs its Debian packages, then runs
 scripts/ci_checks.sh: the lock; `signoff run --only lock,design,bench,coverage,mutants`
 on ctn_node; the port tile's flow through global placement and its early
-sign-off; the tile's placement, views and the floorplan and scan check (and
-that check on a bad input); the top's synthesis and its early sign-off. Its last run
-(ci-22, a fresh clone of 987c5eb with an empty HOME, 3 cores beside
-sign-off runs) gave 10 passed, 0 failed in 22 minutes; ci-21 (f1f682d,
-beside the top's router) took 35 minutes and ci-20 (398df39, beside two
-routers) 53. The commits after 987c5eb change runs/, README and
-signoff/pending only. 20 minutes is the
-aim, mostly spent in the tile's global placement and placement, with the
-mutants beside them.
+sign-off; the tile's placement, its placed views (flow variant place) and the
+floorplan and scan check (and that check on a bad input); the top's synthesis
+on the placed tile's views and its early sign-off. Its last run (ci-24, a
+fresh clone of eeca7ba with an empty HOME, 3 cores beside the top's tree
+stage) gave 10 passed, 0 failed in 22 minutes; ci-23 (7fd53dd, beside the
+tile's router) took 24. The commits after eeca7ba change the README,
+runs/ and signoff/pending only. 20 minutes is the aim, mostly spent in the
+tile's global placement and placement, with the mutants beside them.
 
 build/ is a link to a folder under /var/cache, made by hand and not
 committed.
