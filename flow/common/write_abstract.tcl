@@ -56,6 +56,22 @@ write_timing_model -library_name port_tile_$corner -cell_name port_tile \
 source flow/common/view_derate.tcl
 view_derate_correct $results/port_tile_$corner.lib clk_net
 
+# write_timing_model gives the tile's pins no slew limit, so neither the
+# top's repair nor sign-off judged the slew at a tile pin: node-32's scan_en
+# feeds along the strip reached tiles 9 to 11 at 581 to 1,024 ps on the
+# global route's estimate with no violation counted. The view takes the
+# cell libraries' default limit (default_max_transition 320 ps), which the
+# tile's input buffers are characterized to.
+set fh [open $results/port_tile_$corner.lib r]
+set text [read $fh]
+close $fh
+if {![regsub {(\n\s*time_unit\s*:\s*"1ps"\s*;)} $text "\\1\n  default_max_transition : 320;" text]} {
+  error "views: no time_unit of 1ps in port_tile_$corner.lib"
+}
+set fh [open $results/port_tile_$corner.lib w]
+puts -nonewline $fh $text
+close $fh
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $results/port_tile.lef
 }

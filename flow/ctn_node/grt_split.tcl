@@ -93,4 +93,31 @@ proc grt_split::run {limit min_loads} {
   puts [format "grt_split: %d nets split, worst load slew of their halves %.1f ps" [expr {[llength $pairs] / 4}] $after]
 }
 
+# GRT_REPAIR_DESIGN = 1: slew and capacitance are first repaired on the
+# global route's parasitics with the project's margins (SLEW_MARGIN,
+# CAP_MARGIN), which adds repeaters along a long driver wire where a split
+# of the loads cannot help (node-32: scan_en's strip feeds at 1,231 and
+# 978 ps after the split). Cells keep their place unless a repair moves
+# them, and the moved and new cells' nets are routed again.
+proc grt_split::repair {slew_margin cap_margin} {
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+  puts [format "grt_split: before repair, %d slew and %d capacitance violations on the estimate" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  global_route -start_incremental
+  # the detailed placer runs once with every cell locked (see below)
+  legalize_new_cells $before
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  set added [expr {[llength [$block getInsts]] - [dict size $before]}]
+  puts [format "grt_split: after repair, %d cells more, %d slew and %d capacitance violations on the estimate" \
+    $added [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+if {[info exists ::env(GRT_REPAIR_DESIGN)] && $::env(GRT_REPAIR_DESIGN) == 1} {
+  grt_split::repair $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
+}
 grt_split::run $::env(GRT_SPLIT_SLEW) $::env(GRT_SPLIT_MIN_LOADS)
