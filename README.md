@@ -173,6 +173,18 @@ RTL, since rtl-10 and rtl-11 came after it:
   placements; node-24's net20097 read 272 ps there, but 191 pins of other
   nets stood above 280 ps on node-24's estimate, so the rule also splits
   nets that would have routed clean. Not yet routed.
+- Slew at the tile pins was not judged by the top's repair or by sign-off:
+  the tile's timing views (write_timing_model) give its pins no limit, so
+  node-32's scan_en feeds along the strip reached tiles 9 to 11 at 581 to
+  1,024 ps on the global route's estimate with no violation counted, and a
+  repair on the global route's parasitics (node-33g, GRT_REPAIR_DESIGN=1,
+  off in the configuration) added 77 buffers elsewhere and none there.
+  The views now take the cell libraries' default limit
+  (default_max_transition 320 ps, flow/common/write_abstract.tcl); node-33t
+  retries node-32's tree stage and global route with it: its slew repair
+  found 250 violations and inserted 472 buffers in 250 nets (node-32: 86
+  and 36). The views in the build folder of this session (tile-15's, from
+  1fa60ed) predate the change; a clean build writes them with the limit.
 - scan_en is now timed: the shift constraints of both levels leave it free
   (no case analysis) with the 4 ns input budget of the other ports, so its
   paths to the scan flops' SE pins and the clock gates' test enables are
