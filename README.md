@@ -133,8 +133,9 @@ RTL, since rtl-10 and rtl-11 came after it:
   9 nets, two of them scan_en's feeds along the strip at 1,896 and
   1,772 ps, whose near halves kept 1,231 and 978 ps: splitting the loads
   does not shorten the driver's own wire, so those nets need repeaters.
-  The detailed route (12 passes in one run, 12 threads) was running when
-  this was written; the stop of the session ends it, so node-32 has no
+  The detailed route (12 passes in one run, 12 threads) left 24,543 and
+  4,201 violations after passes 0 and 1 (node-29: 25,259 and 3,796) and
+  was running when this was written; the stop of the session ends it, so node-32 has no
   routed database and no sign-off run (runs/node_place.rst). The pending
   row top_new_layout gives these figures.
 - The top's setup at SS: -69.9 ps on node-29 (signoff-node29, partial
