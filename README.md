@@ -184,7 +184,9 @@ RTL, since rtl-10 and rtl-11 came after it:
   (default_max_transition 320 ps, flow/common/write_abstract.tcl); node-33t
   retries node-32's tree stage and global route with it: its slew repair
   found 250 violations and inserted 472 buffers in 250 nets (node-32: 86
-  and 36). The views in the build folder of this session (tile-15's, from
+  and 36), and at its global route (no overflow) the split rule found 6
+  nets, not the scan_en feeds, with every half at 126.8 ps or less. The
+  views in the build folder of this session (tile-15's, from
   1fa60ed) predate the change; a clean build writes them with the limit.
 - scan_en is now timed: the shift constraints of both levels leave it free
   (no case analysis) with the 4 ns input budget of the other ports, so its
