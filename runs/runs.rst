@@ -234,6 +234,17 @@ each level, as written by 'signoff run --record'.
      - 28,162
      - n/a
      - n/a
+   * - ci-25
+     - fresh clone of 466579a, empty HOME, 3 cores beside the tile's router
+       (the first CI run after 7d46f0c's change to the views' writer)
+     - CI
+     - 10 passed, 0 failed, 22 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - ci-24
      - fresh clone of eeca7ba, empty HOME, 3 cores beside the top's tree stage
      - CI

@@ -371,14 +371,10 @@ scripts/ci_checks.sh: the lock; `signoff run --only lock,design,bench,coverage,m
 on ctn_node; the port tile's flow through global placement and its early
 sign-off; the tile's placement, its placed views (flow variant place) and the
 floorplan and scan check (and that check on a bad input); the top's synthesis
-on the placed tile's views and its early sign-off. Its last run (ci-24, a
-fresh clone of eeca7ba with an empty HOME, 3 cores beside the top's tree
-stage) gave 10 passed, 0 failed in 22 minutes; ci-23 (7fd53dd, beside the
-tile's router) took 24. After eeca7ba, 7d46f0c changed
-flow/common/write_abstract.tcl, which CI's placed views run (the slew limit
-written into each view); that step was run alone on a placed tile's fast
-view and passed, and CI was not run again after it. The other commits after
-eeca7ba change the README, runs/ and signoff/pending only. 20 minutes is the aim, mostly spent in the
+on the placed tile's views and its early sign-off. Its last run (ci-25, a
+fresh clone of 466579a with an empty HOME, 3 cores beside the tile's router)
+gave 10 passed, 0 failed in 22 minutes; ci-24 (eeca7ba, beside the top's
+tree stage) took 22 and ci-23 (7fd53dd) 24. 20 minutes is the aim, mostly spent in the
 tile's global placement and placement, with the mutants beside them.
 
 build/ is a link to a folder under /var/cache, made by hand and not
