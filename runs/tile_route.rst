@@ -475,3 +475,43 @@ the DRC deck's judged rules clean, LVS traced; power 5.946 mW at TT
 mutants 100% (control 95%, the survivor at rtl/tile_ingress.v line 256 as
 before); lines and branches covered 100%. The lock was not compared: the
 worktree has no lock beside it. The setup margin at SS is 0.85 ps.
+
+tile-16
+=======
+
+The tile from a clean build on a new machine, whose /var/cache started
+empty: ``make place-port_tile FLOW_CORES=8``, then ``make views-port_tile
+FLOW_CORES=11`` (worktree of 466579a, the tile steps of make signoff with
+tile-14's thread counts). Its figures so far equal tile-14's: 39,036
+synthesized cells; at the tree stage the same gate balancing (3 buffers,
+the ingress gates left 33.6 and 34.1 ps early), 857 hold endpoints and 88
+buffers, setup +5.7 ps and hold +6.0 ps on the estimate; global route
+536,537 um with no overflow; router violations 21,743, 3,766, 3,125, 187,
+7, 5 and 5 after passes 0 to 6. With the same thread counts the tile's
+flow repeats itself to the router's sixth pass; whether 8 threads
+throughout give the same layout was not run.
+
+tile-17x (probe)
+================
+
+Whether the child data inputs' hold delay fits in the tile, as the top's
+hold misses at those inputs ask (node-29: -34.1 ps at FF on 2,382 inputs;
+node-32: -60.6 ps on the global route's estimate after 16,891 hold
+buffers): the minimum input delay of child_flit_data set to -75 ps like
+child_flit_valid's, uncommitted, in a worktree of 466579a, flow variant
+hold75, ``make grt-port_tile FLOW_CORES=3`` from synthesis.
+
+- placement and gate balancing equal tile-16's; at the tree stage hold
+  repair found 857 endpoints under the margin, as at -20 ps, inserted 718
+  buffers (88 at -20 ps) and met the 6 ps margin, setup +5.7 ps and hold
+  +6.0 ps on the estimate.
+- the global route failed (GRT-0116) after 60 extra iterations, in which it
+  took the non-default rule off two ingress clock nets: total overflow
+  5,893 (M2 1,317, M3 2,189 at 72.5% of its resources, M4 1,494, M5 893),
+  575,651 um of wire against 536,537.
+
+The tile's edge at the child pins cannot take the data inputs' hold delay
+as buffers at -75 ps; the constraints stay at -20 ps, and the hold delay
+stays the top's. Not tried: a smaller share (between -20 and -75 ps), the
+platform's delay cells (barred by the flow's list of cells not to use), or
+moving the child pins' registers away from the edge.
