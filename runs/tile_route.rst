@@ -505,8 +505,9 @@ hold75, ``make grt-port_tile FLOW_CORES=3`` from synthesis.
   repair found 857 endpoints under the margin, as at -20 ps, inserted 718
   buffers (88 at -20 ps) and met the 6 ps margin, setup +5.7 ps and hold
   +6.0 ps on the estimate.
-- the global route failed (GRT-0116) after 60 extra iterations, in which it
-  took the non-default rule off two ingress clock nets: total overflow
+- the global route failed (GRT-0116) after 117 extra iterations in four
+  rounds, between which it took the non-default rule off three ingress
+  clock nets: total overflow
   5,893 (M2 1,317, M3 2,189 at 72.5% of its resources, M4 1,494, M5 893),
   575,651 um of wire against 536,537.
 
