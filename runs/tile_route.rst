@@ -487,9 +487,15 @@ synthesized cells; at the tree stage the same gate balancing (3 buffers,
 the ingress gates left 33.6 and 34.1 ps early), 857 hold endpoints and 88
 buffers, setup +5.7 ps and hold +6.0 ps on the estimate; global route
 536,537 um with no overflow; router violations 21,743, 3,766, 3,125, 187,
-7, 5 and 5 after passes 0 to 6. With the same thread counts the tile's
-flow repeats itself to the router's sixth pass; whether 8 threads
-throughout give the same layout was not run.
+7, 5, 5 and 0 after passes 0 to 7 (46 min 48 s on 11 threads, 20.9 GB
+peak). With the same thread counts the tile's flow repeats itself through
+the route.
+
+tile-16t8: tile-16's placed database, the tree stage and the global route
+again with FLOW_CORES=8 (variant thr8, ORFS do-cts do-5_1_grt, 3 cores):
+4_cts.odb and 5_1_grt.odb are byte for byte those of tile-16 on 11
+threads (sha1sum), as 3_place.odb is. Whether the router on 8 threads
+gives tile-16's route was not run.
 
 tile-17x (probe)
 ================
