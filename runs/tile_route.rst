@@ -522,3 +522,26 @@ as buffers at -75 ps; the constraints stay at -20 ps, and the hold delay
 stays the top's. Not tried: a smaller share (between -20 and -75 ps), the
 platform's delay cells (barred by the flow's list of cells not to use), or
 moving the child pins' registers away from the edge.
+
+tile-17y (probe)
+================
+
+The same question at -45 ps for child_flit_data (uncommitted, worktree of
+466579a, flow variant hold45): tile-16's placed database with the placed
+constraints edited to -45 ps, then the tree stage and the global route
+(ORFS do-cts do-5_1_grt, NUM_CORES=3).
+
+- at the tree stage hold repair found the same 857 endpoints under the
+  margin and inserted 95 buffers (88 at -20 ps, 718 at -75 ps), setup
+  +5.7 ps and hold +6.0 ps on the estimate: the data paths inside the tile
+  already hold about 25 ps more than the -20 ps budget, which the tile's
+  views give the top through the hold arcs.
+- the global route failed (GRT-0116) after 30 extra iterations with an
+  overflow of 802 (M2 143, M3 210 at 70.3%, M4 242, M5 207) and 556,249 um
+  of wire; tile-16's route needed 5 extra iterations to reach no overflow
+  (M3 at 67.8%).
+
+Seven more buffers, or a different order of repair, were enough to tip the
+global route: the tile's global route has little slack in M3. A share of
+the hold delay between -45 and -75 ps would need a larger tile or a
+routing change there; neither was tried.
