@@ -234,6 +234,28 @@ each level, as written by 'signoff run --record'.
      - 28,162
      - n/a
      - n/a
+   * - tile-16, signoff-tile-9
+     - clean build of the port tile, the tile steps of make signoff
+       (466579a), FLOW_CORES 8 then 11
+     - GDS and views; **SIGNOFF PASS** (whole run)
+     - +0.849 (signoff-tile-9, as signoff-tile-8)
+     - 0
+     - +3.553 at FF
+     - 0
+     - 0
+     - 39,036 synthesized
+     - 7,172.4
+   * - tile-17x, tile-17y
+     - probes: child_flit_data's minimum input delay at -75 and -45 ps
+       (uncommitted, 466579a)
+     - global route, failed (GRT-0116)
+     - +5.7 (tree stage's estimate)
+     - n/a
+     - +6.0 (718 and 95 hold buffers against 88)
+     - 5,893 and 802
+     - not routed
+     - n/a
+     - n/a
    * - ci-25
      - fresh clone of 466579a, empty HOME, 3 cores beside the tile's router
        (the first CI run after 7d46f0c's change to the views' writer)

@@ -545,3 +545,17 @@ Seven more buffers, or a different order of repair, were enough to tip the
 global route: the tile's global route has little slack in M3. A share of
 the hold delay between -45 and -75 ps would need a larger tile or a
 routing change there; neither was tried.
+
+signoff-tile-9
+==============
+
+``signoff run signoff/port_tile.toml -j 3 --out build/signoff_tile9
+--record`` on tile-16 in the base variant (worktree of 466579a, 3 cores
+beside the top's synthesis, placement and tree stage, 44 minutes)::
+
+    SIGNOFF PASS port_tile: 25 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The 28 recorded figures are those of signoff-tile-8 to the last digit
+(runs/signoff.csv did not change): setup +0.849 ps at SS, hold +3.553 ps
+at FF, 51,093 timed endpoints, power 5.946 mW, cell area 7,172.4 um2, wire
+452,230 um. The lock was not compared: the worktree has no lock beside it.
