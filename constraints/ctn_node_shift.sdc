@@ -99,3 +99,16 @@ set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk]    -to [get_cloc
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_net] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk]    -to [get_clocks clk_net]
 set_false_path -hold -from [get_clocks clk_net] -to [get_clocks pclk]
+
+# scan_en drives the scan flops and clock-gate test enables of both clocks
+# (chain 16 and the APB side are pclk's). The tester sets it against the
+# shift clock of each, so it takes pclk's budget as well as clk_net's, and
+# each budget is timed into its own clock's registers only: without these
+# lines a clk_net launch of scan_en into a pclk register met the crossing
+# bound of 909 ps above with its 4 ns budget already spent (172 pclk
+# endpoints at -4.56 ns at SS in the sign-off run of node-34). scan_en is a
+# port and not a crossing, so neither bound applies to it.
+set_input_delay {*}$apb_reference -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_reference -min 0    -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk_net] -through [get_ports scan_en] -to [get_clocks pclk]
+set_false_path -from [get_clocks pclk]    -through [get_ports scan_en] -to [get_clocks clk_net]
