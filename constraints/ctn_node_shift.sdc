@@ -100,15 +100,14 @@ set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_net] -to [get_cloc
 set_false_path -hold -from [get_clocks pclk]    -to [get_clocks clk_net]
 set_false_path -hold -from [get_clocks clk_net] -to [get_clocks pclk]
 
-# scan_en drives the scan flops and clock-gate test enables of both clocks
-# (chain 16 and the APB side are pclk's). The tester sets it against the
-# shift clock of each, so it takes pclk's budget as well as clk_net's, and
-# each budget is timed into its own clock's registers only: without these
-# lines a clk_net launch of scan_en into a pclk register met the crossing
-# bound of 909 ps above with its 4 ns budget already spent (172 pclk
-# endpoints at -4.56 ns at SS in the sign-off run of node-34). scan_en is a
-# port and not a crossing, so neither bound applies to it.
-set_input_delay {*}$apb_reference -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$apb_reference -min 0    -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk_net] -through [get_ports scan_en] -to [get_clocks pclk]
-set_false_path -from [get_clocks pclk]    -through [get_ports scan_en] -to [get_clocks clk_net]
+# scan_en is a clk_net input that also drives the scan flops and clock-gate
+# test enables of pclk's registers (chain 16 and the APB side). The
+# integration notes let it change up to 4 ns after a clk_net edge; pclk runs
+# at the same 10 ns in shift mode but at no fixed phase to clk_net, so the
+# pclk registers are promised the new value at the first pclk edge that comes
+# one shift cycle or more after that clk_net edge. Its bound into the pclk
+# registers is therefore one shift cycle, in place of the crossing bound of
+# one clk_net period above, which its 4 ns budget alone exceeds (172 pclk
+# endpoints at -4.56 ns at SS in the sign-off run of node-34). A port is more
+# specific than a clock, so this bound takes precedence for scan_en alone.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]

@@ -60,7 +60,10 @@ must be synchronous to clk_net and apb_presetn to pclk. Their minimum lengths
 are given in the specification of the node, section 2.3. In shift mode both
 clocks run at 100 MHz with scan_en high. scan_en, timed like every other input
 in shift mode, may change from 0 to 4 ns after a clk_net edge, so the next
-edge already captures with the new value. scan_en must be low in functional
+edge already captures with the new value. The pclk registers (scan chain 16
+and the APB side) take the new value at the first pclk edge that comes 10 ns
+or more after that clk_net edge, since pclk has no fixed phase to clk_net.
+scan_en must be low in functional
 operation, because it also opens every clock gate.
 
 The port budgets of the node count from the mean clock arrival at its port
