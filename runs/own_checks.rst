@@ -133,3 +133,73 @@ checks that need the top's layout (channels, the top's utilization, SLVT
 share and gated flops, the top's scan shift, power ratios, the clock
 report, flat timing) were not run in this session: no routed top of the
 new RTL exists.
+
+Own Checks on tile-16 and node-34
+=================================
+
+From a worktree of a1531ed (the layout steps' files of 466579a) on the
+final databases of tile-16 and node-34 (base), the layouts that make
+signoff builds; one core for the area checks, the scan shift of the tile,
+the four-state run, the clock reports and the power check, four for the
+top's scan shift, four for flat timing::
+
+    check-util-port_tile    FAIL  54.74% (7,229.9 um2 of 46,522 cells in 13,208.7 um2)
+    check-util-ctn_node     pass  47.23% of the top logic region (7,727.0 um2 of 64,630 cells)
+    check-channels          pass  6.264 um between tiles, 7.344 and 7.354 um to the top logic
+    check-slvt-port_tile    pass  8.63%
+    check-slvt-ctn_node     pass  11.66%
+    check-gated-port_tile   pass  99.43%
+    check-gated-ctn_node    pass  93.99%
+    check-scan-port_tile    SCAN CHECK PASS (port_tile): 2 chains shift, 57 s
+    check-scan-ctn_node     SCAN CHECK PASS (ctn_node): 17 chains shift, 146 s (4 threads)
+    check-four-state        FOUR-STATE CHECK PASS (rtl): 488 outputs checked, 230 of them control
+    check-power             POWER CHECK FAILED: quarter to workload 0.589 (limit 0.50), idle 0.026 (limit 0.15)
+    clock-report-ctn_node   4_cts: pass at both corners; 6_final: FLW-0977, 3 faults
+    flat-timing             NOT MET (flat-7, below)
+
+The top's scan shift first ran on one core and stopped at its 480 s
+compile time-out (SCAN CHECK FAIL, model not built); run again with four
+threads it passed. That first run is a failure of the run, not of the
+chains.
+
+check-power, the first on final netlists with clock trees and extracted
+parasitics of both levels (standard cells, mW at TT over the bench's
+1,000-cycle window; the SRAMs' 60.6 mW stand outside the ratio)::
+
+    Run        Node own   16 tiles  Std cells
+    workload     48.974    508.992    557.966
+    quarter      41.868    286.944    328.813
+    idle          4.060     10.174     14.234
+
+The quarter ratio rose from 0.550 (power-1, stand-in netlists without a
+clock tree) to 0.589: the clock trees and wires add power that does not
+scale with the load.
+
+make clock-report-ctn_node, each corner in a session of its own::
+
+                                       4_cts SS   4_cts FF   6_final SS  6_final FF
+    tile insertion delay (views)        251.8      154.3      251.8       154.3 ps
+    tile clock pins, mean (spread)      431.9 (3.1) 282.2 (3.6) 553.3 (27.1) 395.2 (36.1) ps
+    top registers, mean (spread)        698.0 (86.5) 435.8 (59.4) 830.8 (87.9) 527.9 (61.5) ps
+    SRAM clock pins, mean               667.0      428.6      812.8       526.0 ps
+    faults                              0          0          1           2
+
+The faults at 6_final are tile 7 against the top registers at SS
+(-29.3 ps) and tiles 7 and 8 at FF (+39.8 and +40.0 ps). From the tree
+stage to the routed layout the tiles' pins moved 121 ps later at SS and
+113 ps at FF, the top registers 133 and 92 ps.
+
+flat-7, make flat-timing FLAT_JOBS=2 (the memory guard ran one session at
+a time, about 11 minutes and 13 to 14 GB each); the shift sessions read
+749fda8's shift constraints, since replaced by 8516ea7::
+
+    mode   corner  setup WNS  TNS     endpoints  hold WNS  TNS       endpoints
+    func   SS      -44.0      -294.5  49         -6.4      -18.5     4
+    func   FF      135.1      0.0     0          -25.0     -15690.8  2447
+    shift  SS      122.9      0.0     0          -6.4      -18.5     4
+    shift  FF      487.7      0.0     0          -25.0     -448.4    45
+
+The hold misses at SS are tile 8's fold outputs into
+u_vec_capture.east_data_q, which sign-off on the tile's views passes at
+SS; the worst at FF is u_release.out_data_q[18] into tile 8's release
+register.

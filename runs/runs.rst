@@ -234,6 +234,30 @@ each level, as written by 'signoff run --record'.
      - 28,162
      - n/a
      - n/a
+   * - node-34, signoff-node34a, -node34b, -node34d, -node34e, -node34f
+     - make final-ctn_node on tile-16's views, the top step of make signoff
+       (466579a; sign-off with the constraints of 8516ea7), FLOW_CORES 14
+     - GDS; partial sign-off runs covering every check but drc, coverage
+       and mutants: slack, electrical and ir fail
+     - -43.97 (signoff-node34e; 201 endpoints, 192 parent release inputs)
+     - -2,344.4
+     - -35.22 at FF (3,476 endpoints, 3,156 child data inputs); -7.27 at TT
+     - 0
+     - 0 (router and sign-off); DRC not run
+     - 50,620 own synthesized; 82,079 placed (signoff's placement
+       figure)
+     - 9,218.7
+   * - node-34hb
+     - probe: node-34's placed database, the tree stage with the HB delay
+       cells freed for hold repair (uncommitted, 466579a)
+     - tree stage
+     - -44.1 (tree stage's estimate; TNS -2,207.6)
+     - -2,207.6
+     - -34.6 (estimate; 6,963 HB cells against 14,801 buffers)
+     - n/a
+     - not routed
+     - n/a
+     - n/a
    * - tile-16, signoff-tile-9
      - clean build of the port tile, the tile steps of make signoff
        (466579a), FLOW_CORES 8 then 11
@@ -254,6 +278,19 @@ each level, as written by 'signoff run --record'.
      - +6.0 (718 and 95 hold buffers against 88)
      - 5,893 and 802
      - not routed
+     - n/a
+     - n/a
+   * - ci-26
+     - fresh clone of 749fda8, empty HOME, 3 cores beside node-34's
+       sign-off runs
+     - CI
+     - 9 passed, 1 failed: the top's early sign-off (exceptions: two false
+       paths through scan_en match no path; constrained: crossings into
+       clock-gate SE pins without a bound); mended by 8516ea7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
      - n/a
      - n/a
    * - ci-25

@@ -118,6 +118,8 @@ export POST_GLOBAL_ROUTE_TCL = flow/ctn_node/grt_split.tcl
 # A net is split when its worst load slew on the estimate, at either corner,
 # is at least GRT_SPLIT_SLEW ps and it has at least GRT_SPLIT_MIN_LOADS
 # loads. node-24's net20097 read 272.0 ps there and 341 to 378 ps routed.
+# node-34 split 5 nets; net20566 (116 loads) stood under the threshold on
+# the estimate and at 341.5 ps at sign-off (SS), a listed miss.
 export GRT_SPLIT_SLEW      = 250
 export GRT_SPLIT_MIN_LOADS = 8
 
@@ -126,8 +128,10 @@ export GRT_SPLIT_MIN_LOADS = 8
 # that a route stopped for time goes on from its last whole pass
 # (make reroute-finish-ctn_node). node-29 routed to 25,259, 3,796, 2,971,
 # 123, 8, 1, 1 and 0 violations after passes 0 to 7 in 3 h 37 min on 8
-# threads; further passes on a routed top in a new run stopped on pins
-# without an access point (DRT-1231, node-24x).
+# threads; node-34 to 25,137, 4,198, 3,119, 188, 7 and, in the router's
+# last iterations, 0 in 1 h 19 min on 14 threads. Further passes on a
+# routed top in a new run stopped on pins without an access point
+# (DRT-1231, node-24x).
 export DETAILED_ROUTE_END_ITERATION = 11
 export PRE_DETAIL_ROUTE_TCL         = flow/ctn_node/drt_snapshots.tcl
 
