@@ -234,11 +234,11 @@ each level, as written by 'signoff run --record'.
      - 28,162
      - n/a
      - n/a
-   * - node-34, signoff-node34a, -node34b, -node34d, -node34e, -node34f
+   * - node-34, signoff-node34a, -node34b, -node34d, -node34e, -node34f, -node34g
      - make final-ctn_node on tile-16's views, the top step of make signoff
        (466579a; sign-off with the constraints of 8516ea7), FLOW_CORES 14
-     - GDS; partial sign-off runs covering every check but drc, coverage
-       and mutants: slack, electrical and ir fail
+     - GDS; partial sign-off runs covering every check but drc: slack,
+       electrical and ir fail
      - -43.97 (signoff-node34e; 201 endpoints, 192 parent release inputs)
      - -2,344.4
      - -35.22 at FF (3,476 endpoints, 3,156 child data inputs); -7.27 at TT
@@ -278,6 +278,17 @@ each level, as written by 'signoff run --record'.
      - +6.0 (718 and 95 hold buffers against 88)
      - 5,893 and 802
      - not routed
+     - n/a
+     - n/a
+   * - ci-27
+     - fresh clone of a8a21bd, empty HOME, 3 cores beside node-34's
+       sign-off runs
+     - CI
+     - 10 passed, 0 failed, 23 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
      - n/a
      - n/a
    * - ci-26
