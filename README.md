@@ -11,45 +11,66 @@ two levels: the port tile (`port_tile`, placed 16 times) and the top
 registers. The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, and doc/integration.rst holds the integration notes.
 
-![Routed port tile (tile-15, signed off with the new RTL): the flow's final routing image, scaled (scripts/route_pictures.sh - base)](runs/pictures/port_tile_routed.png)
+![Routed port tile (tile-16, make signoff's tile at 466579a, signed off): the flow's final routing image, scaled (scripts/route_pictures.sh base base)](runs/pictures/port_tile_routed.png)
 
-![Routed node (node-29, the RTL before rtl-10, routed to 0 violations after the router's pass 7, counted from 0, and finished in the same run): 16 tiles and the top logic region between tiles 7 and 8 (scripts/route_pictures.sh node29 tile12)](runs/pictures/ctn_node_routed.png)
+![Routed node (node-34, make signoff's top at 466579a on tile-16's views, routed to 0 router violations): 16 tiles and the top logic region between tiles 7 and 8 (scripts/route_pictures.sh base base)](runs/pictures/ctn_node_routed.png)
 
-![Top logic region of node-29 (no router violation)](runs/pictures/ctn_node_routed_region.png)
+![Top logic region of node-34 (no router violation)](runs/pictures/ctn_node_routed_region.png)
 
 The placed pictures of earlier runs stay in runs/pictures (port_tile_placed.png,
 ctn_node_placed.png).
 
-The design is **not signed off**. This session's machine started with
-an empty build folder, so both levels were built again from committed
-files. Two RTL faults were mended after the freeze (rtl-10: a stored
-partial result met by a sweep of another op now sets MISMATCH; rtl-11: a
-CTX_CMD write cut by apb_presetn runs no command on another group;
-runs/rtl_checks.rst), scan_en is now timed in shift mode, and `make
-signoff` now runs the whole chain that builds the layout of both levels
-from a clean checkout (section Use).
+The design is **not signed off**. Both levels now come from the layout
+steps of `make signoff` on a clean build folder: tile-16 (`make
+views-port_tile` at 466579a) and node-34 (`make final-ctn_node` at
+466579a on tile-16's views). Two RTL faults were mended after the freeze
+(rtl-10: a stored partial result met by a sweep of another op now sets
+MISMATCH; rtl-11: a CTX_CMD write cut by apb_presetn runs no command on
+another group; runs/rtl_checks.rst), and scan_en is timed in shift mode
+at both levels.
 
-The port tile of the new RTL is signed off: the whole `signoff run` of
-tile-15, the tile that `make views-port_tile` builds at 1fa60ed, gives
-SIGNOFF PASS (signoff-tile-8, setup +0.85 ps at SS, hold +3.55 ps at FF;
-runs/tile_route.rst). The top of the new RTL, node-32, is the top step of
-`make signoff` (`make final-ctn_node` on tile-15's views); its state is
-given under What is closed and what is open, and no routed top of the new
-RTL exists yet. The latest routed top is node-29, of the RTL before
-rtl-10, built by the hand-run variant chain given under Use and judged by
-partial sign-off runs: routing and LVS pass, setup -69.9 ps at SS on 67
-endpoints (33 of them behind one net that was not split before the route,
-its 33 loads at 448.6 ps of slew, the electrical check's only miss) and
-hold -34.1 ps at FF on 2,660 endpoints (2,382 of them child data inputs
-into the tiles, whose clock pins the routed trunk spreads by 53 ps at SS
-after the ECO stage's trim). Its figures stand in signoff/pending, item by
-item. The latest whole run of the top, signoff-node24w on node-24 (rtl-9),
-gave SIGNOFF OPEN with 22 checks passing; its figures are in
-runs/signoff.csv. The SRAM clock buffers take their clock from twins of
-the register-tree driver, one each; the capture gate is left early; scan
-flops on near-failing paths are SDFHx4; slew is repaired with margins. RTL
-freeze is declared (Specification, section RTL Freeze), and the changes
-after it are listed there with their reasons.
+The port tile is signed off: the whole `signoff run` of tile-16 gives
+SIGNOFF PASS (signoff-tile-9, setup +0.85 ps at SS, hold +3.55 ps at FF;
+runs/tile_route.rst), with every recorded figure that of tile-15
+(signoff-tile-8).
+
+The top, node-34, routed to 0 router violations in one run of the
+router's passes and finished with the ECO stage and GDS (runs/node_place.rst).
+Its sign-off was run in parts on this layout (signoff-node34a, -node34b,
+-node34d, -node34e, -node34f, -node34g and the lock, partial runs with
+their own folders; runs/runs.rst), covering every check but drc: routing,
+LVS, placement, grid, macros, parasitics, corners, power, size, design,
+structure, crossings, rtl, equivalence, the bench, coverage, mutants and
+the gate-level runs pass;
+clocks (port register skew and clock slew), the SDC audit (sdc,
+constrained, exceptions), levels and goals pass as well;
+slack, electrical and ir fail, each item on the pending list with its
+figure:
+- setup at SS -44.0 ps (201 endpoints: 192 parent release data inputs at
+  -29.6 ps, which also miss hold at FF by 20 ps, two top paths into
+  u_combine lane 0 and child_flit_valid into 7 tiles);
+- hold at FF -35.2 ps (3,476 endpoints, 3,156 of them child data inputs
+  into the tiles), -7.3 ps at TT (6 reset, valid and credit inputs) and
+  -29.4 ps in shift mode at FF (1,366);
+- slew: the 31 loads of one 116-load net at 341.5 ps at SS (39 at FF);
+- static VSS drop 2.59% against 2.5% at an SRAM clock buffer.
+The hold misses at the child data inputs come with the routed clock
+trunk (none at the tree stage): its tile pins arrive
+21.6 ps after their target at FF and 25.7 ps before it at SS after the
+ECO stage's trim, where the tree stage's estimate had them within a few
+ps. The routed trunk's delay changes less between the corners (553 ps at
+SS against 395 at FF, 1.40 times) than the register tree's (831 against
+528, 1.57) and the tile's own tree (252 against 154, 1.63), so a trim
+that brings the tiles to their target at one corner moves them further
+from it at the other (make clock-report-ctn_node on node-34's final
+database). The parent release and reset inputs miss in windows that the
+constraints' derates on the top's long clock paths close.
+DRC was not run at the top (many core-hours; signoff/pending). The SRAM
+clock buffers take their clock from twins of the register-tree driver,
+one each; the capture gate is left early; scan flops on near-failing
+paths are SDFHx4; slew is repaired with margins. RTL freeze is declared
+(Specification, section RTL Freeze), and the changes after it are listed
+there with their reasons.
 
 ## Targets and results
 
@@ -57,34 +78,34 @@ Each measured figure names the run (runs/runs.rst) and the commit that gave it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS at every level | tile: **SIGNOFF PASS** (tile-15 with the new RTL; tile-12 and tile-11 before); top (node-24): **SIGNOFF OPEN**, 22 passed; open: routing, ir, drc, lvs, slack, clocks, electrical, each on the pending list; node-29 in partial runs: routing, lvs, ir, power, clocks, parasitics and corners pass, slack and electrical open, drc not run, so the pending list holds drc, slack and electrical for the top; node-22: SIGNOFF FAIL (record failed on a stale pending row) | signoff-tile-8, 1fa60ed; signoff-tile-7, dbab763; signoff-tile-5, 92983df; signoff-node24w (node-24, 00f32dd); signoff-node29, -node29-lvs, -node29-ir, -node29-clocks (partial); signoff-node22w (node-22, 3168b90) |
+| Whole sign-off run | SIGNOFF PASS at every level | tile: **SIGNOFF PASS** (tile-16, make signoff's tile; tile-15 before); top: node-34 (make signoff's top), judged in partial runs that cover every check but drc: slack, electrical and ir fail (each on the pending list), drc not run, the rest pass (clocks, routing and LVS among them); earlier: tile: **SIGNOFF PASS** (tile-15 with the new RTL; tile-12 and tile-11 before); top (node-24): **SIGNOFF OPEN**, 22 passed; open: routing, ir, drc, lvs, slack, clocks, electrical, each on the pending list; node-29 in partial runs: routing, lvs, ir, power, clocks, parasitics and corners pass, slack and electrical open, drc not run, so the pending list holds drc, slack and electrical for the top; node-22: SIGNOFF FAIL (record failed on a stale pending row) | signoff-tile-9, 466579a; signoff-node34a, -node34b, -node34d, -node34e, -node34f, -node34g (partial, node-34 at 466579a, constraints of 8516ea7); signoff-tile-8, 1fa60ed; signoff-tile-7, dbab763; signoff-tile-5, 92983df; signoff-node24w (node-24, 00f32dd); signoff-node29, -node29-lvs, -node29-ir, -node29-clocks (partial); signoff-node22w (node-22, 3168b90) |
 | clk_net period at SS, tile | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | +33.3 ps placed (tile-3); **+0.85 ps at sign-off (tile-15)**; +3.0 ps at sign-off, SS and FF, func and shift (tile-12 against the child inputs' new budgets, and tile-11) | tile-3; signoff-tile-8, 1fa60ed; signoff-tile-7, dbab763; signoff-tile-5, 92983df |
 | Hold, tile | 0 ps | **+3.55 ps at sign-off (tile-15)**; +3.2 ps (tile-12 and tile-11) | signoff-tile-8, 1fa60ed; signoff-tile-7, dbab763; signoff-tile-5, 92983df |
-| scan_en at the shift clock | timed | tile: setup +4,017.5 ps at SS in shift mode with scan_en free (tile-15); top: not yet judged | signoff-tile-8, 1fa60ed |
-| clk_net period at SS, top | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | placed: **+39.9 ps (node-31, rtl-11, on the placed tile's views)**, +21.2 ps (node-22, rtl-9), +24.7 ps (node-20), **+35.0 ps** (node-19), -347.9 ps (node-13); sign-off with the corrected tile views: **-69.9 ps, TNS -1,177.7 ps (67 endpoints: 33 behind one unsplit net, 26 parent release data inputs, child_flit_valid into 8 tiles) on node-29 with tile-12**; -28.8 ps, TNS -190.9 ps (61 endpoints: one top path and 60 parent release data inputs) on node-27 with tile-12; -22.7 ps, TNS -234.4 ps (60 endpoints, child inputs into the tiles) on node-24n, -15.8 ps (40) on node-24h; with the old views: -3.4 ps, TNS -22.0 ps (28 endpoints, parent release inputs) on node-24e; -1.0 ps, TNS -9.0 ps (16) on node-24; -46.6 ps (76) on node-23; -92.2 ps (219) on node-22; -105.2 ps on node-20; -101.7 ps on node-19; -188.9 ps on node-13e | node-31, 3a2ec6a; node-22, 521cad5; node-20, 505bf0e; node-19, 522642d; signoff-node29 (partial, 1c77c16's top); signoff-node27s7 (partial, 078afb8); signoff-node24n (partial, f2327e3); signoff-node24h (partial, 701ab54); signoff-node24e (partial, e8e4c61); signoff-node24p (269032c); signoff-node23p (a75aea9); signoff-node22w; signoff-node20p; signoff-node19w; signoff-node-3, 30fc023 |
-| Hold, top | 0 ps | with the corrected tile views: **node-29 (tile-12) met at SS, -9.2 ps at TT (86 parent release inputs), -34.1 ps at FF (2,660 endpoints, TNS -36.8 ns: 2,382 child data inputs into the tiles, 268 parent release inputs, rst_net_n, parent_rel_valid), shift FF -25.9 ps (900)**; node-27 (tile-12) met at SS and TT, -24.3 ps at FF (1,880 endpoints, TNS -12.7 ns: 1,811 child data inputs), shift FF -4.3 ps (3); node-24n met at SS and TT, -23.7 ps at FF (1,087 endpoints, TNS -4,554 ps: rst_net_n, parent_rel_valid, child flit data into the tiles, parent release inputs), shift FF -3.7 ps (5); node-24h -22.2 ps at FF (993); with the old views: node-24e met at SS and TT, -22.2 ps at FF (222 endpoints, TNS -525.6 ps); node-24: -1.1 ps at SS, -16.0 ps at TT, -22.2 ps at FF (336, TNS -2,424 ps); node-23: -5.8, -18.7 and -42.8 ps (1,382); node-22: -2.7, -15.6 and -36.1 ps (1,710); node-20: -93.9 ps at FF; node-19: -67.1 ps at FF | signoff-node29 (partial, 1c77c16's top); signoff-node27s7 (partial, 078afb8); signoff-node24n (partial, f2327e3); signoff-node24h (partial, 701ab54); signoff-node24e (partial, e8e4c61); signoff-node24p; signoff-node23p; signoff-node22w; signoff-node20p; signoff-node19w |
-| Flat timing across the hierarchy | met | **node-24h, func SS: setup -23.4 ps (58 endpoints; the worst a child flit valid port into a tile's ingress gate enable), hold met; func FF hold -20.9 ps (1,045); shift FF hold -14.8 ps (18)**; node-24e (flat-5): -25.1 ps (59), FF hold 1,473, shift FF 50; node-24 (flat-4): func SS setup -25.1 ps (47), hold -4.9 ps (38); func FF setup +150.0 ps, hold -20.9 ps (1,587); shift SS met; shift FF hold -14.8 ps (52); node-23 (flat-3): -46.6 ps setup, -42.8 ps FF hold; node-22 (flat-2): -92.2 ps and -30.5 ps; flat-1 (node-13e): -181.4 ps and -127.7 ps | flat-6 (node-24h), 701ab54; flat-5 (node-24e), e8e4c61; flat-4 (checks/flat_timing.mk on the tile and node-24), 5598184; flat-3, 86f3326; flat-2, 3168b90; flat-1, efee35f |
+| scan_en at the shift clock | timed | top: **node-34 setup +848 ps at SS (into tile 15's scan_en), hold +0.2 ps at FF (u_release.map_data_q[58]/SE)**, once the shift constraints bound scan_en into the pclk registers by one shift cycle (8516ea7; -4.56 ns on 172 pclk endpoints under the crossing bound of 909 ps before, signoff-node34a); tile: setup +4,017.5 ps at SS in shift mode with scan_en free (tile-15); earlier: tile: setup +4,017.5 ps at SS in shift mode with scan_en free (tile-15); top: not yet judged | signoff-node34e, signoff-node34a (partial, node-34); signoff-tile-8, 1fa60ed |
+| clk_net period at SS, top | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | **sign-off: -44.0 ps, TNS -2,344.4 ps, 201 endpoints (192 parent release data inputs at -29.6 ps, 2 top paths into u_combine lane 0, child_flit_valid into 7 tiles at -11.1 ps) on node-34**; earlier: placed: **+39.9 ps (node-31, rtl-11, on the placed tile's views)**, +21.2 ps (node-22, rtl-9), +24.7 ps (node-20), **+35.0 ps** (node-19), -347.9 ps (node-13); sign-off with the corrected tile views: **-69.9 ps, TNS -1,177.7 ps (67 endpoints: 33 behind one unsplit net, 26 parent release data inputs, child_flit_valid into 8 tiles) on node-29 with tile-12**; -28.8 ps, TNS -190.9 ps (61 endpoints: one top path and 60 parent release data inputs) on node-27 with tile-12; -22.7 ps, TNS -234.4 ps (60 endpoints, child inputs into the tiles) on node-24n, -15.8 ps (40) on node-24h; with the old views: -3.4 ps, TNS -22.0 ps (28 endpoints, parent release inputs) on node-24e; -1.0 ps, TNS -9.0 ps (16) on node-24; -46.6 ps (76) on node-23; -92.2 ps (219) on node-22; -105.2 ps on node-20; -101.7 ps on node-19; -188.9 ps on node-13e | signoff-node34e (partial, node-34, 466579a); node-31, 3a2ec6a; node-22, 521cad5; node-20, 505bf0e; node-19, 522642d; signoff-node29 (partial, 1c77c16's top); signoff-node27s7 (partial, 078afb8); signoff-node24n (partial, f2327e3); signoff-node24h (partial, 701ab54); signoff-node24e (partial, e8e4c61); signoff-node24p (269032c); signoff-node23p (a75aea9); signoff-node22w; signoff-node20p; signoff-node19w; signoff-node-3, 30fc023 |
+| Hold, top | 0 ps | **node-34 met at SS, -7.3 ps at TT (6 endpoints: parent_rel_valid, rst_net_n, parent_flit_credit, 3 parent release data inputs), -35.2 ps at FF (3,476 endpoints, TNS -54.2 ns: 3,156 child data inputs into the tiles, 242 parent release data inputs at -20.0 ps, 70 release data outputs into the tiles at -29.4 ps, reset, valid and credit inputs), shift FF -29.4 ps (1,366)**; earlier: with the corrected tile views: **node-29 (tile-12) met at SS, -9.2 ps at TT (86 parent release inputs), -34.1 ps at FF (2,660 endpoints, TNS -36.8 ns: 2,382 child data inputs into the tiles, 268 parent release inputs, rst_net_n, parent_rel_valid), shift FF -25.9 ps (900)**; node-27 (tile-12) met at SS and TT, -24.3 ps at FF (1,880 endpoints, TNS -12.7 ns: 1,811 child data inputs), shift FF -4.3 ps (3); node-24n met at SS and TT, -23.7 ps at FF (1,087 endpoints, TNS -4,554 ps: rst_net_n, parent_rel_valid, child flit data into the tiles, parent release inputs), shift FF -3.7 ps (5); node-24h -22.2 ps at FF (993); with the old views: node-24e met at SS and TT, -22.2 ps at FF (222 endpoints, TNS -525.6 ps); node-24: -1.1 ps at SS, -16.0 ps at TT, -22.2 ps at FF (336, TNS -2,424 ps); node-23: -5.8, -18.7 and -42.8 ps (1,382); node-22: -2.7, -15.6 and -36.1 ps (1,710); node-20: -93.9 ps at FF; node-19: -67.1 ps at FF | signoff-node34e (partial, node-34); signoff-node29 (partial, 1c77c16's top); signoff-node27s7 (partial, 078afb8); signoff-node24n (partial, f2327e3); signoff-node24h (partial, 701ab54); signoff-node24e (partial, e8e4c61); signoff-node24p; signoff-node23p; signoff-node22w; signoff-node20p; signoff-node19w |
+| Flat timing across the hierarchy | met | **node-34 with tile-16, func SS: setup -44.0 ps (49 endpoints, TNS -294.5 ps), hold -6.4 ps (4, tile 8's fold outputs into the top's capture registers); func FF hold -25.0 ps (2,447, TNS -15.7 ns); shift FF hold -25.0 ps (45), shift SS hold -6.4 ps (4)**; earlier: **node-24h, func SS: setup -23.4 ps (58 endpoints; the worst a child flit valid port into a tile's ingress gate enable), hold met; func FF hold -20.9 ps (1,045); shift FF hold -14.8 ps (18)**; node-24e (flat-5): -25.1 ps (59), FF hold 1,473, shift FF 50; node-24 (flat-4): func SS setup -25.1 ps (47), hold -4.9 ps (38); func FF setup +150.0 ps, hold -20.9 ps (1,587); shift SS met; shift FF hold -14.8 ps (52); node-23 (flat-3): -46.6 ps setup, -42.8 ps FF hold; node-22 (flat-2): -92.2 ps and -30.5 ps; flat-1 (node-13e): -181.4 ps and -127.7 ps | flat-7 (node-34, make flat-timing; its shift sessions read 749fda8's shift constraints, which 8516ea7 replaced); flat-6 (node-24h), 701ab54; flat-5 (node-24e), e8e4c61; flat-4 (checks/flat_timing.mk on the tile and node-24), 5598184; flat-3, 86f3326; flat-2, 3168b90; flat-1, efee35f |
 | Global route overflow | 0 | tile 0; top 0 | tile-6; node-17, node-19 |
-| Router markers, tile | 0 | 0 (tile-15) | signoff-tile-8; signoff-tile-5 |
-| Router markers and DRC, top | 0 | **node-29 (pin-1 in placement, router to pass 7): 0 from the router and 0 at sign-off, routing and LVS pass; DRC not run**; node-27 (pin-1 on node-24's tree), router to pass 7: 1 violation from the router and 1 at sign-off, a short between VDD and one net on M3 in the top logic region; LVS traces 1 short, the same; DRC not run; node-24n, 17 router passes: 292 violations and 80 shorts at sign-off, all at child port pins against supply stripes (290 on the lower edge, 2 on the upper); LVS traces 2 shorts there; DRC not run; node-24m, two passes: 4,087 and 770 shorts, LVS 166 shorts; node-24, one pass: 17,961 at sign-off (25,943 from the router), DRC fails 19 of 22 judged rules and LVS traces 1,309 shorts (node-22: 23 of 26, 1,446) | signoff-node29 and signoff-node29-lvs (partial, 1c77c16's top); signoff-node27s7 and signoff-node27s7-lvs (partial, 078afb8); signoff-node24n and signoff-node24n-lvs (partial, f2327e3); signoff-node24m and signoff-node24m-lvs (partial, e8e4c61); node-24; signoff-node24w; signoff-node22w |
-| Slew | Liberty's 320 ps | tile: none (tile-15; 18 pins on tile-14, whose ECO stage had no split; 17 on tile-6 before its ECO stage); top: **node-29 33 pins, 448.6 ps at SS and 479.9 ps at FF, the loads of the one net that was not split before its route**; node-27 3 pins at SS, 321.6 ps at worst (left by the ECO stage's swaps); node-24n none (net20097 split before its route); node-24m 19 pins at FF (377.8 ps) and 13 at SS, all on one net's loads; 9 pins at FF on node-24 and node-24e, worst 327.6 ps, none at SS; 37 at SS on node-23 (its single SRAM feed), 98 on node-22 (its reset tree) | signoff-tile-8; signoff-tile-5; signoff-node29 (partial); signoff-node27s7 (partial, 078afb8); signoff-node24n (partial, f2327e3); signoff-node24p; signoff-node23p; signoff-node22w |
+| Router markers, tile | 0 | 0 (tile-16; tile-15 before) | signoff-tile-9; signoff-tile-8; signoff-tile-5 |
+| Router markers and DRC, top | 0 | **node-34 (make final-ctn_node): 0 from the router after its last iteration and 0 at sign-off, routing and LVS pass; DRC not run**; earlier: **node-29 (pin-1 in placement, router to pass 7): 0 from the router and 0 at sign-off, routing and LVS pass; DRC not run**; node-27 (pin-1 on node-24's tree), router to pass 7: 1 violation from the router and 1 at sign-off, a short between VDD and one net on M3 in the top logic region; LVS traces 1 short, the same; DRC not run; node-24n, 17 router passes: 292 violations and 80 shorts at sign-off, all at child port pins against supply stripes (290 on the lower edge, 2 on the upper); LVS traces 2 shorts there; DRC not run; node-24m, two passes: 4,087 and 770 shorts, LVS 166 shorts; node-24, one pass: 17,961 at sign-off (25,943 from the router), DRC fails 19 of 22 judged rules and LVS traces 1,309 shorts (node-22: 23 of 26, 1,446) | signoff-node34a (partial, node-34); signoff-node29 and signoff-node29-lvs (partial, 1c77c16's top); signoff-node27s7 and signoff-node27s7-lvs (partial, 078afb8); signoff-node24n and signoff-node24n-lvs (partial, f2327e3); signoff-node24m and signoff-node24m-lvs (partial, e8e4c61); node-24; signoff-node24w; signoff-node22w |
+| Slew | Liberty's 320 ps | top: **node-34 31 pins at SS (341.5 ps) and 39 at FF (362.7 ps), all loads of net20566 (116 loads of one BUFx10 SLVT), which the global route's split rule did not find**; tile: none (tile-16); earlier: tile: none (tile-15; 18 pins on tile-14, whose ECO stage had no split; 17 on tile-6 before its ECO stage); top: **node-29 33 pins, 448.6 ps at SS and 479.9 ps at FF, the loads of the one net that was not split before its route**; node-27 3 pins at SS, 321.6 ps at worst (left by the ECO stage's swaps); node-24n none (net20097 split before its route); node-24m 19 pins at FF (377.8 ps) and 13 at SS, all on one net's loads; 9 pins at FF on node-24 and node-24e, worst 327.6 ps, none at SS; 37 at SS on node-23 (its single SRAM feed), 98 on node-22 (its reset tree) | signoff-node34a (partial, node-34); signoff-tile-9; signoff-tile-8; signoff-tile-5; signoff-node29 (partial); signoff-node27s7 (partial, 078afb8); signoff-node24n (partial, f2327e3); signoff-node24p; signoff-node23p; signoff-node22w |
 | Tile clock insertion delay | allowed for by the top | 251.8 ps SS, 154.3 ps FF, 189.7 ps TT (tile-15; tile-11: 270.2, 167.8, 204.9), read by the top's tree from the views' files | views of tile-15 (1fa60ed); views of tile-11 |
-| Top clock tree: tiles, neighbours, top registers | 20 ps between neighbours | **routed node-24, after the ECO stage's trunk trim: tile pins spread 23.1 ps at SS and 26.2 ps at FF, no fault at SS and 1 at FF (20.2 ps); SRAM clock pins 12 ps before the registers' mean at SS and 4 ps after it at FF**; node-23: 25.3 ps, 0 and 2 faults, SRAMs 78 ps late at FF; node-22: 37.7 ps, 3 and 4 faults; port register skew: **node-29 passes, 0 of 845 over, worst 45.40 ps against 45.45 ps at SS (u_vec_capture.east_data_q[54]); clock-pin slew 34.1 ps at TT against 60**; node-27 and node-24 2 of 845 over (46.6 and 47.1 ps; node-22: 6, 65.3 ps) | clock-report-ctn_node on node-24, node-23, node-22; signoff-node29-clocks (partial); signoff-node27s7-clocks (partial); signoff-node24w; signoff-node22w |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.164% (1.15 mV, tile-15; 0.148% on tile-11); top with the grid over the SRAMs: **node-29 passes, VDD 2.33% and VSS 2.4999% (17.5 mV at clock_sram_4, at the limit)**; VSS 2.77% (node-24, at an SRAM clock buffer), 3.65% (node-23), 3.28% (node-22), 2.81% (node-19); 18.58% and 13.93% on node-13e | signoff-tile-8; signoff-tile-5; signoff-node29-ir (partial); signoff-node24p; signoff-node23p; signoff-node22w; signoff-node19w; signoff-node-3 |
+| Top clock tree: tiles, neighbours, top registers | 20 ps between neighbours | **routed node-34, after the ECO stage's trim: neighbours pass at both corners (tile pins spread 27.1 ps at SS, 36.1 ps at FF); tile 7 against the top registers -29.3 ps at SS, tiles 7 and 8 +39.8 and +40.0 ps at FF (3 faults); at the tree stage 3.1 and 3.6 ps of spread and no fault**; earlier: **routed node-24, after the ECO stage's trunk trim: tile pins spread 23.1 ps at SS and 26.2 ps at FF, no fault at SS and 1 at FF (20.2 ps); SRAM clock pins 12 ps before the registers' mean at SS and 4 ps after it at FF**; node-23: 25.3 ps, 0 and 2 faults, SRAMs 78 ps late at FF; node-22: 37.7 ps, 3 and 4 faults; port register skew: **node-29 passes, 0 of 845 over, worst 45.40 ps against 45.45 ps at SS (u_vec_capture.east_data_q[54]); clock-pin slew 34.1 ps at TT against 60**; node-27 and node-24 2 of 845 over (46.6 and 47.1 ps; node-22: 6, 65.3 ps) | clock-report-ctn_node on node-34 (6_final and 4_cts); clock-report-ctn_node on node-24, node-23, node-22; signoff-node29-clocks (partial); signoff-node27s7-clocks (partial); signoff-node24w; signoff-node22w |
+| Static IR drop | 0.5% tile, 2.5% top | top: **node-34 VSS 2.59% (18.1 mV at clock_sram_4) against 2.5%, a miss; VDD passes**; earlier: tile 0.164% (1.15 mV, tile-15; 0.148% on tile-11); top with the grid over the SRAMs: **node-29 passes, VDD 2.33% and VSS 2.4999% (17.5 mV at clock_sram_4, at the limit)**; VSS 2.77% (node-24, at an SRAM clock buffer), 3.65% (node-23), 3.28% (node-22), 2.81% (node-19); 18.58% and 13.93% on node-13e | signoff-node34a (partial, node-34); signoff-tile-8; signoff-tile-5; signoff-node29-ir (partial); signoff-node24p; signoff-node23p; signoff-node22w; signoff-node19w; signoff-node-3 |
 | Reductions per 1,000 cycles | 1,000 | 1,000 | signoff-rtl10, 9cc5470 |
 | Reduction latency | 33 cycles or fewer | 27 (26 before the capture registers) | rtl-5, 3dafee6; signoff-rtl10, 9cc5470 |
 | Release latency | 12 cycles or fewer | 11 | signoff-rtl10, 9cc5470 |
 | Cells per tile | 26,000 (estimate) | 39,036 synthesized, 44,637 logic cells routed | tile-2, 49a207c; tile-9 |
-| Cells of the top | 18,000 (estimate) | 50,620 synthesized (own, node-31, rtl-11), 65,028 placed (node-31); 48,984 (node-17), 66,403 placed (node-19) | node-31, 3a2ec6a; node-17, 3dafee6; node-19, 522642d |
+| Cells of the top | 18,000 (estimate) | 50,620 synthesized (own, node-34); earlier: 50,620 synthesized (own, node-31, rtl-11), 65,028 placed (node-31); 48,984 (node-17), 66,403 placed (node-19) | node-34, 466579a; node-31, 3a2ec6a; node-17, 3dafee6; node-19, 522642d |
 | INGRESS_DEPTH, FOLD_DEPTH | 2 to 6 | 2 and 23 | tile-1, tile-2 |
-| Tile utilization | 52% | **54.8% routed** | tile-9 (check-area) |
-| Top logic utilization | 52% | 48.55% routed | node-17 (check-area) |
+| Tile utilization | 52% | **54.74% routed (tile-16; 54.8% on tile-9)** | tile-16, tile-9 (check-area) |
+| Top logic utilization | 52% | 47.23% routed (node-34); earlier: 48.55% routed | node-34 (make check-area); node-17 (check-area) |
 | Channels between tiles | 10 um at most | 6.264 um, 7.354 um to the top logic | node-13r1 (check-area) |
-| SLVT share | 28% of cells at most | tile 8.60%, top 9.55% | tile-9, node-17 (check-area) |
-| Flops behind clock gates | 90% at least | tile 99.43%, top 93.94% | tile-6 final, node-17 (check-area) |
-| Scan shift through every chain | all chains | tile: 2 chains pass; top: 17 chains (16 of about 10,100 flops through both chains of a tile, and 167 pclk flops) pass | tile-6 final; node-13e (check-scan-ctn_node) |
-| Idle power | 15% of full load at most | 0.9% (no clock tree, top unplaced) | power-1, 55b2d2f |
-| Quarter-load power | 50% of full load at most | **55.0% (miss)** (no clock tree, top unplaced) | power-1, 55b2d2f |
+| SLVT share | 28% of cells at most | tile 8.63% (tile-16), top 11.66% (node-34); earlier: tile 8.60%, top 9.55% | tile-16, node-34 (make check-area); tile-9, node-17 (check-area) |
+| Flops behind clock gates | 90% at least | tile 99.43% (tile-16), top 93.99% (node-34); earlier: tile 99.43%, top 93.94% | tile-16, node-34 (make check-area); tile-6 final, node-17 (check-area) |
+| Scan shift through every chain | all chains | tile-16: 2 chains pass; node-34: 17 chains pass; earlier: tile: 2 chains pass; top: 17 chains (16 of about 10,100 flops through both chains of a tile, and 167 pclk flops) pass | tile-16, node-34 (check-scan-port_tile, check-scan-ctn_node); tile-6 final; node-13e (check-scan-ctn_node) |
+| Idle power | 15% of full load at most | 2.6% (final netlists of tile-16 and node-34 with their clock trees and parasitics); earlier: 0.9% (no clock tree, top unplaced) | node-34 (make check-power); power-1, 55b2d2f |
+| Quarter-load power | 50% of full load at most | **58.9% (miss)** (final netlists of tile-16 and node-34); earlier: **55.0% (miss)** (no clock tree, top unplaced) | node-34 (make check-power); power-1, 55b2d2f |
 | Mutants caught | 85% of all, 70% of control | node: 96.7% and 100% of control, survivor u_apb.ready_seen_q (rtl-11); tile: 100% and 95% of control, survivor in the ingress request gate | signoff-rtl10, 9cc5470; signoff-tile-8, 1fa60ed |
 | Coverage | 90% lines and branches | 99.38% of lines and 98.94% of branches (rtl-11) | signoff-rtl10, 9cc5470 |
 | Die outline at 52% | at RTL freeze | tile 93.528 x 152.28 um (14,242.4 um2); strip 1,703.6 x 156.6 um (266,786 um2, 10.9:1) | Specification, section Outline from Measured Area |
@@ -98,82 +119,105 @@ both levels at full size, now frozen (Specification, section RTL Freeze); the
 self-checking bench with eleven runs, passing, with the mutants and
 coverage bars met, and coverage in CI; constraints for both modes at both
 levels; the flow of both levels to GDS with its own floorplan, pin plan,
-macro placement, power grid, scan, clock-tree and ECO scripts; the tile's
-whole `signoff run` on the new RTL, SIGNOFF PASS (signoff-tile-8 on
-tile-15, built from a clean build folder by the base flow); the top's whole
-`signoff run` in both modes to its verdict (signoff-node24w, SIGNOFF
-OPEN, recorded in runs/signoff.csv), whose lock, size, design, bench,
-coverage, mutants, gate-level runs, equivalence, rtl, structure,
-crossings, placement, grid, macros, parasitics, corners, power, SDC audit
-(sdc, constrained, exceptions), levels and goals checks pass; flat timing across the hierarchy; the own
-checks of what sign-off does not measure (runs/own_checks.rst), each seen to
-fail on its bad input: the scan shift passes through all 17 top chains and
-both tile chains, the four-state run, channels, SLVT share and gated flops
-pass. On tile-15 the tile's own checks ran again (scan shift, SLVT share
-and gated flops pass, utilization 54.74% misses, and the four-state run of
-the new RTL passes); the top's own checks have not run on a top of the new
-RTL (runs/own_checks.rst).
+macro placement, power grid, scan, clock-tree and ECO scripts, run by
+`make signoff`'s layout steps from a clean build folder (tile-16 and
+node-34); the tile's whole `signoff run`, SIGNOFF PASS (signoff-tile-9 on
+tile-16); at the top, on node-34, the checks lock, size, design,
+structure, crossings, rtl, equivalence, gate-level runs, placement, grid,
+macros, parasitics, corners, power, routing, LVS, clocks, the SDC
+audit (sdc, constrained, exceptions), levels and goals,
+which pass in partial runs (signoff-node34a to -node34g); the top's last
+whole `signoff run`, signoff-node24w on node-24 (rtl-9), SIGNOFF OPEN,
+whose figures are in runs/signoff.csv; the own checks of what sign-off
+does not measure (runs/own_checks.rst), each seen to fail on its bad
+input, run on tile-16 and node-34: the scan shift passes through all 17
+top chains and both tile chains, the four-state run of the RTL passes,
+the channels (6.264 um between tiles), the SLVT share (8.63% and 11.66%),
+the gated flops (99.43% and 93.99%) and the top logic's utilization
+(47.23%) pass; the tile's utilization (54.74%), the quarter-load power
+ratio (0.589), the routed clock tree's tile-to-register comparison and
+flat timing (setup -44.0 ps at SS, hold -25.0 ps at FF on 2,447
+endpoints) miss and are open below.
 
-Open, each listed in signoff/pending with its figure. The pending rows of
-the top give node-29's figures: node-29 is the latest routed top, of the
-RTL before rtl-10, built by the hand-run variant chain given under Use and
-judged by partial sign-off runs. The run that `make signoff` performs had
-built and signed off the tile (tile-15, SIGNOFF PASS) and had not reached
-the top's sign-off when this was written (node-32, below), so its top
-figures are not in the rows yet; a whole run of the top on node-29's
-databases would also fail the checks that compare the layout with the
-RTL, since rtl-10 and rtl-11 came after it:
-- node-32, the top of the new RTL built by `make final-ctn_node` (the top
-  step of make signoff, worktree of 1fa60ed, FLOW_CORES=12) on tile-15's
-  views: placed in 12 minutes and through the tree stage in 30 (16,891
-  hold buffers, still short of the 15 ps margin, setup -25.3 ps and hold
-  -28.5 ps on its estimate) and the global route in 6, with no overflow;
-  on the global route's estimate setup -12.6 ps (TNS -68.1 ps) and hold
-  -60.6 ps at the child data inputs of tiles 6 and 7. The split rule found
-  9 nets, two of them scan_en's feeds along the strip at 1,896 and
-  1,772 ps, whose near halves kept 1,231 and 978 ps: splitting the loads
-  does not shorten the driver's own wire, so those nets need repeaters.
-  The detailed route (12 passes in one run, 12 threads) left 24,543 and
-  4,201 violations after passes 0 and 1 (node-29: 25,259 and 3,796) and
-  was running when this was written; the stop of the session ends it, so node-32 has no
-  routed database and no sign-off run (runs/node_place.rst). The pending
-  row top_new_layout gives these figures.
-- The top's setup at SS: -69.9 ps on node-29 (signoff-node29, partial
-  run, 67 endpoints, TNS -1,177.7 ps): 33 paths into u_combine lane 0's
-  operand registers through net20120, the one net that was not split
-  before the route (its 33 AOI21 loads at 448.6 ps of slew at SS, the
-  loads of node-24's net20097, which presplit.tcl split on node-24n and
-  node-27; node-28's placement gave the net a new name, so PRESPLIT_NETS
-  now also takes a load pin such as _53193_/A1); 26 parent release data
-  inputs (-16.8 ps); child_flit_valid into 8 tiles (-21.6 ps), which the
-  tree stage of node-28 gave hold delay at the top against tile-12's views.
-  node-27 read -28.8 ps (61: one top path and 60 parent release inputs).
-- The top's hold at FF: -34.1 ps on node-29 (2,660 endpoints, TNS
-  -36.8 ns): 2,382 child flit data inputs into 13 of the tiles (-30.7 to
-  -34.1 ps into tiles 4, 6 and 7), 268 parent release data inputs
-  (-25.0 ps), rst_net_n (-22.9 ps), parent_rel_valid (-21.4 ps); -9.2 ps
-  at TT (86 parent release inputs); shift FF -25.9 ps (900). The routed
-  trunk spread the tiles' clock pins over 103.6 ps at SS before the ECO
-  stage's trim and 53.0 ps after it (node-27: 71.6 and 28.3 ps), against
-  3.1 ps on the tree stage's estimate, and a later tile clock needs more
-  hold delay at its inputs. The top's ECO stage changes threshold voltages
-  only, since a buffer there costs a detailed route of the whole top;
-  tile-13 tried to hold the data inputs' hold delay in the tile's ECO stage
-  instead (a hold budget of -75 ps) and its route did not converge (250
-  hold buffers by the child pins, 9,244 and 3,634 violations after passes
-  0 and 1, DRT-1231 in pass 2), so the budget went back to -20 ps and the
-  delay has to come in before a route (runs/tile_route.rst). The parent
-  release and reset inputs lie in windows of 0.1 to 10 ps: each port path
-  spends about 5% of each clock path in derates (some 50 ps at FF and
-  75 ps at SS), since its budget counts from a register's early-derated
-  arrival against a late-derated capture.
-- Slew on node-29: 33 pins over 320 ps, all on net20120 (above). The
-  base flow now splits such nets by a rule on the global route's estimate
-  (flow/ctn_node/grt_split.tcl: 8 loads or more, a load at 250 ps or more
-  at either corner), which a name in PRESPLIT_NETS could not do across
-  placements; node-24's net20097 read 272 ps there, but 191 pins of other
-  nets stood above 280 ps on node-24's estimate, so the rule also splits
-  nets that would have routed clean. Not yet routed.
+Open, each listed in signoff/pending with its figure. The top's rows give
+node-34's figures, from the partial runs named in each row; node-34 is
+the top that `make signoff` builds (`make final-ctn_node` at 466579a, the
+constraints of 8516ea7 at sign-off; the flow reads the functional
+constraints only, which 8516ea7 did not change). A whole `signoff run` of
+the top, drc included, was not run on it: the deck takes many core-hours
+at the top, and the partial runs cover every other check.
+- The top's setup at SS: -44.0 ps on node-34 (signoff-node34e, 201
+  endpoints, TNS -2,344.4 ps): 192 parent release data inputs into
+  u_release.in_data_q (-29.6 ps), 2 paths from u_vec_capture's compare
+  registers into u_combine lane 0's operand registers (-44.0 ps) and
+  child_flit_valid into 7 tiles (-11.1 ps). The ECO stage's threshold
+  rounds took setup from -92.2 to -44.0 ps on the routed database. The
+  parent release data inputs miss hold at FF by up to 20.0 ps as well:
+  each port path spends about 5% of each clock path in derates (some
+  50 ps at FF and 75 ps at SS), since its budget counts from a register's
+  early-derated arrival against a late-derated capture, so their window
+  is closed by the constraints' derates on the top's long clock paths
+  (831 ps to its registers at SS).
+- The top's hold: -35.2 ps at FF on node-34 (signoff-node34e, 3,476
+  endpoints, TNS -54.2 ns): 3,156 child flit data inputs into the tiles
+  (worst child08_flit_data[115] into tile 8), 70 release data outputs of
+  u_release into the tiles (-29.4 ps), rst_net_n (-31.7 ps),
+  parent_rel_valid (-31.6 ps), parent_flit_credit (-25.9 ps), 242 parent
+  release data inputs (-20.0 ps); -7.3 ps at TT (6 endpoints); -29.4 ps in
+  shift mode at FF (1,366). At the tree stage no child data input missed
+  (a scratch session on node-34's tree-stage database, its own estimate):
+  the misses come with the routed trunk. After the ECO stage's trim the
+  tile clock pins arrive 21.6 ps after their target at FF on average and
+  25.7 ps before it at SS, and tiles 7 and 8 stand 40 ps after the top
+  registers' mean (less the tile insertion delay) at FF (make
+  clock-report-ctn_node CLOCK_STAGE=6_final, 3 faults; 0 at the tree
+  stage). The routed trunk's delay changes less between the corners (553
+  against 395 ps, 1.40 times) than the register tree's (831 against 528,
+  1.57) and the tile's own tree (252 against 154, 1.63), so a trim that
+  moves the tiles earlier at FF makes them earlier still at SS: the trunk
+  needs a make-up that scales with the corners as the register tree does
+  (more cell and less wire delay), or the child data inputs need hold
+  delay that survives the route. The top's ECO stage changes threshold
+  voltages only, since a buffer there costs a detailed route of the whole
+  top (node-24r and node-25 below); tile-13 tried to hold the data inputs'
+  hold delay in the tile's ECO stage and its route did not converge, and
+  tile-17x and tile-17y (hold budgets of -75 and -45 ps at the tile's
+  child data inputs) overflowed the tile's global route (5,893 and 802),
+  so the budget stays -20 ps (runs/tile_route.rst). node-34hb, the tree
+  stage with the platform's HB delay cells freed for hold repair, used
+  half the cells but left the release inputs worse (-33.1 ps) and setup
+  TNS seven times node-34's; not adopted (runs/node_place.rst).
+- Slew on node-34: 31 pins over 320 ps at SS (341.5 ps at worst) and 39
+  at FF (362.7 ps), all loads of net20566, 116 loads of place20586, a
+  BUFx10 that the ECO stage took to SLVT for slew. The base flow splits
+  nets by a rule on the global route's estimate (flow/ctn_node/grt_split.tcl:
+  8 loads or more, a load at 250 ps or more at either corner; 5 nets split
+  on node-34). flow/ctn_node/grt_slew_probe.tcl on node-34's global-routed
+  database read
+  net20566 at 164.0 ps on that estimate, with 414 nets of 8 loads or more
+  above it, where the routed net stood at 300.1 ps before the ECO stage's swap:
+  no slew threshold on the estimate finds it. It is the only net with more
+  than 81 loads, so a rule on the load count would take it in; that needs a
+  new route of the top, which this session did not run.
+- The top's static IR drop: VSS 2.59% (18.1 mV at clock_sram_4) against
+  2.5% on node-34 (signoff-node34a), VDD 2.33% (passes); node-29 read VSS
+  2.4999% at the same buffer, so the margin was nil. Power 181.5 mW at TT
+  (signoff-node34a). Sign-off takes each 64x64 SRAM at 7.25 mW, its
+  Liberty view's 6.05 mW plus the limits' 1.2 mW, where the requirements
+  estimate 1.2 mW in all: this is listed as a locked limit that misstates
+  the requirements (sram_power_estimate in signoff/pending).
+- DRC at the top: not run on node-34 (above). The deck ran at about 23
+  windows of 516 in 45 minutes on 3 cores on node-24n and was stopped.
+- The earlier tops of the new RTL and of the RTL before it, for their
+  figures: node-32 (make final-ctn_node at 1fa60ed on tile-15's views) was
+  stopped in its detailed route by the end of a session (24,543 and 4,201
+  violations after passes 0 and 1); node-29 (the RTL before rtl-10, the
+  hand-run variant chain under Use) routed to 0 violations, and its
+  partial sign-off runs read setup -69.9 ps at SS (33 paths behind one
+  unsplit net), hold -34.1 ps at FF (2,660 endpoints), 33 slew pins and
+  VSS 2.4999% (runs/node_place.rst, runs/runs.rst). node-33t retried
+  node-32's tree stage and global route with the tile views' slew limit
+  (below).
 - Slew at the tile pins was not judged by the top's repair or by sign-off:
   the tile's timing views (write_timing_model) give its pins no limit, so
   node-32's scan_en feeds along the strip reached tiles 9 to 11 at 581 to
@@ -203,32 +247,14 @@ RTL, since rtl-10 and rtl-11 came after it:
   timing check.
 - The top's clock trunk: routed, its nets leave the trunk's row, so the
   tree stage's estimate that balances it is off by tens of ps, differently
-  each run. The ECO stage trims it by threshold voltage on the extracted
-  layout: node-24's tile pins spread 23.1 ps at SS and 26.2 ps at FF after
-  it (61.9 and 53.1 before), with one neighbour pair 0.2 ps over the 20 ps
-  bar at FF. The trunk needs routing of its own before the signal nets.
-  Port register skew passes on node-29 (0 of 845 over, worst 45.40 ps
-  against 45.45 at SS, signoff-node29-clocks, so the clocks row is
-  removed from the pending list) and failed on 2 of 845 registers on
-  node-27 (46.6 ps) and node-24 (47.1 ps; 6 on node-22, 65 on node-19).
-- The top's routing is clean on node-29 (0 router violations after pass
-  7, routing and LVS pass at sign-off, so their pending rows are removed;
-  the latest whole run, signoff-node24w on node-24, had listed them open).
-  node-27 had put the child pin plan of pin-1 (each child die pin on the
-  nearest M5 track clear of the supply straps; 2,066 of 9,264 pins moved)
-  on node-24's tree and ended with 1 short; node-29 has the plan from its
-  placement on. DRC was run on neither (the deck ran at about 23 windows
-  of 516 in 45 minutes on 3 cores on node-24n and was stopped). Further
-  router runs on a routed top database stop on D pins without an access
-  point (DRT-1231, node24x), so the passes are taken in one run.
-- The top's static IR drop passes on node-29 (signoff-node29-ir, power
-  and ir alone): VDD 2.33%, VSS 2.4999% at clock_sram_4 against 2.5%, so
-  its pending row is removed; the margin is nil, and node-24 read VSS
-  2.77% (node-23 3.65%). Power 182.85 mW at TT. Sign-off takes each 64x64
-  SRAM at 7.25 mW, its Liberty view's 6.05 mW plus the limits' 1.2 mW,
-  where the requirements estimate 1.2 mW in all: this is listed as a
-  locked limit that misstates the requirements (sram_power_estimate in
-  signoff/pending).
+  each run, and it scales with the corners otherwise than the register
+  tree (the hold item above). The ECO stage trims it by threshold voltage
+  on the extracted layout: node-34's tile pins spread 27.1 ps at SS and
+  36.1 ps at FF after it, worst tile pin 40.0 ps from its target (85.2
+  before); node-24's spread 23.1 and 26.2 ps. Port register skew passes
+  on node-34 (signoff-node34b: 0 of 846 over, worst 41.4 ps against
+  45.45 ps at SS; clock-pin slew 56.5 ps at TT against 60), as on node-29
+  (45.40 ps), and failed on node-27 (46.6 ps) and node-24 (47.1 ps).
 - Slew on node-24n is clean (electrical passes in signoff-node24n): the
   one net over the limit before (net20097, 34 loads of an SLVT BUFx10; 19
   pins at FF on node-24m) is split ahead of the detailed route by
@@ -366,15 +392,29 @@ flow/ctn_node/presplit.tcl, refresh.tcl, hold_eco.tcl, reroute.tcl,
 repin.tcl) are not part of that chain; they stay in the tree for the runs
 that used them, and ran as committed at 9d40c26.
 
+node-34 and tile-16 are the databases of that chain's layout steps
+(`make views-port_tile`, then `make final-ctn_node`, at 466579a). node-34
+was judged in parts rather than by the chain's whole run, since drc takes
+many core-hours at the top: `signoff run signoff/ctn_node.toml --only
+parasitics,corners,slack,electrical,routing,placement,macros,grid,lvs,power,ir
+--out build/signoff_node34a`, `--only
+clocks,equiv,rtl,gatesim,structure,crossings,size,design,sdc,constrained,exceptions,levels,goals`
+(node34b), `--only lock,antenna,frozen,rebuilt,faults` (node34d), `--only
+slack,sdc,constrained,exceptions` with the constraints of 8516ea7
+(node34e), `--only bench,goals` (node34f) and `--only coverage,mutants`
+(node34g), each without -D. The own
+checks ran as the chain runs them, on the same databases.
+
 The test command is `bash .ci/run`. It installs its Debian packages, then runs
 scripts/ci_checks.sh: the lock; `signoff run --only lock,design,bench,coverage,mutants`
 on ctn_node; the port tile's flow through global placement and its early
 sign-off; the tile's placement, its placed views (flow variant place) and the
 floorplan and scan check (and that check on a bad input); the top's synthesis
-on the placed tile's views and its early sign-off. Its last run (ci-25, a
-fresh clone of 466579a with an empty HOME, 3 cores beside the tile's router)
-gave 10 passed, 0 failed in 22 minutes; ci-24 (eeca7ba, beside the top's
-tree stage) took 22 and ci-23 (7fd53dd) 24. 20 minutes is the aim, mostly spent in the
+on the placed tile's views and its early sign-off. Its last run (ci-27, a
+fresh clone of a8a21bd with an empty HOME, 3 cores beside node-34's sign-off
+runs) gave 10 passed, 0 failed in 23 minutes; ci-26 (749fda8) failed the
+top's early sign-off on that commit's shift constraints, which 8516ea7
+mended, and ci-25 (466579a) passed in 22. 20 minutes is the aim, mostly spent in the
 tile's global placement and placement, with the mutants beside them.
 
 build/ is a link to a folder under /var/cache, made by hand and not
