@@ -234,16 +234,16 @@ each level, as written by 'signoff run --record'.
      - 28,162
      - n/a
      - n/a
-   * - node-34, signoff-node34a, -node34b, -node34d, -node34e, -node34f, -node34g
+   * - node-34, signoff-node34a, -node34b, -node34d to -node34h
      - make final-ctn_node on tile-16's views, the top step of make signoff
        (466579a; sign-off with the constraints of 8516ea7), FLOW_CORES 14
-     - GDS; partial sign-off runs covering every check but drc: slack,
+     - GDS; partial sign-off runs covering every check: slack,
        electrical and ir fail
      - -43.97 (signoff-node34e; 201 endpoints, 192 parent release inputs)
      - -2,344.4
      - -35.22 at FF (3,476 endpoints, 3,156 child data inputs); -7.27 at TT
      - 0
-     - 0 (router and sign-off); DRC not run
+     - 0 (router and sign-off); DRC 0 (signoff-node34h)
      - 50,620 own synthesized; 82,079 placed (signoff's placement
        figure)
      - 9,218.7
