@@ -234,6 +234,17 @@ each level, as written by 'signoff run --record'.
      - 28,162
      - n/a
      - n/a
+   * - signoff-node34w
+     - the whole sign-off run of node-34 from the project's folder
+       (d9cd1bf's pending list, constraints of 8516ea7), -j 14, --record
+     - **SIGNOFF OPEN**, 26 passed; open: ir, slack, electrical; 1 h 40 min
+     - -43.97
+     - -2,344.4
+     - -35.22 at FF
+     - n/a
+     - 0 (routing, LVS and DRC pass)
+     - 50,620 synthesized
+     - 9,218.7
    * - node-34, signoff-node34a, -node34b, -node34d to -node34h
      - make final-ctn_node on tile-16's views, the top step of make signoff
        (466579a; sign-off with the constraints of 8516ea7), FLOW_CORES 14

@@ -15,19 +15,19 @@ ctn_node,bench_reductions_per_kcycle,1000
 ctn_node,bench_release_latency_cycles,11
 ctn_node,bench_short_credit_reductions_per_kcycle,304
 ctn_node,bench_vector_records,190
-ctn_node,cell_area_um2,8946.13
+ctn_node,cell_area_um2,9218.67
 ctn_node,core_area_um2,250356
 ctn_node,die_area_um2,251223
-ctn_node,excepted_endpoints,4908
+ctn_node,excepted_endpoints,5424
 ctn_node,exceptions,10
-ctn_node,hold_slack_ns,-0.02215
-ctn_node,max_delays_ns,0.909
+ctn_node,hold_slack_ns,-0.035222
+ctn_node,max_delays_ns,10.909
 ctn_node,period_ns,0.909
-ctn_node,power_mw,182.093
-ctn_node,setup_slack_ns,-0.001031
-ctn_node,synth_cells,50772
-ctn_node,timed_endpoints,75564
-ctn_node,wire_length_um,826633
+ctn_node,power_mw,181.48
+ctn_node,setup_slack_ns,-0.043971
+ctn_node,synth_cells,50620
+ctn_node,timed_endpoints,83053
+ctn_node,wire_length_um,843665
 port_tile,bench_activity_end_ns,6594.8
 port_tile,bench_activity_start_ns,5685.8
 port_tile,bench_context_command_cycles,65

@@ -36,16 +36,18 @@ runs/tile_route.rst), with every recorded figure that of tile-15
 
 The top, node-34, routed to 0 router violations in one run of the
 router's passes and finished with the ECO stage and GDS (runs/node_place.rst).
-Its sign-off was run in parts on this layout (signoff-node34a, -node34b,
--node34d, -node34e, -node34f, -node34g and the lock, partial runs with
-their own folders; runs/runs.rst), covering every check but drc: routing,
-LVS, placement, grid, macros, parasitics, corners, power, size, design,
-structure, crossings, rtl, equivalence, the bench, coverage, mutants and
-the gate-level runs pass;
-clocks (port register skew and clock slew), the SDC audit (sdc,
-constrained, exceptions), levels and goals pass as well;
-slack, electrical and ir fail, each item on the pending list with its
-figure:
+The whole `signoff run` of node-34 (signoff-node34w, from the project's
+folder, 14 cores, 1 h 40 min, --record) gives **SIGNOFF OPEN**: 26 checks
+pass and ir, slack and electrical are open, every failing item on the
+pending list; its figures are in runs/signoff.csv. Partial runs before it
+(signoff-node34a to -node34h; runs/runs.rst) gave the same figures. Among
+the checks that pass: routing, LVS, DRC (0 violations on the 516 windows
+that the deck samples of 2,576; 49 minutes in the whole run), placement,
+grid, macros, parasitics, corners, power, size, design, structure,
+crossings, rtl, equivalence, the bench, coverage, mutants, the gate-level
+runs, clocks (port register skew and clock slew), the SDC audit (sdc,
+constrained, exceptions), levels and goals. The open items, each on the
+pending list with its figure:
 - setup at SS -44.0 ps (201 endpoints: 192 parent release data inputs at
   -29.6 ps, which also miss hold at FF by 20 ps, two top paths into
   u_combine lane 0 and child_flit_valid into 7 tiles);
@@ -65,7 +67,7 @@ that brings the tiles to their target at one corner moves them further
 from it at the other (make clock-report-ctn_node on node-34's final
 database). The parent release and reset inputs miss in windows that the
 constraints' derates on the top's long clock paths close.
-DRC was not run at the top (many core-hours; signoff/pending). The SRAM
+The SRAM
 clock buffers take their clock from twins of the register-tree driver,
 one each; the capture gate is left early; scan flops on near-failing
 paths are SDFHx4; slew is repaired with margins. RTL freeze is declared
@@ -78,7 +80,7 @@ Each measured figure names the run (runs/runs.rst) and the commit that gave it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS at every level | tile: **SIGNOFF PASS** (tile-16, make signoff's tile; tile-15 before); top: node-34 (make signoff's top), judged in partial runs that cover every check but drc: slack, electrical and ir fail (each on the pending list), drc not run, the rest pass (clocks, routing and LVS among them); earlier: tile: **SIGNOFF PASS** (tile-15 with the new RTL; tile-12 and tile-11 before); top (node-24): **SIGNOFF OPEN**, 22 passed; open: routing, ir, drc, lvs, slack, clocks, electrical, each on the pending list; node-29 in partial runs: routing, lvs, ir, power, clocks, parasitics and corners pass, slack and electrical open, drc not run, so the pending list holds drc, slack and electrical for the top; node-22: SIGNOFF FAIL (record failed on a stale pending row) | signoff-tile-9, 466579a; signoff-node34a, -node34b, -node34d, -node34e, -node34f, -node34g (partial, node-34 at 466579a, constraints of 8516ea7); signoff-tile-8, 1fa60ed; signoff-tile-7, dbab763; signoff-tile-5, 92983df; signoff-node24w (node-24, 00f32dd); signoff-node29, -node29-lvs, -node29-ir, -node29-clocks (partial); signoff-node22w (node-22, 3168b90) |
+| Whole sign-off run | SIGNOFF PASS at every level | tile: **SIGNOFF PASS** (tile-16, make signoff's tile; tile-15 before); top: **SIGNOFF OPEN** on node-34 (make signoff's top), 26 passed, open: slack, electrical and ir (each item on the pending list); drc, clocks, routing and LVS among the checks that pass; earlier: tile: **SIGNOFF PASS** (tile-15 with the new RTL; tile-12 and tile-11 before); top (node-24): **SIGNOFF OPEN**, 22 passed; open: routing, ir, drc, lvs, slack, clocks, electrical, each on the pending list; node-29 in partial runs: routing, lvs, ir, power, clocks, parasitics and corners pass, slack and electrical open, drc not run, so the pending list holds drc, slack and electrical for the top; node-22: SIGNOFF FAIL (record failed on a stale pending row) | signoff-tile-9, 466579a; signoff-node34w (whole run, node-34 at 466579a, constraints of 8516ea7, d9cd1bf's pending list); signoff-node34a to -node34h (partial); signoff-tile-8, 1fa60ed; signoff-tile-7, dbab763; signoff-tile-5, 92983df; signoff-node24w (node-24, 00f32dd); signoff-node29, -node29-lvs, -node29-ir, -node29-clocks (partial); signoff-node22w (node-22, 3168b90) |
 | clk_net period at SS, tile | 909 ps, WNS no worse than -45 ps placed; 0 at sign-off | +33.3 ps placed (tile-3); **+0.85 ps at sign-off (tile-15)**; +3.0 ps at sign-off, SS and FF, func and shift (tile-12 against the child inputs' new budgets, and tile-11) | tile-3; signoff-tile-8, 1fa60ed; signoff-tile-7, dbab763; signoff-tile-5, 92983df |
 | Hold, tile | 0 ps | **+3.55 ps at sign-off (tile-15)**; +3.2 ps (tile-12 and tile-11) | signoff-tile-8, 1fa60ed; signoff-tile-7, dbab763; signoff-tile-5, 92983df |
 | scan_en at the shift clock | timed | top: **node-34 setup +848 ps at SS (into tile 15's scan_en), hold +0.2 ps at FF (u_release.map_data_q[58]/SE)**, once the shift constraints bound scan_en into the pclk registers by one shift cycle (8516ea7; -4.56 ns on 172 pclk endpoints under the crossing bound of 909 ps before, signoff-node34a); tile: setup +4,017.5 ps at SS in shift mode with scan_en free (tile-15); earlier: tile: setup +4,017.5 ps at SS in shift mode with scan_en free (tile-15); top: not yet judged | signoff-node34e, signoff-node34a (partial, node-34); signoff-tile-8, 1fa60ed |
@@ -87,7 +89,7 @@ Each measured figure names the run (runs/runs.rst) and the commit that gave it.
 | Flat timing across the hierarchy | met | **node-34 with tile-16, func SS: setup -44.0 ps (49 endpoints, TNS -294.5 ps), hold -6.4 ps (4, tile 8's fold outputs into the top's capture registers); func FF hold -25.0 ps (2,447, TNS -15.7 ns); shift FF hold -25.0 ps (45), shift SS hold -6.4 ps (4)**; earlier: **node-24h, func SS: setup -23.4 ps (58 endpoints; the worst a child flit valid port into a tile's ingress gate enable), hold met; func FF hold -20.9 ps (1,045); shift FF hold -14.8 ps (18)**; node-24e (flat-5): -25.1 ps (59), FF hold 1,473, shift FF 50; node-24 (flat-4): func SS setup -25.1 ps (47), hold -4.9 ps (38); func FF setup +150.0 ps, hold -20.9 ps (1,587); shift SS met; shift FF hold -14.8 ps (52); node-23 (flat-3): -46.6 ps setup, -42.8 ps FF hold; node-22 (flat-2): -92.2 ps and -30.5 ps; flat-1 (node-13e): -181.4 ps and -127.7 ps | flat-7 (node-34, make flat-timing; its shift sessions read 749fda8's shift constraints, which 8516ea7 replaced); flat-6 (node-24h), 701ab54; flat-5 (node-24e), e8e4c61; flat-4 (checks/flat_timing.mk on the tile and node-24), 5598184; flat-3, 86f3326; flat-2, 3168b90; flat-1, efee35f |
 | Global route overflow | 0 | tile 0; top 0 | tile-6; node-17, node-19 |
 | Router markers, tile | 0 | 0 (tile-16; tile-15 before) | signoff-tile-9; signoff-tile-8; signoff-tile-5 |
-| Router markers and DRC, top | 0 | **node-34 (make final-ctn_node): 0 from the router after its last iteration and 0 at sign-off, routing and LVS pass; DRC not run**; earlier: **node-29 (pin-1 in placement, router to pass 7): 0 from the router and 0 at sign-off, routing and LVS pass; DRC not run**; node-27 (pin-1 on node-24's tree), router to pass 7: 1 violation from the router and 1 at sign-off, a short between VDD and one net on M3 in the top logic region; LVS traces 1 short, the same; DRC not run; node-24n, 17 router passes: 292 violations and 80 shorts at sign-off, all at child port pins against supply stripes (290 on the lower edge, 2 on the upper); LVS traces 2 shorts there; DRC not run; node-24m, two passes: 4,087 and 770 shorts, LVS 166 shorts; node-24, one pass: 17,961 at sign-off (25,943 from the router), DRC fails 19 of 22 judged rules and LVS traces 1,309 shorts (node-22: 23 of 26, 1,446) | signoff-node34a (partial, node-34); signoff-node29 and signoff-node29-lvs (partial, 1c77c16's top); signoff-node27s7 and signoff-node27s7-lvs (partial, 078afb8); signoff-node24n and signoff-node24n-lvs (partial, f2327e3); signoff-node24m and signoff-node24m-lvs (partial, e8e4c61); node-24; signoff-node24w; signoff-node22w |
+| Router markers and DRC, top | 0 | **node-34 (make final-ctn_node): 0 from the router after its last iteration and 0 at sign-off, routing and LVS pass; DRC passes (0 violations on 516 sampled windows of 2,576; 263,616 markers in 20 rules that stock blocks break too, not judged)**; earlier: **node-29 (pin-1 in placement, router to pass 7): 0 from the router and 0 at sign-off, routing and LVS pass; DRC not run**; node-27 (pin-1 on node-24's tree), router to pass 7: 1 violation from the router and 1 at sign-off, a short between VDD and one net on M3 in the top logic region; LVS traces 1 short, the same; DRC not run; node-24n, 17 router passes: 292 violations and 80 shorts at sign-off, all at child port pins against supply stripes (290 on the lower edge, 2 on the upper); LVS traces 2 shorts there; DRC not run; node-24m, two passes: 4,087 and 770 shorts, LVS 166 shorts; node-24, one pass: 17,961 at sign-off (25,943 from the router), DRC fails 19 of 22 judged rules and LVS traces 1,309 shorts (node-22: 23 of 26, 1,446) | signoff-node34a (partial, node-34); signoff-node29 and signoff-node29-lvs (partial, 1c77c16's top); signoff-node27s7 and signoff-node27s7-lvs (partial, 078afb8); signoff-node24n and signoff-node24n-lvs (partial, f2327e3); signoff-node24m and signoff-node24m-lvs (partial, e8e4c61); node-24; signoff-node24w; signoff-node22w |
 | Slew | Liberty's 320 ps | top: **node-34 31 pins at SS (341.5 ps) and 39 at FF (362.7 ps), all loads of net20566 (116 loads of one BUFx10 SLVT), which the global route's split rule did not find**; tile: none (tile-16); earlier: tile: none (tile-15; 18 pins on tile-14, whose ECO stage had no split; 17 on tile-6 before its ECO stage); top: **node-29 33 pins, 448.6 ps at SS and 479.9 ps at FF, the loads of the one net that was not split before its route**; node-27 3 pins at SS, 321.6 ps at worst (left by the ECO stage's swaps); node-24n none (net20097 split before its route); node-24m 19 pins at FF (377.8 ps) and 13 at SS, all on one net's loads; 9 pins at FF on node-24 and node-24e, worst 327.6 ps, none at SS; 37 at SS on node-23 (its single SRAM feed), 98 on node-22 (its reset tree) | signoff-node34a (partial, node-34); signoff-tile-9; signoff-tile-8; signoff-tile-5; signoff-node29 (partial); signoff-node27s7 (partial, 078afb8); signoff-node24n (partial, f2327e3); signoff-node24p; signoff-node23p; signoff-node22w |
 | Tile clock insertion delay | allowed for by the top | 251.8 ps SS, 154.3 ps FF, 189.7 ps TT (tile-15; tile-11: 270.2, 167.8, 204.9), read by the top's tree from the views' files | views of tile-15 (1fa60ed); views of tile-11 |
 | Top clock tree: tiles, neighbours, top registers | 20 ps between neighbours | **routed node-34, after the ECO stage's trim: neighbours pass at both corners (tile pins spread 27.1 ps at SS, 36.1 ps at FF); tile 7 against the top registers -29.3 ps at SS, tiles 7 and 8 +39.8 and +40.0 ps at FF (3 faults); at the tree stage 3.1 and 3.6 ps of spread and no fault**; earlier: **routed node-24, after the ECO stage's trunk trim: tile pins spread 23.1 ps at SS and 26.2 ps at FF, no fault at SS and 1 at FF (20.2 ps); SRAM clock pins 12 ps before the registers' mean at SS and 4 ps after it at FF**; node-23: 25.3 ps, 0 and 2 faults, SRAMs 78 ps late at FF; node-22: 37.7 ps, 3 and 4 faults; port register skew: **node-29 passes, 0 of 845 over, worst 45.40 ps against 45.45 ps at SS (u_vec_capture.east_data_q[54]); clock-pin slew 34.1 ps at TT against 60**; node-27 and node-24 2 of 845 over (46.6 and 47.1 ps; node-22: 6, 65.3 ps) | clock-report-ctn_node on node-34 (6_final and 4_cts); clock-report-ctn_node on node-24, node-23, node-22; signoff-node29-clocks (partial); signoff-node27s7-clocks (partial); signoff-node24w; signoff-node22w |
@@ -122,13 +124,9 @@ levels; the flow of both levels to GDS with its own floorplan, pin plan,
 macro placement, power grid, scan, clock-tree and ECO scripts, run by
 `make signoff`'s layout steps from a clean build folder (tile-16 and
 node-34); the tile's whole `signoff run`, SIGNOFF PASS (signoff-tile-9 on
-tile-16); at the top, on node-34, the checks lock, size, design,
-structure, crossings, rtl, equivalence, gate-level runs, placement, grid,
-macros, parasitics, corners, power, routing, LVS, clocks, the SDC
-audit (sdc, constrained, exceptions), levels and goals,
-which pass in partial runs (signoff-node34a to -node34g); the top's last
-whole `signoff run`, signoff-node24w on node-24 (rtl-9), SIGNOFF OPEN,
-whose figures are in runs/signoff.csv; the own checks of what sign-off
+tile-16); the top's whole `signoff run` on node-34, SIGNOFF OPEN
+(signoff-node34w, recorded in runs/signoff.csv), in which 26 checks pass,
+DRC, routing, LVS, clocks and the SDC audit among them; the own checks of what sign-off
 does not measure (runs/own_checks.rst), each seen to fail on its bad
 input, run on tile-16 and node-34: the scan shift passes through all 17
 top chains and both tile chains, the four-state run of the RTL passes,
@@ -143,9 +141,8 @@ Open, each listed in signoff/pending with its figure. The top's rows give
 node-34's figures, from the partial runs named in each row; node-34 is
 the top that `make signoff` builds (`make final-ctn_node` at 466579a, the
 constraints of 8516ea7 at sign-off; the flow reads the functional
-constraints only, which 8516ea7 did not change). A whole `signoff run` of
-the top, drc included, was not run on it: the deck takes many core-hours
-at the top, and the partial runs cover every other check.
+constraints only, which 8516ea7 did not change). The whole run of node-34,
+signoff-node34w, gives SIGNOFF OPEN with these rows.
 - The top's setup at SS: -44.0 ps on node-34 (signoff-node34e, 201
   endpoints, TNS -2,344.4 ps): 192 parent release data inputs into
   u_release.in_data_q (-29.6 ps), 2 paths from u_vec_capture's compare
@@ -206,8 +203,6 @@ at the top, and the partial runs cover every other check.
   Liberty view's 6.05 mW plus the limits' 1.2 mW, where the requirements
   estimate 1.2 mW in all: this is listed as a locked limit that misstates
   the requirements (sram_power_estimate in signoff/pending).
-- DRC at the top: not run on node-34 (above). The deck ran at about 23
-  windows of 516 in 45 minutes on 3 cores on node-24n and was stopped.
 - The earlier tops of the new RTL and of the RTL before it, for their
   figures: node-32 (make final-ctn_node at 1fa60ed on tile-15's views) was
   stopped in its detailed route by the end of a session (24,543 and 4,201
@@ -394,8 +389,9 @@ that used them, and ran as committed at 9d40c26.
 
 node-34 and tile-16 are the databases of that chain's layout steps
 (`make views-port_tile`, then `make final-ctn_node`, at 466579a). node-34
-was judged in parts rather than by the chain's whole run, since drc takes
-many core-hours at the top: `signoff run signoff/ctn_node.toml --only
+was first judged in parts rather than by the chain's whole run, since drc
+had been estimated at many core-hours at the top (it took 58 minutes on 8
+cores, signoff-node34h, `--only drc`): `signoff run signoff/ctn_node.toml --only
 parasitics,corners,slack,electrical,routing,placement,macros,grid,lvs,power,ir
 --out build/signoff_node34a`, `--only
 clocks,equiv,rtl,gatesim,structure,crossings,size,design,sdc,constrained,exceptions,levels,goals`
