@@ -51,7 +51,7 @@ that gave the figure.
 | scan_en at the shift clock | timed | top: setup +848 ps at SS (into tile 15's scan_en), hold +0.2 ps at FF; tile: setup +4,017.5 ps at SS | signoff-node34w (setup), signoff-node34e (hold); signoff-tile-9 |
 | Flat timing across the hierarchy | met | **func SS setup -44.0 ps** (49 endpoints), **hold -6.4 ps** (4); **func FF hold -25.0 ps** (2,447); shift FF hold -25.0 ps (45), shift SS hold -6.4 ps (4), where the shift sessions read the shift constraints before 8516ea7 | flat-7 (make flat-timing) |
 | Global route overflow | 0 | tile 0; top 0 | tile-16; node-34 |
-| Router violations, DRC, LVS | 0, pass | tile 0, DRC and LVS pass; top 0, DRC (0 violations on the 516 windows that the deck samples of 2,576) and LVS pass | signoff-tile-9; signoff-node34w |
+| Router violations, DRC, LVS | 0, pass | tile 0, DRC and LVS pass; top 0, DRC (0 violations on the 516 windows that the deck samples of 2,576; 263,616 markers in 20 rules that stock blocks also break are not judged) and LVS pass | signoff-tile-9; signoff-node34w |
 | Slew | Liberty's 320 ps | tile: none; top: **31 pins at SS (341.5 ps), 39 at FF (362.7 ps)**, all loads of net20566 | signoff-tile-9; signoff-node34w |
 | Clock port-register skew | 45.45 ps (5% of the period) | tile 25.2 ps; top 41.4 ps (0 of 846 over) | signoff-tile-9; signoff-node34w |
 | Top clock tree, tiles against neighbours and top registers | 20 ps | tree stage: pass (3.1 and 3.6 ps of tile-pin spread at SS and FF); routed: neighbours pass, **3 faults** of tiles 7 and 8 against the top registers (-29.3 ps at SS, +39.8 and +40.0 ps at FF) | make clock-report-ctn_node, at 4_cts and at 6_final |
