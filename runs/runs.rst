@@ -291,6 +291,16 @@ each level, as written by 'signoff run --record'.
      - not routed
      - n/a
      - n/a
+   * - ci-28
+     - fresh clone of 3010219, empty HOME, the machine to itself
+     - CI
+     - 10 passed, 0 failed, 16 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - ci-27
      - fresh clone of a8a21bd, empty HOME, 3 cores beside node-34's
        sign-off runs

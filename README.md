@@ -183,8 +183,8 @@ lock,design,bench,coverage,mutants` on ctn_node; the port tile's flow
 through global placement and its early sign-off; the tile's placement, its
 placed views and the floorplan and scan check (and that check on a bad
 input); the top's synthesis on the placed tile's views and its early
-sign-off. Its last run, ci-27 (a fresh clone of a8a21bd with an empty
-HOME), gave 10 passed, 0 failed in 23 minutes.
+sign-off. Its last run, ci-28 (a fresh clone of 3010219 with an empty
+HOME, the machine to itself), gave 10 passed, 0 failed in 16 minutes.
 
 build/ is a link to a folder under /var/cache, made by hand and not
 committed.
